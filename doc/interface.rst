@@ -1,0 +1,360 @@
+Goosefish-VSE interface
+=======================
+
+This document lists what you see at the ports and registers of ``vse``. The
+formats and the processing behind them are defined in the specification.
+
+Ports
+-----
+
+Every port on ``clk`` is sampled or driven by a register at the port.
+``LANES`` changes no port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - south
+     - compute clock, 943 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - compute reset, low active, asserts asynchronously
+   * - ``cam_l_valid``, ``cam_r_valid``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - a camera beat in this cycle
+   * - ``cam_l_sof``, ``cam_r_sof``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - first beat of a frame (also the first of a row)
+   * - ``cam_l_sol``, ``cam_r_sol``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - first beat of a row
+   * - ``cam_l_rgb``, ``cam_r_rgb``
+     - in
+     - 30
+     - ``clk``
+     - west
+     - pixel, red in [29:20], green in [19:10], blue in [9:0]
+   * - ``cam_l_conf``, ``cam_r_conf``
+     - in
+     - 2
+     - ``clk``
+     - west
+     - confidence class, 0 (lowest) to 3
+   * - ``cam_l_disp``, ``cam_r_disp``
+     - in
+     - 8
+     - ``clk``
+     - west
+     - disparity in unsigned 6.2, 255 for none
+   * - ``hist_valid``
+     - in
+     - 1
+     - ``clk``
+     - east
+     - a history beat in this cycle
+   * - ``hist_sol``
+     - in
+     - 1
+     - ``clk``
+     - east
+     - first beat of a history row
+   * - ``hist_data``
+     - in
+     - 60
+     - ``clk``
+     - east
+     - pixels ``2k`` in [29:0] and ``2k + 1`` in [59:30]
+   * - ``hist_req_valid``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - a history row request, held until taken
+   * - ``hist_req_ready``
+     - in
+     - 1
+     - ``clk``
+     - east
+     - the fabric takes the request in this cycle
+   * - ``hist_req_eye``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - 0 for the left eye, 1 for the right
+   * - ``hist_req_row``
+     - out
+     - 11
+     - ``clk``
+     - east
+     - row of the previous output frame
+   * - ``eye_valid``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - an output beat in this cycle
+   * - ``eye_right``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - the beat belongs to the right eye
+   * - ``eye_sol``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - first beat of an eye row
+   * - ``eye_sof``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - first beat of the left eye row of camera row 0
+   * - ``eye_data``
+     - out
+     - 60
+     - ``clk``
+     - east
+     - pixels ``2k`` in [29:0] and ``2k + 1`` in [59:30]
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - south
+     - register ring clock, 10 ns
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - ring reset, low active, asserts asynchronously
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ``ring_clk``
+     - south
+     - a ring byte from the previous node
+   * - ``ring_in_data``
+     - in
+     - 8
+     - ``ring_clk``
+     - south
+     - the byte
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ``ring_clk``
+     - south
+     - a ring byte to the next node
+   * - ``ring_out_data``
+     - out
+     - 8
+     - ``ring_clk``
+     - south
+     - the byte
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - south
+     - scan shift enable, 0 in ``func``
+   * - ``scan_in``
+     - in
+     - 16
+     - both
+     - south
+     - chain inputs, chain 15 on ``ring_clk``
+   * - ``scan_out``
+     - out
+     - 16
+     - both
+     - south
+     - chain outputs, 0 until the chains are stitched
+
+Timing at the ports
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget outside the block
+     - Left inside, of 943 ps
+   * - ``cam_*``
+     - input 470 ps
+     - 473 ps
+   * - ``hist_valid``, ``hist_sol``, ``hist_data``, ``hist_req_ready``
+     - input 380 ps
+     - 563 ps
+   * - ``hist_req_valid``, ``hist_req_eye``, ``hist_req_row``
+     - output 380 ps
+     - 563 ps
+   * - ``eye_*``
+     - output 425 ps
+     - 518 ps
+   * - ``ring_*``
+     - 4.0 ns of the 10 ns ring clock
+     - 6.0 ns
+   * - ``scan_*`` in ``shift``
+     - 4.0 ns of 10 ns
+     - 6.0 ns
+
+Every input is driven by a BUFx4 of the LVT library and every output drives
+10 fF.
+
+Registers
+---------
+
+Registers are 16 bits wide and addressed by the second byte of a ring packet.
+The coefficient registers form the shadow set, which has no reset: read one
+only after writing it. Unused bits read as 0 and are ignored on write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x00
+     - ``G_LL``
+     - RW
+     - [7:0] ``g[L][L]``, camera L to eye L
+   * - 0x01
+     - ``G_LR``
+     - RW
+     - [7:0] ``g[L][R]``, camera L to eye R
+   * - 0x02
+     - ``G_RL``
+     - RW
+     - [7:0] ``g[R][L]``, camera R to eye L
+   * - 0x03
+     - ``G_RR``
+     - RW
+     - [7:0] ``g[R][R]``, camera R to eye R
+   * - 0x04
+     - ``K_L``
+     - RW
+     - [5:0] ``K[L]``
+   * - 0x05
+     - ``K_R``
+     - RW
+     - [5:0] ``K[R]``
+   * - 0x06
+     - ``H_L``
+     - RW
+     - [11:0] ``H[L]``
+   * - 0x07
+     - ``H_R``
+     - RW
+     - [11:0] ``H[R]``
+   * - 0x08
+     - ``V_L``
+     - RW
+     - [11:0] ``V[L]``
+   * - 0x09
+     - ``V_R``
+     - RW
+     - [11:0] ``V[R]``
+   * - 0x0A
+     - ``THRESHOLD``
+     - RW
+     - [15:8] ``edge_threshold``, [7:0] ``merge_threshold``
+   * - 0x0B
+     - ``CONTROL``
+     - RW
+     - [0] ``history_enable``
+   * - 0x10
+     - ``STATUS``
+     - RO
+     - [0] ``hist_short``, [1] ``hist_long``, [2] ``hist_late``,
+       [3] ``hist_stray``, [4] ``row_drop_l``, [5] ``row_drop_r``,
+       [6] ``cam_length_l``, [7] ``cam_length_r``, [8] ``commit_refused``,
+       [9] commit handshake busy
+   * - 0x11
+     - ``FRAME_COUNT``
+     - RO
+     - [15:0] frames started since the compute reset, wrapping
+   * - 0x12
+     - ``RING_ERRORS``
+     - RO
+     - [7:0] ``length_errors``
+
+``STATUS`` [7:0] and ``FRAME_COUNT`` are copies that the status handshake
+renews every few ring cycles, so they lag the compute domain by up to about
+10 ring cycles. They read 0 after a ring reset until the first copy arrives.
+
+A coefficient set is used as described under "Coefficient sets" in the
+specification. The sequence for a new frame's coefficients is: write the
+registers, send a commit, and wait until ``STATUS`` [9] reads 0 before the
+next write.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - a camera row arrives for a buffer pair that the gather has claimed
+     - the row is dropped whole and ``row_drop`` is set, the gather finishes
+       undisturbed
+   * - a camera row arrives for a buffer that holds an unmatched row
+     - the new row overwrites it
+   * - eye R's history row streams while eye L is gathered
+     - allowed, the two eyes use different history buffers
+   * - a history request for a buffer that the gather still reads
+     - held until the gather of that eye row ends
+   * - a history beat and the request's deadline in one cycle
+     - the beat is taken first, so the 1,024th beat in the deadline cycle
+       still completes the row
+   * - a ``hist_sol`` while a row streams
+     - the streaming row is short and absent, and the request is closed
+   * - a ring write or commit while the commit handshake is busy
+     - refused, ``commit_refused`` is set, the shadow set is unchanged
+   * - a commit completes while a camera ``sof`` arrives
+     - the order is free: the frame set takes the old or the new pending set
+       whole, never a mix
+   * - a ring read of a register written by the packet just before
+     - returns the new value
+   * - ``rst_n`` falls during a camera row, a history row, a request or an
+       output row
+     - ``eye_valid`` and ``hist_req_valid`` fall in that cycle, the rows are
+       lost, and nothing is accepted until the reset ends
+   * - ``ring_rst_n`` falls during a packet
+     - ``ring_out_valid`` falls in that cycle, the packet is lost, and the
+       node drops bytes after the reset until an idle cycle
+   * - either reset during the commit handshake
+     - the commit is applied whole or not at all; after a compute reset it
+       completes once the reset ends
+   * - a camera beat in the first cycle after the compute reset
+     - ignored unless it carries ``sof``
+   * - a history beat with ``hist_sol`` in the first cycle after the compute
+       reset
+     - stray, since no request can be outstanding yet
+   * - a ring byte in the first cycle after the ring reset
+     - dropped, since no idle cycle has been seen yet

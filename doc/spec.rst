@@ -1,0 +1,718 @@
+Goosefish-VSE specification
+===========================
+
+Goosefish-VSE renders the left and right eye views of a passthrough headset
+from two 2,048 x 2,048 cameras at 90 Hz. It is one flat ASAP7 block, named
+``vse``, clocked by ``clk`` at 1.06 GHz (943 ps). Each camera row is written
+into row buffers as it arrives and warped onto both eye grids. While the next
+camera row arrives, the row is gathered, merged, hole-filled and blended into
+two output rows, one for each eye. The method follows "An Advanced Video and
+Depth Depacking Architecture for 3D Applications" (section 3.2), with the
+changes given below. Ports and registers are listed in the interface
+document.
+
+This document fixes every format, range and rounding rule. The reference
+model (``model/vse_model_pkg.sv``) follows it bit for bit, and the testbench
+compares the block with the model.
+
+Notation
+--------
+
+All arithmetic is on integers. ``>>`` is an arithmetic shift, so it rounds
+towards minus infinity. ``rnd7(v)`` means ``(v + 64) >> 7`` and rounds half
+up, ``rnd4(v)`` means ``(v + 8) >> 4`` and ``rnd2(v)`` means ``(v + 2) >> 2``.
+``sat10(v)`` clamps ``v`` to 0..1023 and ``clamp(v)`` clamps a pixel position
+to 0..2047. Every filter and blend is applied to red, green and blue alike.
+
+Pixels and beats
+----------------
+
+A pixel is 30 bits with red in [29:20], green in [19:10] and blue in [9:0].
+A camera beat carries one pixel, a 2-bit confidence class and a disparity
+``D`` in unsigned 6.2 format (``D / 4`` pixels). Code 255 means that the
+pixel has no disparity. ``sof`` marks the first beat of a frame and also
+counts as ``sol``. ``sol`` marks the first beat of a row. A row is exactly
+2,048 valid beats at ``x`` = 0..2047. The two cameras are frame-locked, with
+a skew of at most 512 cycles either way.
+
+Coefficients
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Format
+     - Value
+   * - ``g[c][e]`` (4)
+     - signed 8 bits, -128..127
+     - warp gain from camera ``c`` to eye ``e``, ``g / 128``
+   * - ``K[e]`` (2)
+     - signed 6 bits, -32..31
+     - history parallax scale, ``K / 128``
+   * - ``H[e]`` (2)
+     - signed 12 bits
+     - history offset in pixels
+   * - ``V[e]`` (2)
+     - signed 12 bits
+     - history offset in rows
+   * - ``edge_threshold``
+     - unsigned 8 bits
+     - disparity step in 6.2 codes
+   * - ``merge_threshold``
+     - unsigned 8 bits
+     - disparity difference in 6.2 codes
+   * - ``history_enable``
+     - 1 bit
+     - use history for holes and the temporal blend
+
+The requirements limit ``|g|`` to below 1 and ``|K|`` to below 1/4. The
+block accepts the whole format, so ``g = -128`` and ``K = -32`` behave as
+written. Every product stays within the windows below for any code.
+
+Coefficient sets
+~~~~~~~~~~~~~~~~
+
+Coefficients are written over the register ring into the shadow set, which
+lives in the ``ring_clk`` domain and has no reset. A commit copies the shadow
+set into the pending set in the ``clk`` domain (see Register ring). From
+there each set follows the rows that use it:
+
+* The frame set loads from the pending set at the first ``sof`` of a frame,
+  the one that arrives while the other camera has no unmatched ``sof``.
+  When both arrive in one cycle it loads once.
+* Each warp takes its two gains from the frame set at its own camera's
+  ``sof``. The first camera takes the values that the frame set loads in
+  that cycle.
+* The history requester takes ``V[e]`` and ``history_enable`` from the frame
+  set at the first ``sol`` of each row, and keeps them with the row.
+* The gather takes ``g``, ``K``, ``H``, both thresholds and
+  ``history_enable`` from the frame set when the gather of row 0 starts, and
+  keeps them for the whole frame.
+
+A row near the end of a frame is therefore warped, gathered and reprojected
+with one set, even when the next frame's ``sof`` has already arrived on the
+other camera. After a compute reset every set holds its reset value (all
+fields 0, so history is off) until the next commit.
+
+Row buffers
+-----------
+
+Each camera has two color buffers and two disparity buffers. Row ``y`` uses
+buffer A when ``y`` is even and buffer B when it is odd. Row numbers count
+from 0 at ``sof`` and step at every ``sol``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffer
+     - Word
+     - Address
+   * - color (256 x 256)
+     - 8 pixels, pixel ``j`` in [32j+31:32j] as ``{conf, rgb}``
+     - ``x >> 3``
+   * - disparity (256 x 128)
+     - 16 codes, entry ``j`` in [8j+7:8j]
+     - ``128 * e + (x >> 4)``, eye L (``e`` = 0) in words 0 to 127
+   * - history (256 x 256)
+     - 8 pixels, pixel ``j`` in [30j+29:30j], bits [255:240] zero
+     - ``x >> 3``
+
+History buffer A holds the left eye's history row and buffer B the right
+eye's.
+
+Warp
+----
+
+Each camera ``c`` warps its row onto both eye grids with the gains that it
+took at its ``sof``. For a pixel at ``x_c`` with code ``D != 255`` and gain
+``G = g[c][e]``:
+
+::
+
+   s   = (G * D + 256) >> 9          shift in pixels, -63..63
+   x_e = x_c - s                     placed only when 0 <= x_e <= 2047
+
+A pixel with ``D = 255`` is never placed. Every eye entry starts empty
+(code 255). The two occlusion rules are:
+
+* ``G >= 0``: the shift runs with the scan, so a later pixel overwrites an
+  earlier one. Two pixels that land on one entry have ``s2 > s1``, so the
+  later one has the larger disparity and is nearer.
+* ``G < 0``: the shift runs against the scan, so a write replaces the entry
+  only when the entry is empty or the new code is larger.
+
+Both rules keep the larger code wherever two pixels collide, and the model
+applies them as written. The warp keeps a window of five 16-entry words (80
+entries) for each eye and writes each of the 128 words of an eye row exactly
+once, in address order, with every entry that no pixel reached still at
+255. A word is written once no later pixel can reach it: below ``x_c - 63``
+for ``G >= 0`` and below ``x_c`` for ``G < 0``. The rest are written after
+the row's last beat. A row has landed when both its color words and all 256
+disparity words are written.
+
+Gather
+------
+
+The gather renders eye L and then eye R of a landed row. Each eye row takes
+1,024 pairs of pixels ``x = 2k`` and ``2k + 1``. For each eye pixel ``x`` and
+camera ``c``, with ``D_c`` the code in camera ``c``'s warped row for this eye:
+
+Candidates
+~~~~~~~~~~
+
+A camera gives a candidate when ``D_c != 255``. Its source position in
+quarter pixels is
+
+::
+
+   Q = 4 * x + ((g[c][e] * D_c + 64) >> 7)
+   i = Q >> 2        integer part
+   p = Q & 3         Lanczos phase
+
+The candidate color is the Lanczos-2 sum of the four pixels at
+``clamp(i - 1)``, ``clamp(i)``, ``clamp(i + 1)`` and ``clamp(i + 2)`` of
+camera ``c``'s row, with the taps of phase ``p``:
+
+::
+
+   C = sat10(rnd7(w0 * s[i-1] + w1 * s[i] + w2 * s[i+1] + w3 * s[i+2]))
+
+Its confidence class is that of the pixel at ``clamp(i)``.
+
+Lanczos-2 taps
+~~~~~~~~~~~~~~
+
+Section 3.1.1 of the reference document gives the kernel
+``L(x) = 2 sin(pi x) sin(pi x / 2) / (pi^2 x^2)`` and approximates its
+weights by sums of two or three powers of two. Those weights sum to 0.977,
+0.930 and 0.977, so the filter loses gain. The taps here are derived in
+1/128 steps so that each phase sums to exactly 128:
+
+1. Take ``L(1 + f)``, ``L(f)``, ``L(1 - f)`` and ``L(2 - f)`` for the
+   fraction ``f = p / 4``.
+2. Divide each by their sum, which is 1.01007 for phases 1 and 3 and
+   1.01895 for phase 2.
+3. Multiply by 128 and round to the nearest integer. The rounded weights sum
+   to 128 in every phase, so no weight needs adjusting.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Kernel values
+     - Normalised x 128
+     - ``w0, w1, w2, w3``
+     - Shift-and-add form
+   * - 0
+     - 0, 1, 0, 0
+     - 0, 128, 0, 0
+     - 0, 128, 0, 0
+     - ``s1 << 7``
+   * - 1
+     - -0.08472, 0.87735, 0.23535, -0.01791
+     - -10.74, 111.18, 29.82, -2.27
+     - -11, 111, 30, -2
+     - ``-(2^3 + 2^1 + 2^0)``, ``2^7 - 2^4 - 2^0``, ``2^5 - 2^1``, ``-2^1``
+   * - 2
+     - -0.06368, 0.57316, 0.57316, -0.06368
+     - -8.00, 72.00, 72.00, -8.00
+     - -8, 72, 72, -8
+     - ``-2^3``, ``2^6 + 2^3``, ``2^6 + 2^3``, ``-2^3``
+   * - 3
+     - -0.01791, 0.23535, 0.87735, -0.08472
+     - -2.27, 29.82, 111.18, -10.74
+     - -2, 30, 111, -11
+     - mirror of phase 1
+
+No weight needs more than three powers of two, as in the reference document.
+
+Merge
+~~~~~
+
+The merged disparity ``M`` and color ``P`` of an eye pixel follow from the
+two candidates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - ``M``
+     - ``P``
+   * - no candidate
+     - none (hole)
+     - from history, see below
+   * - one candidate
+     - its code
+     - its color
+   * - both, ``|D_L - D_R| > merge_threshold``
+     - the larger code
+     - the color of that candidate
+   * - both, ``|D_L - D_R| <= merge_threshold``
+     - the larger code
+     - ``rnd4(wL * C_L + (16 - wL) * C_R)``
+
+``wL`` comes from the fixed confidence weight table, indexed by the
+confidence classes of the two candidates. It is ``16 * qL / (qL + qR)``
+rounded to the nearest integer, with class weights ``q`` = 1, 2, 4 and 8 for
+classes 0 to 3.
+
+.. list-table::
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - ``wL``
+     - R class 0
+     - R class 1
+     - R class 2
+     - R class 3
+   * - L class 0
+     - 8
+     - 5
+     - 3
+     - 2
+   * - L class 1
+     - 11
+     - 8
+     - 5
+     - 3
+   * - L class 2
+     - 13
+     - 11
+     - 8
+     - 5
+   * - L class 3
+     - 14
+     - 13
+     - 11
+     - 8
+
+The blend is a convex sum, so it needs no saturation.
+
+Edge test and fill disparity
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A hole gets a fill disparity ``F`` for its history address. ``dl`` is the
+merged code of the nearest pixel to its left, at any distance in the eye
+row, that is not a hole. ``dr`` is the merged code of the first pixel that is
+not a hole among the 16 pixels to its right (``x + 1`` to ``x + 16``, within
+the row). Following section 3.2.2 of the reference document, a large step
+marks an object edge and is filled from the foreground, and a small step
+from the background:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - ``F``
+   * - both, ``|dr - dl| > edge_threshold``
+     - ``max(dl, dr)`` (foreground)
+   * - both, ``|dr - dl| <= edge_threshold``
+     - ``min(dl, dr)`` (background)
+   * - only one
+     - that one
+   * - neither
+     - 0
+
+History reprojection
+~~~~~~~~~~~~~~~~~~~~
+
+The history row of eye row ``y`` is row ``y + V[e]`` of the previous output
+frame of the same eye. When that row lies outside 0..2047, or
+``history_enable`` is 0, no request is made and the eye row is rendered with
+history off. An eye row is also rendered with history off when its history
+row is short, long or late (see History stream).
+
+Every pixel, hole or not, fetches a history value ``h`` with ``d = M`` (or
+``F`` for a hole):
+
+::
+
+   R  = 4 * (x + H[e]) + ((K[e] * d + 64) >> 7)     quarter pixels
+   j  = R >> 2
+   f  = R & 3
+   h  = rnd2((4 - f) * hist[clamp(j)] + f * hist[clamp(j + 1)])
+
+Temporal blend
+~~~~~~~~~~~~~~
+
+With history on, the current value ``P`` is the merged color, or ``h`` for a
+hole, and the output is
+
+::
+
+   out = rnd4(12 * P + 4 * h)
+
+so a hole outputs ``h`` exactly. With history off, a pixel that is not a
+hole outputs ``P`` and a hole outputs 0.
+
+Output
+------
+
+An output beat carries pixels ``2k`` in [29:0] and ``2k + 1`` in [59:30] of
+one eye row. ``eye_right`` is 1 for the right eye, ``eye_sol`` marks the
+first beat of each eye row, and ``eye_sof`` marks the first beat of the left
+eye row of camera row 0. The compositor takes every beat. With ``LANES`` = 2
+an eye row is 1,024 beats in consecutive cycles, and the right eye starts at
+most 32 cycles after the left eye ends.
+
+Throughput
+~~~~~~~~~~
+
+Both eyes of one camera row take about 2,080 cycles with two lanes. The
+specification's bound is 2,300 cycles from the first beat of the left eye to
+the last beat of the right eye, which is 40% of an unblanked camera row of
+5,751 cycles. The block works with any row period down to the gather time
+plus the skew.
+
+Row sequencing
+--------------
+
+A camera row is accepted from its ``sol``. After a compute reset each camera
+ignores beats until its next ``sof``.
+
+* Row length: beats after the 2,048th and before the next ``sol`` are dropped
+  and set ``cam_length``. A ``sol`` before the 2,048th beat abandons the row,
+  sets ``cam_length`` and starts the new row.
+* Row drop: a row whose buffer pair is claimed by the gather at its ``sol``
+  is dropped whole and sets ``row_drop``.
+* A buffer pair is claimed when both cameras have landed the same row ``y``
+  in it, and released when the last beat of its right eye row has left the
+  block.
+
+The gather takes claimed rows in order. Eye L starts when its history row is
+ready or absent, and eye R when the left eye has ended and its own history
+row is ready or absent. Before each eye row the gather spends 16 cycles
+priming its windows.
+
+History stream
+--------------
+
+The requester asks for one eye row at a time, in the order (row ``y``,
+eye L), (``y``, eye R), (``y + 1``, eye L) and so on. A request for row
+``y`` is made after the first ``sol`` of row ``y`` and once the eye's buffer
+is free, that is, once the gather has finished the row that it holds or that
+row can no longer be gathered. Only one request is outstanding at a time.
+``hist_req_valid`` stays high until ``hist_req_ready``, and the request is
+outstanding from that cycle until its row is complete or absent.
+
+The answer is 1,024 beats of two pixels (pixel ``2k`` in [29:0]), with
+``hist_sol`` on the first. The rules are:
+
+* Beats while no request is outstanding, and beats of an outstanding
+  request before its ``hist_sol``, are dropped and set ``hist_stray``.
+* A row is complete in the cycle after its 1,024th beat, unless that cycle
+  carries a further beat without ``hist_sol``. Such a beat makes the row
+  long: it is absent and sets ``hist_long``.
+* A ``hist_sol`` before the 1,024th beat makes the row short: it is absent,
+  sets ``hist_short``, and the request is closed.
+* A row that is not complete 2,048 cycles after its request was accepted is
+  late: it is absent and sets ``hist_late``. Its remaining beats are stray.
+
+The gather of an eye waits for its own row. An absent row renders its eye row
+with history off.
+
+Register ring
+-------------
+
+The ring carries packets of bytes on ``ring_clk``. A packet is an unbroken
+burst of valid bytes with at least one idle cycle after it. Its first byte is
+the header: ``[7:6]`` the command and ``[5:0]`` a hop count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Bytes
+     - Meaning
+   * - 0, write
+     - 4: header, address, data [15:8], data [7:0]
+     - write a register
+   * - 1, read
+     - 4: header, address, two bytes of any value
+     - read a register
+   * - 2, commit
+     - 1: header
+     - commit the shadow set
+   * - 3, response
+     - 4: header, address, data [15:8], data [7:0]
+     - answer to a read, never consumed
+
+The node stores each packet whole and checks its length at the idle cycle
+that ends it. A packet whose length disagrees with its command is dropped and
+counts in ``length_errors``. A good packet is sent on ``ring_out`` after that
+idle cycle, with one idle cycle between packets:
+
+* a write, read or commit with hop count 0 is for this node. A write or a
+  commit is performed and not forwarded. A read is answered by a response
+  packet with hop count 0, the same address and the register's data.
+* any other write, read or commit is forwarded with its hop count less one.
+* a response is forwarded unchanged.
+
+After a ring reset the node drops bytes until it has seen one idle cycle, so
+a packet that starts in the first cycle after the reset is dropped without
+being counted.
+
+Commit handshake
+~~~~~~~~~~~~~~~~
+
+A commit raises a request level in the ``ring_clk`` domain. It reaches
+``clk`` through a two-flop synchronizer. The compute domain copies the shadow
+set into the pending set in the cycle that it sees the level high, and raises
+an acknowledge level, which returns through a two-flop synchronizer. The
+request then falls, and the acknowledge follows it. The handshake is busy
+from the commit until the acknowledge is seen low again. A commit or a
+register write that arrives while it is busy is refused and sets
+``commit_refused``. The shadow set is therefore stable while it is copied.
+
+Status crosses back by the same kind of handshake, repeated without pause:
+the compute domain captures its flags and frame count, raises a request, and
+the ring domain copies them into its status registers.
+
+Registers
+~~~~~~~~~
+
+Registers are 16 bits wide. The map, with every field, is in the interface
+document. Writes to read-only or unmapped addresses are ignored, and reads
+of unmapped addresses return 0.
+
+Errors
+------
+
+Every error sets a sticky flag, which only a reset of its domain clears.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flag
+     - Domain
+     - Cause
+   * - ``hist_short``
+     - ``clk``
+     - a history row with a ``hist_sol`` before its 1,024th beat
+   * - ``hist_long``
+     - ``clk``
+     - a further beat right after a history row's 1,024th
+   * - ``hist_late``
+     - ``clk``
+     - a history row not complete 2,048 cycles after its request
+   * - ``hist_stray``
+     - ``clk``
+     - a history beat outside an outstanding request's row
+   * - ``row_drop_l``, ``row_drop_r``
+     - ``clk``
+     - a camera row whose buffer pair was claimed at its ``sol``
+   * - ``cam_length_l``, ``cam_length_r``
+     - ``clk``
+     - a camera row of other than 2,048 beats
+   * - ``commit_refused``
+     - ``ring_clk``
+     - a commit or write while the commit handshake is busy
+   * - ``length_errors``
+     - ``ring_clk``
+     - count of packets dropped for their length, saturating at 255
+
+Resets
+------
+
+Both resets assert asynchronously and are released through a two-flop
+synchronizer in their own domain. Every other flip-flop has a synchronous
+reset or none, because no ASAP7 scan flip-flop has an asynchronous reset.
+
+A compute reset (``rst_n`` low) leaves the ring running. From the cycle that
+``rst_n`` falls, ``eye_valid`` and ``hist_req_valid`` are low, and no camera,
+history or request transfer is accepted or made. Afterwards the cameras wait
+for their next ``sof``, history beats are stray until a request is
+outstanding and its ``hist_sol`` arrives, the coefficient sets hold their
+reset values, the flags and the frame count are 0, and row buffers count as
+empty. A commit whose handshake is in flight completes after the reset ends.
+
+A ring reset (``ring_rst_n`` low) leaves the compute domain running with its
+sets. ``ring_out_valid`` is low from the cycle that ``ring_rst_n`` falls. The
+node, its counters and its copy of the status are cleared, and the shadow
+set keeps its contents. A commit in flight is either applied whole or not at
+all. The node then waits for an idle cycle.
+
+Pipeline and latency
+--------------------
+
+``LANES`` (1 or 2) sets the number of lanes. With two lanes, lane ``i``
+takes pixel ``2k + i`` and a pair enters the lanes in every cycle of an eye
+row. With one lane, the disparities of both pixels of a pair are read in one
+cycle, pixel ``2k`` enters the lane in that cycle and pixel ``2k + 1`` a
+cycle later from a holding register, and pixel ``2k`` waits a cycle at the
+output. An eye row then takes 2,048 cycles.
+
+The latency chain starts in the cycle in which a lane takes its pixel's
+disparities from the disparity windows and ends at the output register. Its
+registers are named ``stage<N>_<signal>``, where ``stage<N>`` is loaded at
+the end of stage ``N``. The chain has 8 stages. With two lanes an output beat
+leaves 8 cycles after its disparities were read, and with one lane 9 cycles,
+for every pixel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Camera groups
+     - Merge
+     - History
+   * - 1
+     - disparity read, ``g * D``
+     - merged code and hole flag
+     -
+   * - 2
+     - source position, word select
+     - edge test, fill disparity
+     -
+   * - 3
+     - pixel select, first Lanczos levels
+     -
+     - ``K * d``
+   * - 4
+     - Lanczos sum, rounding, saturation
+     -
+     - history address
+   * - 5
+     -
+     - merge decision, blend products
+     - history window select
+   * - 6
+     -
+     - blend sum
+     - linear-tap products
+   * - 7
+     -
+     -
+     - linear-tap sum, hole select, blend products
+   * - 8
+     -
+     -
+     - blend sum, rounding, output register
+
+Windows
+~~~~~~~
+
+Every macro is single-ported, so each is read in address order into a window
+of registers, and the selects work on the windows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Size
+     - Covers, for the pair at ``2k``
+   * - color, per camera
+     - 10 words (80 pixels)
+     - pixels ``2k - 1`` to ``2k + 66`` for ``g >= 0``, ``2k - 65`` to
+       ``2k + 3`` for ``g < 0``, clamped
+   * - disparity, per camera
+     - 18 codes at least
+     - pixels ``2k`` to ``2k + 17`` (the look-ahead merge reads 8 cycles
+       ahead)
+   * - history
+     - 6 words (48 pixels)
+     - words from ``clamp((2k + H - 16) >> 3)`` to 5 words above, within
+       0..255
+   * - warp, per camera and eye
+     - 5 words (80 entries)
+     - ``x_c - 63`` to ``x_c`` for ``g >= 0``, ``x_c`` to ``x_c + 63`` for
+       ``g < 0``
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Domain
+   * - ``clk``
+     - 943 ps
+     - 10 ns
+     - everything but the ring node and the shadow set
+   * - ``ring_clk``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+     - ring node, shadow set, status copy
+
+In ``shift`` mode ``scan_en`` is 1 and both clocks shift the 16 scan chains,
+15 in ``clk`` and one in ``ring_clk``. Clock gates sit behind
+``vse_clock_gate`` with ``scan_en`` on their test enable. Synchronizers sit
+behind ``vse_sync`` and ``vse_reset_sync`` and are kept out of the chains.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+At SS (0.63 V, 100 C) the setup uncertainty is 28 ps and the derates are 5%,
+so a stage has 943 - 28 = 915 ps, less about 45 ps of late derate on a
+900 ps path and 40 to 60 ps for the clock-to-output and setup of the
+registers. That leaves about 600 ps of logic and 200 ps of wire in each
+stage. A macro read takes 218 ps at the typical corner (240 ps with the 10%
+derate that its typical-only view gets), so a window register is loaded
+straight from the macro with little logic in front of it.
+
+Port budgets are counted from the mean clock arrival at the registers. A
+camera input has 943 - 470 = 473 ps less uncertainty and setup, so each
+camera input goes straight into a register. The history inputs have 563 ps
+and the eye outputs 518 ps, so these too are registered at the port.
+
+The stage-balance limit is 15% of the period, 141 ps: every chain stage's
+worst setup slack must lie within 141 ps of the worst stage's.
+
+Floorplan
+---------
+
+Each buffer pair is stacked in one column, A flush with the north edge of the
+core and B flush with the south edge, with a 4 um gap between them that holds
+no rows. The core is therefore 2 x 84 + 4 = 172 um tall. Its width follows
+from 52% utilization at the first synthesis. The columns and channels run
+from west to east in the order of the data flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Width
+     - Pins face
+   * - color L (MY)
+     - 33.25 um
+     - east
+   * - camera L channel: ingress, warp, windows, candidates
+     - about 50 um
+     -
+   * - disparity L (R0)
+     - 16.72 um
+     - west
+   * - center channel: merge, sequencer, ring node
+     - about 40 um
+     -
+   * - disparity R (MY)
+     - 16.72 um
+     - east
+   * - camera R channel
+     - about 50 um
+     -
+   * - color R (R0)
+     - 33.25 um
+     - west
+   * - history channel: history lanes, window, output registers
+     - about 55 um
+     -
+   * - history (R0)
+     - 33.25 um
+     - west
+
+The macros' pins are on M4 along one vertical edge. The macros block M1 to
+M4, and a third of the M7 tracks are reserved over the macro columns for the
+top's camera and display buses, so signals cross a column on M6. West and
+east edge pins are on M6 and south edge pins on M5. Signals use M1 to M7.
+Power uses M1 and M2 rails, M5 and M6 straps and an M8 and M9 mesh with the
+supply pins on M9, and stays out of the reserved M7 bands.
+
+The ``clk`` tree is rooted at the south edge. The macros' clock pins are
+moved onto the register tree after it is built, on taps about 25 ps ahead of
+the registers that launch into them, because a macro input needs 50 ps of
+hold (55 ps derated) at FF.
