@@ -1,0 +1,53 @@
+// History requester, lanes and output
+module vse_history
+  import vse_pkg::*;
+#(
+  parameter int LANES = 2
+) (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+  input  logic         in_valid,
+  input  logic         in_sol,
+  input  logic [59:0]  in_data,
+  output logic         req_valid,
+  input  logic         req_ready,
+  output logic         req_eye,
+  output logic [10:0]  req_row,
+  input  coeff_t       frame_set,
+  input  logic         row_start,
+  input  logic [3:0]   row_start_seq,
+  input  logic [10:0]  row_start_y,
+  input  logic         row_dead,
+  input  logic [3:0]   row_dead_seq,
+  output logic [1:0]   hist_ready,
+  output logic [3:0]   hist_ready_seq [2],
+  input  coeff_t       gather_set,
+  input  logic         gather_active,
+  input  logic         eye_start,
+  input  logic         gather_eye,
+  input  logic [3:0]   gather_seq,
+  input  logic [10:0]  gather_row,
+  input  logic         lane_valid,
+  input  logic [10:0]  lane_x,
+  input  logic [7:0]   stage2_hist_disp [LANES],
+  input  logic [29:0]  stage6_color     [LANES],
+  input  logic         stage6_hole      [LANES],
+  output logic [1:0]   buf_wr_en,
+  output logic [7:0]   buf_wr_addr,
+  output logic [255:0] buf_wr_data,
+  output logic [1:0]   buf_rd_en,
+  output logic [7:0]   buf_rd_addr,
+  input  logic [255:0] buf_rd_data [2],
+  output logic         out_valid,
+  output logic         out_right,
+  output logic         out_sol,
+  output logic         out_sof,
+  output logic [59:0]  out_data,
+  output logic         eye_done,
+  output logic         err_short,
+  output logic         err_long,
+  output logic         err_late,
+  output logic         err_stray
+);
+endmodule

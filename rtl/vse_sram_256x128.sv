@@ -1,0 +1,25 @@
+// Row buffer of 256 x 128 bits
+module vse_sram_256x128 (
+  input  logic         clk,
+  input  logic         wr_en,
+  input  logic [7:0]   wr_addr,
+  input  logic [127:0] wr_data,
+  input  logic         rd_en,
+  input  logic [7:0]   rd_addr,
+  output logic [127:0] rd_data
+);
+
+  // Give a write priority, since producer and reader never share a row time
+  logic [7:0] addr;
+  assign addr = wr_en ? wr_addr : rd_addr;
+
+  fakeram_256x128 u_ram (
+    .clk     (clk),
+    .ce_in   (wr_en | rd_en),
+    .we_in   (wr_en),
+    .addr_in (addr),
+    .wd_in   (wr_data),
+    .rd_out  (rd_data)
+  );
+
+endmodule
