@@ -33,7 +33,9 @@ A camera beat carries one pixel, a 2-bit confidence class and a disparity
 pixel has no disparity. ``sof`` marks the first beat of a frame and also
 counts as ``sol``. ``sol`` marks the first beat of a row. A row is exactly
 2,048 valid beats at ``x`` = 0..2047. The two cameras are frame-locked, with
-a skew of at most 512 cycles either way.
+a skew of at most 512 cycles either way. At least 16 cycles must pass between
+the last beat of a row and the first beat of the next, which any supported
+row period leaves.
 
 Coefficients
 ------------
@@ -86,9 +88,9 @@ there each set follows the rows that use it:
   that cycle.
 * The history requester takes ``V[e]`` and ``history_enable`` from the frame
   set at the first ``sol`` of each row, and keeps them with the row.
-* The gather takes ``g``, ``K``, ``H``, both thresholds and
-  ``history_enable`` from the frame set when the gather of row 0 starts, and
-  keeps them for the whole frame.
+* The gather takes ``g``, ``K``, ``H`` and both thresholds from the frame
+  set when the gather of row 0 starts, and keeps them for the whole frame.
+  Whether an eye row uses history follows from its history row alone.
 
 A row near the end of a frame is therefore warped, gathered and reprojected
 with one set, even when the next frame's ``sof`` has already arrived on the
