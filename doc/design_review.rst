@@ -1,0 +1,122 @@
+Design review
+=============
+
+The plan of Goosefish-VSE was reviewed before any design work by reviewers
+who had no part in it and were given only the requirements and the plan. They
+worked concrete cases through it and reported only faults that they could
+show. The table keeps each finding with its failing case, its severity, the
+fix that went into the specification, and the test or run that covers it.
+Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - With a 600-cycle skew and no blanking, camera L's ``sof`` of frame
+       f+1 arrives while camera R still lands row 2047 of frame f, so the
+       end of that row is warped, gathered and reprojected with the next
+       frame's coefficients.
+     - serious
+     - Each warp takes its gains at its own camera's ``sof``, the gather
+       takes its set when row 0's gather starts, and the requester keeps the
+       set of the row that it asks for.
+     - bench run ``test=sets``: a commit every frame, skewed cameras and no
+       blanking rows, compared row by row with the model, row 0 and the last
+       row included
+   * - DR-2
+     - A compute reset in mid-stream leaves beats that start the next row, a
+       short history row deadlocks the gather, ``hist_req_valid`` stays high
+       after ``rst_n`` falls, and eye R may start on a row still streaming.
+     - serious
+     - ``hist_sol`` frames each row, one request is outstanding at a time,
+       stray beats are dropped, each eye waits for its own row, a short,
+       long or late row is absent with a sticky flag, and both valids fall
+       with ``rst_n``.
+     - bench runs ``test=history_errors`` (short, long, unrequested and late
+       rows) and ``test=compute_reset`` (reset in mid-stream, then a request
+       in the first cycle after it)
+   * - DR-3
+     - A second commit before the first is taken undoes a toggle, and a ring
+       reset after an odd number of commits makes the compute side copy a
+       bank that was never committed.
+     - serious
+     - A four-phase level handshake resting at 0, a pending set in the
+       ``clk`` domain filled at once, commits and writes refused and flagged
+       while busy, and no reset on the shadow set.
+     - bench runs ``test=commits`` (two commits in quick succession, a write
+       while busy), ``test=ring_reset`` and ``test=compute_reset`` (each
+       reset alone mid-handshake, then a commit in the first cycles after
+       it)
+   * - DR-4
+     - With ``g[R][L] = -0.5`` every eye entry starts at code 255, which wins
+       a nearer-wins compare, so camera R never places a pixel on eye L.
+     - serious
+     - A write wins when the entry is empty or the new code is larger, and a
+       code of 255 is never placed.
+     - bench run ``test=negative_gains`` (negative cross gains and the ends
+       of every range) and its directed collision against the scan
+   * - DR-5
+     - A ring reset during byte 2 of a write makes the node take byte 3 as a
+       header and pass a cut packet on.
+     - serious
+     - Packets are unbroken bursts with an idle cycle after each, the node
+       drops bytes after a reset until an idle cycle, and a burst whose
+       length disagrees with its header is dropped and counted.
+     - bench run ``test=ring_reset`` (reset in mid-packet, then a packet in
+       the first cycle after it)
+   * - DR-6
+     - With one lane the two pixels of a beat have different latencies, and
+       both eyes take 4,128 cycles, so a large skew overruns a buffer.
+     - serious if one lane is chosen
+     - Both pixels' codes are read in one cycle, the skew is limited to 512
+       cycles, and one lane would restate the throughput bound before RTL
+       freeze.
+     - bench run ``test=min_period`` (shortest row period, 512 cycles of
+       skew) and the latency script on the chosen ``LANES``
+   * - DR-7
+     - At stage 2 the hole at pixel 100 needs merged codes up to pixel 116,
+       which reach stage 1 only 8 cycles later.
+     - minor
+     - A look-ahead merge reads both disparity windows 8 cycles ahead of the
+       lanes.
+     - bench run ``test=holes`` (right-hand pixel 1, 8 and 16 away, and none
+       within 16)
+   * - DR-8
+     - A stage that only saturates has about 720 ps of slack against about
+       170 ps for a full stage, far outside 141 ps.
+     - serious
+     - The temporal blend sum and rounding share stage 8, and every stage is
+       planned to within about 130 ps of the others.
+     - the stage-balance script on the placed design and on the signed-off
+       layout
+   * - DR-9
+     - An LVT scan flop launches into a macro input in 43 to 45 ps at FF,
+       against 55 ps of derated hold and 8 ps of uncertainty, so about 2,150
+       inputs need hold cells.
+     - minor
+     - The macros' clock pins take taps about 25 ps ahead of their launching
+       registers.
+     - the hold report at FF after clock tree synthesis, with the count of
+       hold cells at macro inputs
+   * - DR-10
+     - Macro columns can be crossed on M6 only, and M4 edge pins beside the
+       edge columns would crowd the 4 um gap.
+     - minor
+     - Crossings and the west and east edge pins use M6, and the south edge
+       pins M5.
+     - the floorplan check in CI (pin layers and sides) and the global-route
+       overflow on the crossings
+   * - Edge test
+     - The plan first filled from the background at a large disparity step,
+       against section 3.2.2 of "An Advanced Video and Depth Depacking
+       Architecture for 3D Applications".
+     - minor
+     - A step above ``edge_threshold`` fills from the foreground and a
+       smaller one from the background.
+     - bench run ``test=holes`` (steps above and below the threshold)
