@@ -29,4 +29,67 @@ module vse_cam_front
   output logic [7:0]   disp_wr_addr,
   output logic [127:0] disp_wr_data
 );
+
+  logic        warp_done;
+  logic        row_restart;
+  logic        pixel_valid;
+  logic        pixel_first;
+  logic        pixel_last;
+  logic [10:0] pixel_x;
+  logic [7:0]  pixel_code;
+  logic        pixel_parity;
+
+  // Beats, rows and color words
+  vse_cam_ingress u_ingress (
+    .clk           (clk),
+    .rst           (rst),
+    .in_valid      (in_valid),
+    .in_sof        (in_sof),
+    .in_sol        (in_sol),
+    .in_rgb        (in_rgb),
+    .in_conf       (in_conf),
+    .in_disp       (in_disp),
+    .claimed       (claimed),
+    .warp_done     (warp_done),
+    .ev_sof        (ev_sof),
+    .ev_sol        (ev_sol),
+    .ev_sol_row    (ev_sol_row),
+    .ev_landed     (ev_landed),
+    .ev_landed_row (ev_landed_row),
+    .ev_failed     (ev_failed),
+    .ev_failed_row (ev_failed_row),
+    .err_length    (err_length),
+    .err_drop      (err_drop),
+    .color_wr_en   (color_wr_en),
+    .color_wr_addr (color_wr_addr),
+    .color_wr_data (color_wr_data),
+    .row_restart   (row_restart),
+    .pixel_valid   (pixel_valid),
+    .pixel_first   (pixel_first),
+    .pixel_last    (pixel_last),
+    .pixel_x       (pixel_x),
+    .pixel_code    (pixel_code),
+    .pixel_parity  (pixel_parity)
+  );
+
+  // Disparity words of both eyes, with the gains taken at this camera's sof
+  vse_warp u_warp (
+    .clk          (clk),
+    .rst          (rst),
+    .gain_load    (ev_sof),
+    .gain_l       (warp_gain_l),
+    .gain_r       (warp_gain_r),
+    .row_restart  (row_restart),
+    .pixel_valid  (pixel_valid),
+    .pixel_first  (pixel_first),
+    .pixel_last   (pixel_last),
+    .pixel_x      (pixel_x),
+    .pixel_code   (pixel_code),
+    .pixel_parity (pixel_parity),
+    .disp_wr_en   (disp_wr_en),
+    .disp_wr_addr (disp_wr_addr),
+    .disp_wr_data (disp_wr_data),
+    .done         (warp_done)
+  );
+
 endmodule

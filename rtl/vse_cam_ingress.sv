@@ -1,0 +1,186 @@
+// Camera ingress
+module vse_cam_ingress (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         in_valid,
+  input  logic         in_sof,
+  input  logic         in_sol,
+  input  logic [29:0]  in_rgb,
+  input  logic [1:0]   in_conf,
+  input  logic [7:0]   in_disp,
+  input  logic [1:0]   claimed,
+  input  logic         warp_done,
+  output logic         ev_sof,
+  output logic         ev_sol,
+  output logic [10:0]  ev_sol_row,
+  output logic         ev_landed,
+  output logic [10:0]  ev_landed_row,
+  output logic         ev_failed,
+  output logic [10:0]  ev_failed_row,
+  output logic         err_length,
+  output logic         err_drop,
+  output logic [1:0]   color_wr_en,
+  output logic [7:0]   color_wr_addr,
+  output logic [255:0] color_wr_data,
+  output logic         row_restart,
+  output logic         pixel_valid,
+  output logic         pixel_first,
+  output logic         pixel_last,
+  output logic [10:0]  pixel_x,
+  output logic [7:0]   pixel_code,
+  output logic         pixel_parity
+);
+
+  // Port registers
+  logic        beat_valid;
+  logic        beat_sof;
+  logic        beat_sol;
+  logic [29:0] beat_rgb;
+  logic [1:0]  beat_conf;
+  logic [7:0]  beat_disp;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      beat_valid <= 1'b0;
+    else
+      beat_valid <= in_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    beat_sof  <= in_sof;
+    beat_sol  <= in_sol;
+    beat_rgb  <= in_rgb;
+    beat_conf <= in_conf;
+    beat_disp <= in_disp;
+  end
+
+  // Row state
+  logic        in_frame;
+  logic [10:0] row;
+  logic [11:0] beat_count;
+  logic        row_full;
+  logic        row_dropped;
+  logic        row_long;
+  logic        row_busy;
+
+  assign row_full = beat_count[11];
+
+  // Classify the beat
+  logic        row_begin;
+  logic        row_beat;
+  logic [10:0] next_row;
+  logic        drop;
+  logic        short_row;
+  logic        long_beat;
+  logic        abandon;
+
+  assign row_begin = beat_valid && (beat_sof || (beat_sol && in_frame));
+  assign row_beat  = beat_valid && in_frame && !beat_sof && !beat_sol;
+  assign next_row  = beat_sof ? 11'd0 : row + 11'd1;
+  assign drop      = row_begin && claimed[next_row[0]];
+  assign short_row = row_begin && in_frame && !row_full;
+  assign long_beat = row_beat && row_full && !row_long;
+
+  // A row that is still landing when the next row begins is lost as well.
+  // Only a gap of fewer than 16 idle cycles can cause that, and it is
+  // reported as a length error.
+  assign abandon = row_begin && row_busy && !warp_done;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_frame    <= 1'b0;
+      row         <= '0;
+      beat_count  <= '0;
+      row_dropped <= 1'b0;
+      row_long    <= 1'b0;
+      row_busy    <= 1'b0;
+    end else if (row_begin) begin
+      in_frame    <= 1'b1;
+      row         <= next_row;
+      beat_count  <= 12'd1;
+      row_dropped <= drop;
+      row_long    <= 1'b0;
+      row_busy    <= !drop;
+    end else begin
+      if (row_beat && !row_full)
+        beat_count <= beat_count + 12'd1;
+      if (long_beat)
+        row_long <= 1'b1;
+      if (warp_done)
+        row_busy <= 1'b0;
+    end
+  end
+
+  // Pixels for the buffers and the warp
+  assign row_restart  = row_begin;
+  assign pixel_valid  = (row_begin && !drop) || (row_beat && !row_full && !row_dropped);
+  assign pixel_first  = row_begin;
+  assign pixel_x      = row_begin ? 11'd0 : beat_count[10:0];
+  assign pixel_last   = &pixel_x;
+  assign pixel_code   = beat_disp;
+  assign pixel_parity = row_begin ? next_row[0] : row[0];
+
+  // Row events
+  assign ev_sof        = beat_valid && beat_sof;
+  assign ev_sol        = row_begin;
+  assign ev_sol_row    = next_row;
+  assign ev_landed     = warp_done;
+  assign ev_landed_row = row;
+
+  // Report a drop a cycle after an abandon so the two never meet.  The row
+  // register still holds the dropped row when its failure is reported.
+  logic drop_pending;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drop_pending <= 1'b0;
+      ev_failed    <= 1'b0;
+      err_length   <= 1'b0;
+      err_drop     <= 1'b0;
+    end else begin
+      drop_pending <= drop;
+      ev_failed    <= abandon || drop_pending;
+      err_length   <= short_row || long_beat || abandon;
+      err_drop     <= drop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ev_failed_row <= row;
+  end
+
+  // Pack eight pixels into a color word.  Every beat is packed, because only
+  // the write enable needs to know whether the pixel belongs to a written row.
+  logic [255:0] color_word;
+
+  always_ff @(posedge clk) begin
+    if (beat_valid)
+      color_word[32*pixel_x[2:0] +: 32] <= {beat_conf, beat_rgb};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      color_wr_en <= 2'b00;
+    else if (pixel_valid && pixel_x[2:0] == 3'd7)
+      color_wr_en <= pixel_parity ? 2'b10 : 2'b01;
+    else
+      color_wr_en <= 2'b00;
+  end
+
+  always_ff @(posedge clk) begin
+    color_wr_addr <= pixel_x[10:3];
+  end
+
+  assign color_wr_data = color_word;
+
+  // Check the event rules
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(abandon && drop_pending))
+        else $error("ingress: an abandon and a drop fail in one cycle");
+      assert (!(warp_done && !row_busy))
+        else $error("ingress: the warp finished a row that is not landing");
+    end
+  end
+
+endmodule
