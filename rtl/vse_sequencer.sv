@@ -36,4 +36,354 @@ module vse_sequencer
   output logic        lane_valid,
   output logic [10:0] lane_x
 );
+
+  // Frame start
+  logic [1:0] sof_unmatched;
+
+  assign frame_start = (cam_sof[0] && !sof_unmatched[1]) || (cam_sof[1] && !sof_unmatched[0]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sof_unmatched <= '0;
+    end else begin
+      sof_unmatched[0] <= (cam_sof[0] && !cam_sof[1] && !sof_unmatched[1]) || (sof_unmatched[0] && !cam_sof[1]);
+      sof_unmatched[1] <= (cam_sof[1] && !cam_sof[0] && !sof_unmatched[0]) || (sof_unmatched[1] && !cam_sof[0]);
+    end
+  end
+
+  // Register the row events, which come from the camera channels
+  logic        event_sol        [2];
+  logic [10:0] event_sol_row    [2];
+  logic        event_landed     [2];
+  logic [10:0] event_landed_row [2];
+  logic        event_failed     [2];
+  logic [10:0] event_failed_row [2];
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 2; c++) begin
+      if (rst) begin
+        event_sol[c] <= 1'b0;
+        event_landed[c] <= 1'b0;
+        event_failed[c] <= 1'b0;
+      end else begin
+        event_sol[c] <= cam_sol[c];
+        event_landed[c] <= cam_landed[c];
+        event_failed[c] <= cam_failed[c];
+      end
+      event_sol_row[c] <= cam_sol_row[c];
+      event_landed_row[c] <= cam_landed_row[c];
+      event_failed_row[c] <= cam_failed_row[c];
+    end
+  end
+
+  // Delay landings and failures by one more cycle to line them up with row_start, which the
+  // open rows below take as their start event
+  logic        landed_seen     [2];
+  logic [10:0] landed_seen_row [2];
+  logic        failed_seen     [2];
+  logic [10:0] failed_seen_row [2];
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 2; c++) begin
+      if (rst) begin
+        landed_seen[c] <= 1'b0;
+        failed_seen[c] <= 1'b0;
+      end else begin
+        landed_seen[c] <= event_landed[c];
+        failed_seen[c] <= event_failed[c];
+      end
+      landed_seen_row[c] <= event_landed_row[c];
+      failed_seen_row[c] <= event_failed_row[c];
+    end
+  end
+
+  // First sol of each row
+  logic [1:0]  sol_unmatched;
+  logic [10:0] sol_unmatched_row [2];
+  logic        sol_match_l;
+  logic        sol_match_r;
+  logic        sol_pair;
+  logic        start_l;
+  logic        start_r;
+  logic        start;
+  logic [10:0] start_row;
+  logic [3:0]  start_seq;
+
+  assign sol_match_l = event_sol[0] && sol_unmatched[1] && sol_unmatched_row[1] == event_sol_row[0];
+  assign sol_match_r = event_sol[1] && sol_unmatched[0] && sol_unmatched_row[0] == event_sol_row[1];
+  assign sol_pair = event_sol[0] && event_sol[1] && event_sol_row[0] == event_sol_row[1];
+  assign start_l = event_sol[0] && !sol_match_l;
+  assign start_r = event_sol[1] && !sol_match_r && !start_l;
+  assign start = start_l || start_r;
+  assign start_row = start_l ? event_sol_row[0] : event_sol_row[1];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sol_unmatched <= '0;
+      start_seq <= '0;
+      row_start <= 1'b0;
+      row_start_seq <= '0;
+      row_start_y <= '0;
+    end else begin
+      if (start_l) begin
+        sol_unmatched[0] <= !sol_pair;
+      end else if (sol_match_r) begin
+        sol_unmatched[0] <= 1'b0;
+      end
+      if (start_r) begin
+        sol_unmatched[1] <= 1'b1;
+      end else if (sol_match_l) begin
+        sol_unmatched[1] <= 1'b0;
+      end
+      row_start <= start;
+      if (start) begin
+        row_start_seq <= start_seq;
+        row_start_y <= start_row;
+        start_seq <= start_seq + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_l) begin
+      sol_unmatched_row[0] <= event_sol_row[0];
+    end
+    if (start_r) begin
+      sol_unmatched_row[1] <= event_sol_row[1];
+    end
+  end
+
+  // Rows open in each buffer pair, started and not yet claimed
+  logic [1:0]  pair_open;
+  logic [3:0]  pair_seq    [2];
+  logic [10:0] pair_row    [2];
+  logic [1:0]  pair_landed [2];
+  logic [1:0]  start_here;
+  logic [1:0]  fail_here;
+  logic [1:0]  land_here   [2];
+  logic [1:0]  born_dead;
+  logic        failed_at_start;
+  logic [1:0]  claim_now;
+  logic [1:0]  overtaken;
+  logic [1:0]  retire;
+
+  // Claimed rows
+  logic [3:0]  claim_seq [2];
+  logic [10:0] claim_row [2];
+  logic        oldest_claim;
+  logic [1:0]  release_mask;
+
+  // A front that drops a row at its sol fails it in the same cycle
+  assign failed_at_start = (failed_seen[0] && failed_seen_row[0] == row_start_y) || (failed_seen[1] && failed_seen_row[1] == row_start_y);
+
+  // Match this cycle's events against the open rows
+  for (genvar p = 0; p < 2; p++) begin : g_pair
+    assign start_here[p] = row_start && row_start_y[0] == p;
+
+    for (genvar c = 0; c < 2; c++) begin : g_camera
+      assign land_here[p][c] = landed_seen[c] && pair_open[p] && pair_row[p] == landed_seen_row[c];
+    end
+
+    assign fail_here[p] = pair_open[p] && ((failed_seen[0] && pair_row[p] == failed_seen_row[0]) || (failed_seen[1] && pair_row[p] == failed_seen_row[1]));
+    assign born_dead[p] = start_here[p] && failed_at_start;
+    assign claim_now[p] = pair_open[p] && &(pair_landed[p] | land_here[p]) && !fail_here[p] && !start_here[p] && !claimed[p];
+
+    // A row claimed in the other pair ends every older open row, which can no longer land on both cameras
+    assign overtaken[p] = claim_now[1-p] && pair_open[p] && !claim_now[p] && pair_seq[p] - pair_seq[1-p] > 4'd7;
+
+    assign retire[p] = pair_open[p] && !claim_now[p] && (start_here[p] || fail_here[p] || overtaken[p]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pair_open <= '0;
+      pair_landed[0] <= '0;
+      pair_landed[1] <= '0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        if (start_here[p]) begin
+          pair_open[p] <= !born_dead[p];
+          pair_landed[p] <= '0;
+        end else begin
+          pair_open[p] <= pair_open[p] && !claim_now[p] && !retire[p];
+          pair_landed[p] <= pair_landed[p] | land_here[p];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      if (start_here[p]) begin
+        pair_seq[p] <= row_start_seq;
+        pair_row[p] <= row_start_y;
+      end
+      if (claim_now[p]) begin
+        claim_seq[p] <= pair_seq[p];
+        claim_row[p] <= pair_row[p];
+      end
+    end
+  end
+
+  // Queue the sequence numbers of dead rows
+  logic [1:0]  retired;
+  logic [3:0]  retired_seq [2];
+  logic        died_at_start;
+  logic [3:0]  died_at_start_seq;
+  logic [15:0] dead_pending;
+  logic [15:0] dead_new;
+  logic [15:0] dead_taken;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      retired <= '0;
+      died_at_start <= 1'b0;
+    end else begin
+      retired <= retire;
+      died_at_start <= |born_dead;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    retired_seq[0] <= pair_seq[0];
+    retired_seq[1] <= pair_seq[1];
+    died_at_start_seq <= row_start_seq;
+  end
+
+  always_comb begin
+    dead_new = '0;
+    for (int p = 0; p < 2; p++) begin
+      if (retired[p]) begin
+        dead_new[retired_seq[p]] = 1'b1;
+      end
+    end
+    if (died_at_start) begin
+      dead_new[died_at_start_seq] = 1'b1;
+    end
+  end
+
+  // Report the dead rows one per cycle, looking at one sequence number in turn. A row then waits
+  // at most 16 cycles, which is far less than a row time.
+  logic [3:0] dead_scan;
+
+  always_comb begin
+    dead_taken = '0;
+    dead_taken[dead_scan] = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dead_pending <= '0;
+      dead_scan <= '0;
+      row_dead <= 1'b0;
+      row_dead_seq <= '0;
+    end else begin
+      dead_pending <= (dead_pending & ~dead_taken) | dead_new;
+      dead_scan <= dead_scan + 4'd1;
+      row_dead <= dead_pending[dead_scan];
+      row_dead_seq <= dead_scan;
+    end
+  end
+
+  // Gather state
+  logic right_due;
+  logic release_due;
+  logic release_parity;
+  logic release_armed;
+  logic release_now;
+  logic candidate_valid;
+  logic candidate_parity;
+  logic launch_left;
+  logic launch_right;
+  logic start_allowed;
+  logic lanes_ending;
+
+  assign candidate_valid = release_due ? claimed[!release_parity] : |claimed;
+  assign candidate_parity = release_due ? !release_parity : oldest_claim;
+  assign launch_left = !right_due && candidate_valid && start_allowed && hist_ready[0] && hist_ready_seq[0] == claim_seq[candidate_parity];
+  assign launch_right = right_due && start_allowed && hist_ready[1] && hist_ready_seq[1] == gather_seq;
+  assign release_now = release_armed && eye_done;
+  assign release_mask = release_now ? (release_parity ? 2'b10 : 2'b01) : 2'b00;
+
+  // Claim and release buffer pairs
+  logic [1:0] claimed_kept;
+
+  assign claimed_kept = claimed & ~release_mask;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      claimed <= '0;
+      oldest_claim <= 1'b0;
+    end else begin
+      claimed <= claimed_kept | claim_now;
+      if (claimed_kept == 2'b00) begin
+        oldest_claim <= claim_now[1];
+      end else if (!claimed_kept[oldest_claim]) begin
+        oldest_claim <= !oldest_claim;
+      end
+    end
+  end
+
+  // Step through eye L and eye R of each claimed row
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      right_due <= 1'b0;
+      release_due <= 1'b0;
+      release_parity <= 1'b0;
+      release_armed <= 1'b0;
+      gather_eye <= 1'b0;
+      gather_parity <= 1'b0;
+      gather_seq <= '0;
+      gather_row <= '0;
+    end else begin
+      if (launch_left) begin
+        right_due <= 1'b1;
+        gather_eye <= 1'b0;
+        gather_parity <= candidate_parity;
+        gather_seq <= claim_seq[candidate_parity];
+        gather_row <= claim_row[candidate_parity];
+      end else if (launch_right) begin
+        right_due <= 1'b0;
+        gather_eye <= 1'b1;
+      end
+
+      // Hold the claim until eye R's last beat has left
+      if (launch_right) begin
+        release_due <= 1'b1;
+        release_parity <= gather_parity;
+      end else if (release_now) begin
+        release_due <= 1'b0;
+      end
+      if (release_now) begin
+        release_armed <= 1'b0;
+      end else if (release_due && lanes_ending) begin
+        release_armed <= 1'b1;
+      end
+    end
+  end
+
+  // Take the frame set for the whole frame at row 0
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      gather_set <= '0;
+    end else if (launch_left && claim_row[candidate_parity] == 11'd0) begin
+      gather_set <= frame_set;
+    end
+  end
+
+  // Eye row timing
+  vse_sequencer_timer #(.LANES(LANES)) u_timer (
+    .clk           (clk),
+    .rst           (rst),
+    .launch        (launch_left || launch_right),
+    .start_allowed (start_allowed),
+    .lanes_ending  (lanes_ending),
+    .eye_start     (eye_start),
+    .gather_active (gather_active),
+    .ahead_valid   (ahead_valid),
+    .ahead_x       (ahead_x),
+    .lane_valid    (lane_valid),
+    .lane_x        (lane_x)
+  );
+
 endmodule

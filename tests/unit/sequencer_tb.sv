@@ -1,0 +1,597 @@
+// Sequencer unit test
+module sequencer_tb;
+  import vse_pkg::*;
+
+  parameter int LANES = 2;
+
+  // Eye row schedule in cycles after eye_start
+  localparam int AHEAD_FIRST = (LANES == 2) ? 8 : 0;
+  localparam int LANE_FIRST = 16;
+  localparam int LANE_LAST = (LANES == 2) ? 16 + 1023 : 16 + 2047;
+  localparam int ACTIVE_LAST = LANE_LAST + 12;
+  localparam int X_STEP = (LANES == 2) ? 2 : 1;
+  localparam int OUT_LATENCY = (LANES == 2) ? 8 : 9;
+  localparam int NO_CYCLE = -1000000;
+
+  // Cycles from a camera event to its row_dead at the latest
+  localparam int DEATH_DELAY = 22;
+
+  logic clk = 1'b0;
+
+  always #500 clk = !clk;
+
+  logic        rst = 1'b1;
+  logic        cam_sof        [2];
+  logic        cam_sol        [2];
+  logic [10:0] cam_sol_row    [2];
+  logic        cam_landed     [2];
+  logic [10:0] cam_landed_row [2];
+  logic        cam_failed     [2];
+  logic [10:0] cam_failed_row [2];
+  logic        frame_start;
+  logic [1:0]  claimed;
+  logic        row_start;
+  logic [3:0]  row_start_seq;
+  logic [10:0] row_start_y;
+  logic        row_dead;
+  logic [3:0]  row_dead_seq;
+  logic [1:0]  hist_ready;
+  logic [3:0]  hist_ready_seq [2];
+  logic        eye_done;
+  coeff_t      frame_set;
+  coeff_t      gather_set;
+  logic        gather_active;
+  logic        eye_start;
+  logic        gather_eye;
+  logic        gather_parity;
+  logic [3:0]  gather_seq;
+  logic [10:0] gather_row;
+  logic        ahead_valid;
+  logic [11:0] ahead_x;
+  logic        lane_valid;
+  logic [10:0] lane_x;
+
+  vse_sequencer #(.LANES(LANES)) dut (
+    .clk            (clk),
+    .rst            (rst),
+    .cam_sof        (cam_sof),
+    .cam_sol        (cam_sol),
+    .cam_sol_row    (cam_sol_row),
+    .cam_landed     (cam_landed),
+    .cam_landed_row (cam_landed_row),
+    .cam_failed     (cam_failed),
+    .cam_failed_row (cam_failed_row),
+    .frame_start    (frame_start),
+    .claimed        (claimed),
+    .row_start      (row_start),
+    .row_start_seq  (row_start_seq),
+    .row_start_y    (row_start_y),
+    .row_dead       (row_dead),
+    .row_dead_seq   (row_dead_seq),
+    .hist_ready     (hist_ready),
+    .hist_ready_seq (hist_ready_seq),
+    .eye_done       (eye_done),
+    .frame_set      (frame_set),
+    .gather_set     (gather_set),
+    .gather_active  (gather_active),
+    .eye_start      (eye_start),
+    .gather_eye     (gather_eye),
+    .gather_parity  (gather_parity),
+    .gather_seq     (gather_seq),
+    .gather_row     (gather_row),
+    .ahead_valid    (ahead_valid),
+    .ahead_x        (ahead_x),
+    .lane_valid     (lane_valid),
+    .lane_x         (lane_x)
+  );
+
+  // Checks
+  int passed = 0;
+  int failed = 0;
+
+  function automatic void check(string what, longint got, longint want);
+    if (got == want) begin
+      passed++;
+    end else begin
+      failed++;
+      $display("sequencer: FAIL %s: got %0d, expected %0d", what, got, want);
+    end
+  endfunction
+
+  function automatic void check_set(string what, coeff_t got, coeff_t want);
+    if (got === want) begin
+      passed++;
+    end else begin
+      failed++;
+      $display("sequencer: FAIL %s: got %0h, expected %0h", what, got, want);
+    end
+  endfunction
+
+  // Watch every cycle against the schedule
+  typedef struct packed {
+    logic [31:0] cycle;
+    logic        eye;
+    logic        parity;
+    logic [3:0]  seq;
+    logic [10:0] row;
+  } eye_record_t;
+
+  int          cycle = 0;
+  int          last_start = NO_CYCLE;
+  int          previous_start = NO_CYCLE;
+  int          done_at = NO_CYCLE;
+  int          schedule_errors = 0;
+  int          schedule_cycles = 0;
+  logic [1:0]  ready_before = '0;
+  logic [3:0]  ready_seq_before [2];
+  eye_record_t eyes [$];
+  logic [14:0] starts [$];
+  logic [3:0]  deaths [$];
+
+  function automatic void schedule_error(string what, longint got, longint want);
+    schedule_errors++;
+    if (schedule_errors <= 10) begin
+      $display("sequencer: FAIL cycle %0d: %s is %0d, expected %0d", cycle, what, got, want);
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    int  since;
+    bit  want_ahead;
+    bit  want_lane;
+    bit  want_active;
+
+    if (rst) begin
+      last_start = NO_CYCLE;
+      previous_start = NO_CYCLE;
+      done_at = NO_CYCLE;
+    end else begin
+      if (eye_start) begin
+        if (cycle - (last_start + LANE_LAST) < 8) begin
+          schedule_error("gap after the last lane cycle", cycle - (last_start + LANE_LAST), 8);
+        end
+        if (!ready_before[gather_eye] || ready_seq_before[gather_eye] != gather_seq) begin
+          schedule_error("history ready before eye_start", 0, 1);
+        end
+        previous_start = last_start;
+        last_start = cycle;
+        eyes.push_back('{cycle: cycle, eye: gather_eye, parity: gather_parity, seq: gather_seq, row: gather_row});
+      end
+
+      since = cycle - last_start;
+      want_ahead = since >= AHEAD_FIRST && since <= LANE_LAST;
+      want_lane = since >= LANE_FIRST && since <= LANE_LAST;
+      want_active = since <= ACTIVE_LAST || cycle - previous_start <= ACTIVE_LAST;
+      schedule_cycles++;
+      if (ahead_valid != want_ahead) begin
+        schedule_error("ahead_valid", ahead_valid, want_ahead);
+      end
+      if (want_ahead && ahead_x != 12'((since - AHEAD_FIRST) * X_STEP)) begin
+        schedule_error("ahead_x", ahead_x, (since - AHEAD_FIRST) * X_STEP);
+      end
+      if (lane_valid != want_lane) begin
+        schedule_error("lane_valid", lane_valid, want_lane);
+      end
+      if (want_lane && lane_x != 11'((since - LANE_FIRST) * X_STEP)) begin
+        schedule_error("lane_x", lane_x, (since - LANE_FIRST) * X_STEP);
+      end
+      if (gather_active != want_active) begin
+        schedule_error("gather_active", gather_active, want_active);
+      end
+
+      // Model the output: the last beat of the eye row leaves OUT_LATENCY cycles after its lanes
+      if (lane_valid && since == LANE_LAST) begin
+        done_at = cycle + OUT_LATENCY;
+      end
+      if (row_start) begin
+        starts.push_back({row_start_seq, row_start_y});
+      end
+      if (row_dead) begin
+        deaths.push_back(row_dead_seq);
+      end
+    end
+    ready_before = hist_ready;
+    ready_seq_before = hist_ready_seq;
+    cycle++;
+  end
+
+  always @(posedge clk) begin
+    #1;
+    eye_done = cycle == done_at;
+  end
+
+  // Step one cycle and clear the event pulses
+  task automatic next_cycle();
+    @(posedge clk);
+    #2;
+    for (int c = 0; c < 2; c++) begin
+      cam_sof[c] = 1'b0;
+      cam_sol[c] = 1'b0;
+      cam_landed[c] = 1'b0;
+      cam_failed[c] = 1'b0;
+    end
+    #1;
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) next_cycle();
+  endtask
+
+  task automatic sol(input int camera, input int row, input bit first_of_frame = 1'b0);
+    cam_sol[camera] = 1'b1;
+    cam_sof[camera] = first_of_frame;
+    cam_sol_row[camera] = 11'(row);
+  endtask
+
+  task automatic landed(input int camera, input int row);
+    cam_landed[camera] = 1'b1;
+    cam_landed_row[camera] = 11'(row);
+  endtask
+
+  task automatic failed_row(input int camera, input int row);
+    cam_failed[camera] = 1'b1;
+    cam_failed_row[camera] = 11'(row);
+  endtask
+
+  task automatic wait_for_eye_start(input int limit, output int start_cycle);
+    start_cycle = NO_CYCLE;
+    for (int i = 0; i < limit; i++) begin
+      next_cycle();
+      if (eye_start) begin
+        start_cycle = cycle;
+        return;
+      end
+    end
+    failed++;
+    $display("sequencer: FAIL no eye_start within %0d cycles", limit);
+  endtask
+
+  // Eye L's eye_done can follow eye R's eye_start with one lane, and must not release the pair
+  task automatic wait_for_release(input int parity, input int limit);
+    for (int i = 0; i < limit; i++) begin
+      next_cycle();
+      if (eye_done && cycle < last_start + LANE_LAST) begin
+        next_cycle();
+        check("claim held after eye L's eye_done", 64'(claimed[parity]), 1);
+      end else if (eye_done) begin
+        check("claim held in the eye_done cycle", 64'(claimed[parity]), 1);
+        next_cycle();
+        check("claim released after eye R's eye_done", 64'(claimed[parity]), 0);
+        return;
+      end
+    end
+    failed++;
+    $display("sequencer: FAIL no release of pair %0d within %0d cycles", parity, limit);
+  endtask
+
+  task automatic expect_row_start(input int seq, input int row, input string what);
+    check({what, ": row_start"}, 64'(row_start), 1);
+    check({what, ": row_start_seq"}, 64'(row_start_seq), 64'(seq));
+    check({what, ": row_start_y"}, 64'(row_start_y), 64'(row));
+  endtask
+
+  // Run one claimed row through both eyes with its history rows ready
+  task automatic gather_row_now(input int seq, input int row, input int parity, input string what);
+    int left_start;
+    int right_start;
+    hist_ready = 2'b11;
+    hist_ready_seq[0] = 4'(seq);
+    hist_ready_seq[1] = 4'(seq);
+    wait_for_eye_start(100, left_start);
+    check({what, ": eye L gather_eye"}, 64'(gather_eye), 0);
+    check({what, ": eye L gather_row"}, 64'(gather_row), 64'(row));
+    check({what, ": eye L gather_seq"}, 64'(gather_seq), 64'(seq));
+    check({what, ": eye L gather_parity"}, 64'(gather_parity), 64'(parity));
+    wait_for_eye_start(LANE_LAST + 100, right_start);
+    check({what, ": eye R gather_eye"}, 64'(gather_eye), 1);
+    check({what, ": eye R 8 cycles after eye L's lanes"}, 64'(right_start), 64'(left_start + LANE_LAST + 8));
+    wait_for_release(parity, LANE_LAST + 100);
+  endtask
+
+  // Coefficient sets that differ in every field
+  function automatic coeff_t make_set(input logic [7:0] seed);
+    coeff_t set;
+    set.gain_ll = seed;
+    set.gain_lr = seed + 8'd1;
+    set.gain_rl = seed + 8'd2;
+    set.gain_rr = seed + 8'd3;
+    set.hist_scale_l = seed[5:0];
+    set.hist_scale_r = ~seed[5:0];
+    set.hist_offset_l = {seed[3:0], seed};
+    set.hist_offset_r = {seed, seed[3:0]};
+    set.hist_row_offset_l = {4'hA, seed};
+    set.hist_row_offset_r = {seed, 4'h5};
+    set.edge_threshold = ~seed;
+    set.merge_threshold = seed ^ 8'h5A;
+    set.history_enable = seed[0];
+    return set;
+  endfunction
+
+  int left_start;
+  int right_start;
+  int ready_cycle;
+  int eye_count;
+
+  initial begin
+    coeff_t set_a;
+    coeff_t set_b;
+    coeff_t set_c;
+
+    set_a = make_set(8'h31);
+    set_b = make_set(8'hC6);
+    set_c = make_set(8'h7B);
+    for (int c = 0; c < 2; c++) begin
+      cam_sof[c] = 1'b0;
+      cam_sol[c] = 1'b0;
+      cam_sol_row[c] = '0;
+      cam_landed[c] = 1'b0;
+      cam_landed_row[c] = '0;
+      cam_failed[c] = 1'b0;
+      cam_failed_row[c] = '0;
+      hist_ready_seq[c] = '0;
+      ready_seq_before[c] = '0;
+    end
+    hist_ready = '0;
+    frame_set = '0;
+    eye_done = 1'b0;
+
+    $display("sequencer: LANES=%0d, reset", LANES);
+    wait_cycles(5);
+    rst = 1'b0;
+    next_cycle();
+    check("claimed after reset", 64'(claimed), 0);
+    check("gather_active after reset", 64'(gather_active), 0);
+    check("lane_valid after reset", 64'(lane_valid), 0);
+    check("ahead_valid after reset", 64'(ahead_valid), 0);
+    check_set("gather_set after reset", gather_set, '0);
+
+    $display("sequencer: frame start and row start");
+    frame_set = set_a;
+    sol(0, 0, 1'b1);
+    #1;
+    check("frame_start at camera L's sof", 64'(frame_start), 1);
+    next_cycle();
+    next_cycle();
+    expect_row_start(0, 0, "row 0 on camera L");
+    check("frame_start after the sof cycle", 64'(frame_start), 0);
+    wait_cycles(40);
+    sol(1, 0, 1'b1);
+    #1;
+    check("no frame_start at the matching sof", 64'(frame_start), 0);
+    next_cycle();
+    next_cycle();
+    check("no row_start at camera R's sol of row 0", 64'(row_start), 0);
+
+    $display("sequencer: claim of row 0");
+    wait_cycles(100);
+    landed(0, 0);
+    next_cycle();
+    wait_cycles(20);
+    check("no claim with one camera landed", 64'(claimed), 0);
+    landed(1, 0);
+    wait_cycles(3);
+    check("claim when both cameras landed row 0", 64'(claimed), 2'b01);
+
+    $display("sequencer: eye L waits for its own history row");
+    hist_ready = 2'b11;
+    hist_ready_seq[0] = 4'd9;
+    hist_ready_seq[1] = 4'd0;
+    wait_cycles(30);
+    check("no eye_start with another row's history", 64'(eyes.size()), 0);
+    frame_set = set_b;
+    hist_ready_seq[0] = 4'd0;
+    ready_cycle = cycle;
+    wait_for_eye_start(10, left_start);
+    check("eye L starts the cycle after its history row is ready", 64'(left_start), 64'(ready_cycle + 1));
+    check("eye L of row 0: gather_eye", 64'(gather_eye), 0);
+    check("eye L of row 0: gather_parity", 64'(gather_parity), 0);
+    check("eye L of row 0: gather_seq", 64'(gather_seq), 0);
+    check("eye L of row 0: gather_row", 64'(gather_row), 0);
+    check_set("gather_set loads at eye L of row 0", gather_set, set_b);
+    frame_set = set_c;
+    next_cycle();
+    check_set("gather_set holds after eye_start", gather_set, set_b);
+
+    $display("sequencer: next row lands while row 0 is gathered");
+    wait_cycles(200);
+    sol(0, 1);
+    next_cycle();
+    next_cycle();
+    expect_row_start(1, 1, "row 1");
+    wait_cycles(30);
+    sol(1, 1);
+    next_cycle();
+    next_cycle();
+    check("no row_start at camera R's sol of row 1", 64'(row_start), 0);
+    wait_cycles(300);
+    landed(0, 1);
+    next_cycle();
+    landed(1, 1);
+    wait_cycles(3);
+    check("both pairs claimed", 64'(claimed), 2'b11);
+
+    $display("sequencer: row dropped in a claimed pair");
+    wait_cycles(50);
+    sol(0, 2);
+    failed_row(0, 2);
+    next_cycle();
+    next_cycle();
+    expect_row_start(2, 2, "row 2");
+    wait_cycles(40);
+    sol(1, 2);
+    failed_row(1, 2);
+    next_cycle();
+    wait_cycles(DEATH_DELAY);
+    check("one row_dead for the dropped row", 64'(deaths.size()), 1);
+    if (deaths.size() == 1) begin
+      check("row_dead_seq of the dropped row", 64'(deaths[0]), 2);
+    end
+
+    $display("sequencer: eye R of row 0 and release");
+    wait_for_eye_start(LANE_LAST + 100, right_start);
+    check("eye R 8 cycles after eye L's last lane cycle", 64'(right_start), 64'(left_start + LANE_LAST + 8));
+    check("eye R of row 0: gather_eye", 64'(gather_eye), 1);
+    check("eye R of row 0: gather_seq", 64'(gather_seq), 0);
+    check_set("gather_set holds through eye R", gather_set, set_b);
+    wait_for_release(0, LANE_LAST + 100);
+
+    $display("sequencer: row 1 waits for its history rows");
+    eye_count = eyes.size();
+    wait_cycles(40);
+    check("no eye_start before row 1's history row", 64'(eyes.size()), 64'(eye_count));
+    hist_ready_seq[0] = 4'd1;
+    ready_cycle = cycle;
+    wait_for_eye_start(10, left_start);
+    check("eye L of row 1 the cycle after its history row", 64'(left_start), 64'(ready_cycle + 1));
+    check("eye L of row 1: gather_parity", 64'(gather_parity), 1);
+    check("eye L of row 1: gather_seq", 64'(gather_seq), 1);
+    check("eye L of row 1: gather_row", 64'(gather_row), 1);
+    check_set("gather_set holds for row 1", gather_set, set_b);
+    wait_cycles(LANE_LAST + 30);
+    check("no eye R before its history row", 64'(eyes.size()), 64'(eye_count + 1));
+    hist_ready_seq[1] = 4'd1;
+    ready_cycle = cycle;
+    wait_for_eye_start(10, right_start);
+    check("eye R of row 1 the cycle after its history row", 64'(right_start), 64'(ready_cycle + 1));
+    wait_for_release(1, LANE_LAST + 100);
+
+    $display("sequencer: row dead on a camera failure");
+    sol(0, 3);
+    next_cycle();
+    next_cycle();
+    expect_row_start(3, 3, "row 3");
+    wait_cycles(20);
+    sol(1, 3);
+    next_cycle();
+    wait_cycles(200);
+    landed(0, 3);
+    next_cycle();
+    wait_cycles(10);
+    failed_row(1, 3);
+    next_cycle();
+    wait_cycles(DEATH_DELAY);
+    check("row_dead after camera R failed row 3", 64'(deaths.size()), 2);
+    if (deaths.size() == 2) begin
+      check("row_dead_seq of row 3", 64'(deaths[1]), 3);
+    end
+    check("nothing claimed after a failed row", 64'(claimed), 0);
+
+    $display("sequencer: older row dead when a newer row is claimed");
+    sol(0, 4);
+    next_cycle();
+    wait_cycles(20);
+    sol(1, 4);
+    next_cycle();
+    wait_cycles(200);
+    landed(0, 4);
+    next_cycle();
+    wait_cycles(100);
+    sol(0, 5);
+    sol(1, 5);
+    next_cycle();
+    next_cycle();
+    expect_row_start(5, 5, "row 5 on both cameras at once");
+    next_cycle();
+    check("one row_start for two sols in one cycle", 64'(row_start), 0);
+    wait_cycles(200);
+    landed(0, 5);
+    landed(1, 5);
+    wait_cycles(3);
+    check("row 5 claimed", 64'(claimed), 2'b10);
+    wait_cycles(DEATH_DELAY);
+    check("row_dead for row 4", 64'(deaths.size()), 3);
+    if (deaths.size() == 3) begin
+      check("row_dead_seq of row 4", 64'(deaths[2]), 4);
+    end
+    gather_row_now(5, 5, 1, "row 5");
+
+    $display("sequencer: next frame with both sofs in one cycle and two rows queued");
+    frame_set = set_c;
+    hist_ready = 2'b00;
+    sol(0, 0, 1'b1);
+    sol(1, 0, 1'b1);
+    #1;
+    check("frame_start for two sofs in one cycle", 64'(frame_start), 1);
+    next_cycle();
+    next_cycle();
+    expect_row_start(6, 0, "row 0 of frame 2");
+    check("frame_start only in the sof cycle", 64'(frame_start), 0);
+    next_cycle();
+    check("one row_start for row 0 of frame 2", 64'(row_start), 0);
+    frame_set = set_a;
+    wait_cycles(100);
+    sol(0, 1);
+    next_cycle();
+    next_cycle();
+    expect_row_start(7, 1, "row 1 of frame 2");
+    sol(1, 1);
+    wait_cycles(100);
+    landed(0, 0);
+    landed(1, 0);
+    next_cycle();
+    wait_cycles(50);
+    landed(1, 1);
+    next_cycle();
+    landed(0, 1);
+    wait_cycles(3);
+    check("both rows of frame 2 claimed", 64'(claimed), 2'b11);
+    frame_set = set_c;
+    gather_row_now(6, 0, 0, "row 0 of frame 2");
+    check_set("gather_set loads at row 0 of frame 2", gather_set, set_c);
+    frame_set = set_a;
+    gather_row_now(7, 1, 1, "row 1 of frame 2");
+    check_set("gather_set holds for row 1 of frame 2", gather_set, set_c);
+
+    $display("sequencer: compute reset in mid-gather");
+    sol(0, 2);
+    sol(1, 2);
+    next_cycle();
+    wait_cycles(10);
+    landed(0, 2);
+    landed(1, 2);
+    next_cycle();
+    hist_ready_seq[0] = 4'd8;
+    wait_for_eye_start(10, left_start);
+    wait_cycles(100);
+    rst = 1'b1;
+    next_cycle();
+    check("claimed in reset", 64'(claimed), 0);
+    check("gather_active in reset", 64'(gather_active), 0);
+    check("lane_valid in reset", 64'(lane_valid), 0);
+    check("ahead_valid in reset", 64'(ahead_valid), 0);
+    check_set("gather_set in reset", gather_set, '0);
+    wait_cycles(3);
+    rst = 1'b0;
+    hist_ready = 2'b00;
+    sol(1, 0, 1'b1);
+    #1;
+    check("frame_start in the first cycle after reset", 64'(frame_start), 1);
+    next_cycle();
+    next_cycle();
+    expect_row_start(0, 0, "row 0 after reset");
+    sol(0, 0, 1'b1);
+    next_cycle();
+    wait_cycles(50);
+    landed(0, 0);
+    landed(1, 0);
+    next_cycle();
+    gather_row_now(0, 0, 0, "row 0 after reset");
+
+    wait_cycles(20);
+    check("schedule errors", 64'(schedule_errors), 0);
+    passed += schedule_cycles - schedule_errors;
+    $display("sequencer: %0d cycles checked against the schedule, %0d eye rows", schedule_cycles, eyes.size());
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0) begin
+      $fatal(1, "sequencer: unit test failed");
+    end
+    $finish;
+  end
+
+  // Stop a hung run
+  initial begin
+    #100ms;
+    $fatal(1, "sequencer: time-out");
+  end
+
+endmodule
