@@ -50,4 +50,180 @@ module vse_history
   output logic         err_late,
   output logic         err_stray
 );
+
+  // Register the stream at the port
+  logic        beat_valid;
+  logic        beat_sol;
+  logic [59:0] beat_data;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_sol <= in_sol;
+    beat_data <= in_data;
+  end
+
+  // Take the eye row settings at eye_start
+  logic        prime;
+  logic        row_right;
+  logic        row_sof;
+  logic [5:0]  start_scale;
+  logic [11:0] start_offset;
+
+  assign start_scale = gather_eye ? gather_set.hist_scale_r : gather_set.hist_scale_l;
+  assign start_offset = gather_eye ? gather_set.hist_offset_r : gather_set.hist_offset_l;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      prime <= 1'b0;
+      row_right <= 1'b0;
+      row_sof <= 1'b0;
+    end else begin
+      prime <= eye_start;
+      if (eye_start) begin
+        row_right <= gather_eye;
+        row_sof <= !gather_eye && gather_row == 11'd0;
+      end
+    end
+  end
+
+  // Request history rows
+  logic       accepted;
+  logic       accepted_eye;
+  logic [3:0] accepted_seq;
+  logic       stream_busy;
+  logic       close;
+  logic       close_eye;
+  logic [3:0] close_seq;
+  logic       close_complete;
+  logic       history_on;
+
+  vse_history_requester u_requester (
+    .clk            (clk),
+    .rst            (rst),
+    .row_start      (row_start),
+    .row_start_seq  (row_start_seq),
+    .row_start_y    (row_start_y),
+    .row_offset_l   (frame_set.hist_row_offset_l),
+    .row_offset_r   (frame_set.hist_row_offset_r),
+    .history_enable (frame_set.history_enable),
+    .row_dead       (row_dead),
+    .row_dead_seq   (row_dead_seq),
+    .req_valid      (req_valid),
+    .req_ready      (req_ready),
+    .req_eye        (req_eye),
+    .req_row        (req_row),
+    .accepted       (accepted),
+    .accepted_eye   (accepted_eye),
+    .accepted_seq   (accepted_seq),
+    .stream_busy    (stream_busy),
+    .close          (close),
+    .close_eye      (close_eye),
+    .close_seq      (close_seq),
+    .close_complete (close_complete),
+    .eye_start      (eye_start),
+    .gather_eye     (gather_eye),
+    .gather_seq     (gather_seq),
+    .eye_done       (eye_done),
+    .history_on     (history_on),
+    .hist_ready     (hist_ready),
+    .hist_ready_seq (hist_ready_seq)
+  );
+
+  // Pack the stream into the eye buffers
+  vse_history_stream u_stream (
+    .clk            (clk),
+    .rst            (rst),
+    .in_valid       (beat_valid),
+    .in_sol         (beat_sol),
+    .in_data        (beat_data),
+    .accepted       (accepted),
+    .accepted_eye   (accepted_eye),
+    .accepted_seq   (accepted_seq),
+    .busy           (stream_busy),
+    .close          (close),
+    .close_eye      (close_eye),
+    .close_seq      (close_seq),
+    .close_complete (close_complete),
+    .buf_wr_en      (buf_wr_en),
+    .buf_wr_addr    (buf_wr_addr),
+    .buf_wr_data    (buf_wr_data),
+    .err_short      (err_short),
+    .err_long       (err_long),
+    .err_late       (err_late),
+    .err_stray      (err_stray)
+  );
+
+  // Load the history window
+  logic        stage3_valid;
+  logic [7:0]  stage3_base [LANES];
+  logic [29:0] pixels [48];
+
+  vse_history_window u_window (
+    .clk           (clk),
+    .rst           (rst),
+    .scan_en       (scan_en),
+    .gather_active (gather_active),
+    .eye_start     (eye_start),
+    .start_offset  (start_offset),
+    .prime         (prime),
+    .history_on    (history_on),
+    .row_eye       (row_right),
+    .stage3_valid  (stage3_valid),
+    .stage3_base   (stage3_base[0]),
+    .buf_rd_en     (buf_rd_en),
+    .buf_rd_addr   (buf_rd_addr),
+    .buf_rd_data   (buf_rd_data),
+    .pixels        (pixels)
+  );
+
+  // Run the lanes
+  logic [29:0] result [LANES];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    vse_history_lane #(.LANE(lane)) u_lane (
+      .clk              (clk),
+      .rst              (rst),
+      .scan_en          (scan_en),
+      .gather_active    (gather_active),
+      .eye_start        (eye_start),
+      .start_scale      (start_scale),
+      .start_offset     (start_offset),
+      .lane_x           (lane_x),
+      .history_on       (history_on),
+      .stage2_hist_disp (stage2_hist_disp[lane]),
+      .stage6_color     (stage6_color[lane]),
+      .stage6_hole      (stage6_hole[lane]),
+      .pixels           (pixels),
+      .stage3_base      (stage3_base[lane]),
+      .result           (result[lane])
+    );
+  end
+
+  // Drive the eye output
+  vse_output #(.LANES(LANES)) u_output (
+    .clk           (clk),
+    .rst           (rst),
+    .scan_en       (scan_en),
+    .gather_active (gather_active),
+    .lane_valid    (lane_valid),
+    .lane_x        (lane_x),
+    .row_right     (row_right),
+    .row_sof       (row_sof),
+    .result        (result),
+    .stage3_valid  (stage3_valid),
+    .out_valid     (out_valid),
+    .out_right     (out_right),
+    .out_sol       (out_sol),
+    .out_sof       (out_sof),
+    .out_data      (out_data),
+    .eye_done      (eye_done)
+  );
+
 endmodule
