@@ -5,7 +5,7 @@ set -euo pipefail
 cd "$(dirname "$0")/../.."
 
 build=${CAM_GATHER_BUILD:-build/tests/unit/cam_gather}
-stubs=${VSE_STUBS:-/var/cache/vse/stubs}
+stubs=${VSE_STUBS:-tests/models}
 cell=$stubs/ICGx2_ASAP7_75t_L.sv
 
 if [ ! -f "$cell" ]; then

@@ -6,7 +6,7 @@ cd "$(dirname "$0")/../.."
 
 build=${HISTORY_BUILD:-build/tests/unit/history}
 rtl=${RTL_DIR:-rtl}
-stubs=${VSE_STUBS:-/var/cache/vse/stubs}
+stubs=${VSE_STUBS:-tests/models}
 seed=${SEED:-1}
 
 # The macros and the clock-gate cell need simulation models from outside the repository

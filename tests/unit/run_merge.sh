@@ -5,7 +5,7 @@ set -euo pipefail
 cd "$(dirname "$0")/../.."
 
 build=${MERGE_BUILD:-build/tests/unit/merge}
-stubs=${VSE_STUBS:-/var/cache/vse/stubs}
+stubs=${VSE_STUBS:-tests/models}
 
 if [ ! -f "$stubs/ICGx2_ASAP7_75t_L.sv" ]; then
   echo "merge: no clock-gate cell model in $stubs" >&2
