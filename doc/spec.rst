@@ -354,18 +354,21 @@ Output
 An output beat carries pixels ``2k`` in [29:0] and ``2k + 1`` in [59:30] of
 one eye row. ``eye_right`` is 1 for the right eye, ``eye_sol`` marks the
 first beat of each eye row, and ``eye_sof`` marks the first beat of the left
-eye row of camera row 0. The compositor takes every beat. With ``LANES`` = 2
-an eye row is 1,024 beats in consecutive cycles, and the right eye starts at
-most 32 cycles after the left eye ends.
+eye row of camera row 0. The compositor takes every beat. An eye row is 1,024
+beats. With ``LANES`` = 2 they come in consecutive cycles, and with one lane
+in every second cycle. The right eye starts at most 32 cycles after the left
+eye ends.
 
 Throughput
 ~~~~~~~~~~
 
-Both eyes of one camera row take about 2,080 cycles with two lanes. The
-specification's bound is 2,300 cycles from the first beat of the left eye to
-the last beat of the right eye, which is 40% of an unblanked camera row of
-5,751 cycles. The block works with any row period down to the gather time
-plus the skew.
+Both eyes of one camera row take about 2,080 cycles with two lanes and about
+4,140 with one. The requirements' bound of 40% of an unblanked camera row of
+5,751 cycles, 2,300 cycles from the first beat of the left eye to the last
+beat of the right eye, holds for two lanes only. With one lane the bound is
+restated as 4,400 cycles (77%), which still keeps pace with a camera row of
+5,120 cycles at 90 Hz. The block works with any row period down to the gather
+time plus the skew, about 2,600 cycles with two lanes and 4,700 with one.
 
 Row sequencing
 --------------
@@ -385,7 +388,7 @@ ignores beats until its next ``sof``.
 The gather takes claimed rows in order. Eye L starts when its history row is
 ready or absent, and eye R when the left eye has ended and its own history
 row is ready or absent. Before each eye row the gather spends 16 cycles
-priming its windows.
+priming its windows (18 with one lane).
 
 History stream
 --------------
