@@ -26,7 +26,7 @@ Bench runs are named by their ``+test`` argument.
      - Each warp takes its gains at its own camera's ``sof``, the gather
        takes its set when row 0's gather starts, and the requester keeps the
        set of the row that it asks for.
-     - bench run ``test=sets``: a commit every frame, skewed cameras and no
+     - bench run ``test=sets_follow_rows``: a commit every frame, skewed cameras and no
        blanking rows, compared row by row with the model, row 0 and the last
        row included
    * - DR-2
@@ -38,7 +38,7 @@ Bench runs are named by their ``+test`` argument.
        stray beats are dropped, each eye waits for its own row, a short,
        long or late row is absent with a sticky flag, and both valids fall
        with ``rst_n``.
-     - bench runs ``test=history_errors`` (short, long, unrequested and late
+     - bench runs ``test=history_stream`` (short, long, unrequested and late
        rows) and ``test=compute_reset`` (reset in mid-stream, then a request
        in the first cycle after it)
    * - DR-3
@@ -77,7 +77,7 @@ Bench runs are named by their ``+test`` argument.
      - Both pixels' codes are read in one cycle, the skew is limited to 512
        cycles, and one lane would restate the throughput bound before RTL
        freeze.
-     - bench run ``test=min_period`` (shortest row period, 512 cycles of
+     - bench run ``test=shortest_period`` (shortest row period, 512 cycles of
        skew) and the latency script on the chosen ``LANES``
    * - DR-7
      - At stage 2 the hole at pixel 100 needs merged codes up to pixel 116,
