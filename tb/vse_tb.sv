@@ -65,6 +65,27 @@ module vse_tb;
   bit          report_figure = 1'b0;
   bit          drops_allowed = 1'b0;
   bit          check_eye_gap = 1'b1;
+  bit          check_row_cycles = 1'b0;
+
+  // Lane count, 0 until the first eye row has shown it
+  int lanes = 0;
+
+  function automatic int beat_spacing();
+    return (lanes == 2) ? 1 : 2;
+  endfunction
+
+  // Cycles for both eyes of a row, and the shortest row period at 512 cycles of skew
+  function automatic int eye_pair_cycles();
+    return (lanes == 2) ? 2080 : 4140;
+  endfunction
+
+  function automatic int shortest_period();
+    return (lanes == 2) ? 2600 : 4700;
+  endfunction
+
+  function automatic int row_cycles_bound();
+    return (lanes == 2) ? 2300 : 4400;
+  endfunction
 
   // Progress and errors
   int cycle = 0;
@@ -153,6 +174,7 @@ module vse_tb;
   int       length_errors_expected = 0;
   int       frames_started = 0;
   int       next_frame_id = 0;
+  int       frame_base = 0;
 
   function automatic void expect_flag(input int index, input bit certain);
     if (certain) flags_expected[index] = 1'b1;
@@ -727,9 +749,11 @@ module vse_tb;
   int      bad_count [2];
   int      bad_x [2][4];
   pixel_t  bad_got [2][4];
+  int      out_last_cycle = 0;
   int      left_first_cycle = 0;
   int      left_last_cycle = 0;
   int      row_cycles_max = 0;
+  int      right_gap_max = 0;
   int      eye_rows_checked = 0;
   pixel_t  received [W];
   event    judge_now;
@@ -795,6 +819,7 @@ module vse_tb;
 
   function automatic void begin_eye_row();
     int ready;
+    int gap;
 
     out_active = 1'b1;
     out_beat   = 0;
@@ -825,9 +850,13 @@ module vse_tb;
       if (eye_sof) fail("eye_sof on a right eye row");
       ready = history_ready_cycle(out_entry.frame, out_entry.row, 1, (frame_choice[out_entry.frame] >= 0) ?
                                   frame_choice[out_entry.frame] : 0);
-      if (check_eye_gap && ready < left_last_cycle - 8 && cycle - left_last_cycle - 1 > 32)
+
+      // Count the gap from the end of the left eye's last beat slot
+      gap = cycle - left_first_cycle - HIST_BEATS * beat_spacing();
+      if (gap > right_gap_max) right_gap_max = gap;
+      if (check_eye_gap && ready < left_last_cycle - 8 && gap > 32)
         fail($sformatf("right eye of frame %0d row %0d starts %0d cycles after the left eye ended",
-                       out_entry.frame, out_entry.row, cycle - left_last_cycle - 1));
+                       out_entry.frame, out_entry.row, gap));
     end
 
     // History must be complete before its eye row starts
@@ -931,6 +960,10 @@ module vse_tb;
     end
   end
 
+  // Check the beat spacing of every eye row
+  //
+  // The first eye row after the start sets the lane count: its second beat
+  // in the next cycle means two lanes, in the cycle after that one lane.
   always @(posedge clk) begin : outputs
     if (!rst_n || released_edges < 2) begin
       if (reset_checks && (eye_valid || hist_req_valid))
@@ -939,10 +972,19 @@ module vse_tb;
       out_active    = 1'b0;
       right_pending = 1'b0;
     end else if (eye_valid) begin
-      if (!out_active) begin_eye_row();
+      if (!out_active) begin
+        begin_eye_row();
+      end else if (lanes == 0) begin
+        lanes = (cycle - out_last_cycle == 1) ? 2 : 1;
+        note($sformatf("the design has %0d lane(s): beats come %0d cycle(s) apart", lanes, beat_spacing()));
+      end else if (cycle - out_last_cycle != beat_spacing()) begin
+        fail($sformatf("beat %0d of an eye row comes %0d cycles after the previous one, expected %0d", out_beat,
+                       cycle - out_last_cycle, beat_spacing()));
+      end
+      out_last_cycle = cycle;
       check_beat();
       if (out_beat == HIST_BEATS) end_eye_row();
-    end else if (out_active) begin
+    end else if (out_active && cycle - out_last_cycle >= ((lanes == 0) ? 2 : beat_spacing())) begin
       fail($sformatf("eye_valid drops at beat %0d of an eye row", out_beat));
       out_active = 1'b0;
     end
@@ -978,8 +1020,9 @@ module vse_tb;
     while (cycle < target) @(posedge clk);
   endtask
 
+  // Wait until the run's own frames have started, the opening frame aside
   task automatic wait_frames(input int count);
-    while (next_frame_id < count) @(posedge clk);
+    while (next_frame_id < frame_base + count) @(posedge clk);
   endtask
 
   // Send one burst and the idle cycle that ends it
@@ -1242,6 +1285,7 @@ module vse_tb;
     clk_wait(1500);
     program_set(random_set(mix(seed, 3), SET_MILD), "a set for the next frame");
     report_figure = 1'b1;
+    check_row_cycles = 1'b1;
   endtask
 
   task automatic run_sets_follow_rows();
@@ -1249,14 +1293,18 @@ module vse_tb;
     int       period;
     coeff_m_t sets [4];
 
-    period = 2600;
+    period = shortest_period();
     for (int i = 0; i < 4; i++)
       sets[i] = history_set(10 + i, SET_FULL, int'(draw(3)) - 1, int'(draw(3)) - 1);
     program_set(sets[0], "the set of frame 0");
 
     // Camera L leads, and camera R's last row of frame 0 runs past L's next sof
+    //
+    // Valid gaps stretch that row to about period - 256 cycles, so that it ends
+    // after L's next sof (period - 512 cycles after the row starts) and before
+    // R's own next row (period - 16).
     start = plan_frame(cycle + 64, 2, period, 0, 512, ROW_SCENE);
-    shape_row(1, 0, W, 25, 1024);
+    shape_row(1, 0, W, 100 - 100 * W / (period - 256), 1);
     start = plan_frame(start, 2, period, 0, 512, ROW_SCENE);
 
     // Camera R leads from frame 2 on
@@ -1288,7 +1336,7 @@ module vse_tb;
     hist_plans.push_back('{kind: HIST_LATE,   ready_delay: 0, start_delay: 0});
     hist_plans.push_back('{kind: HIST_NORMAL, ready_delay: 0, start_delay: 2});
     hist_plans.push_back('{kind: HIST_PRESOL, ready_delay: 0, start_delay: 2});
-    start = plan_frame(cycle + 64, 4, 3000, 0, 256, ROW_SCENE);
+    start = plan_frame(cycle + 64, 4, shortest_period() + 400, 0, 256, ROW_SCENE);
 
     while (jobs_done < 3) @(posedge clk);
     ring_wait(STATUS_LAG + 2);
@@ -1307,16 +1355,18 @@ module vse_tb;
     int       frame;
     coeff_m_t sets [3];
 
-    period = 2600;
+    period = shortest_period();
     sets[0] = history_set(30, SET_MILD, 0, 0);
     sets[1] = history_set(31, SET_MILD, 0, 0);
     sets[2] = history_set(32, SET_MILD, 0, 0);
     program_set(sets[0], "the set of frame 0");
-    void'(plan_frame(cycle + 64, 4, period, 0, 256, ROW_SCENE));
+    start = cycle + 64;
+    void'(plan_frame(start, 4, period, 0, 256, ROW_SCENE));
     write_set(sets[1]);
 
-    // Reset in mid history row and in mid commit handshake
-    while (!(streaming && !stream_job.stray && stream_index >= 470 && eye_valid && cycle > 3000)) @(posedge clk);
+    // Reset in mid history row and in mid commit handshake, past the history rows of row 0
+    while (!(streaming && !stream_job.stray && stream_index >= 470 && eye_valid && cycle > start + 1900))
+      @(posedge clk);
     note("committing, then pulsing rst_n while a history row streams and an eye row leaves");
     commit_shadow();
     @(posedge ring_clk);
@@ -1334,7 +1384,7 @@ module vse_tb;
     check_counters("after the first compute reset");
 
     // Reset again while a request waits and an eye row leaves
-    frame = next_frame_id;
+    frame = next_frame_id - frame_base;
     void'(plan_frame(start, 2, period, 0, 256, ROW_SCENE));
     wait_frames(frame + 1);
     write_set(sets[2]);
@@ -1360,7 +1410,7 @@ module vse_tb;
     int          start;
     coeff_m_t    sets [2];
 
-    period = 2600;
+    period = shortest_period();
     sets[0] = history_set(40, SET_FULL, 0, 1);
     sets[1] = history_set(41, SET_FULL, 1, 0);
     sets[1].g[0][0] = sets[0].g[0][0] ^ 64;
@@ -1408,7 +1458,7 @@ module vse_tb;
     ring_wait(2);
     ring_reset_release();
     wait_commit_done();
-    if (next_frame_id > 1) fail("bench: the ring steps ran past the start of frame 1");
+    if (next_frame_id > frame_base + 1) fail("bench: the ring steps ran past the start of frame 1");
 
     // A good packet and a commit
     wait_frames(2);
@@ -1426,7 +1476,7 @@ module vse_tb;
     logic [15:0] value;
     int          unmapped [6];
 
-    period = 2600;
+    period = shortest_period();
     unmapped = '{8'h0c, 8'h0f, 8'h13, 8'h20, 8'h7f, 8'hff};
     sets[0] = history_set(50, SET_FULL, 0, 0);
     sets[1] = history_set(51, SET_FULL, 0, 1);
@@ -1497,7 +1547,7 @@ module vse_tb;
     check_counters("after packets of the wrong length");
 
     // Hold the compute domain in reset so the handshake stays busy
-    wait_cycle(start + 2600);
+    wait_cycle(start + period);
     note("holding rst_n low through a commit");
     compute_reset_assert();
     write_set(sets[2]);
@@ -1541,8 +1591,8 @@ module vse_tb;
     sets[1].merge_threshold = 0;
 
     program_set(sets[0], "the set of frame 0");
-    start = plan_frame(cycle + 64, 2, 2600, 0, 200, ROW_COLLIDE);
-    void'(plan_frame(start, 2, 2600, 1, 200, ROW_COLLIDE));
+    start = plan_frame(cycle + 64, 2, shortest_period(), 0, 200, ROW_COLLIDE);
+    void'(plan_frame(start, 2, shortest_period(), 1, 200, ROW_COLLIDE));
     wait_frames(1);
     clk_wait(300);
     program_set(sets[1], "the set of frame 1");
@@ -1570,8 +1620,8 @@ module vse_tb;
     sets[1].k[1] = 9;
 
     program_set(sets[0], "the set of frame 0");
-    start = plan_frame(cycle + 64, 2, 2600, 0, 128, ROW_HOLES);
-    void'(plan_frame(start, 2, 2600, 0, 128, ROW_HOLES));
+    start = plan_frame(cycle + 64, 2, shortest_period(), 0, 128, ROW_HOLES);
+    void'(plan_frame(start, 2, shortest_period(), 0, 128, ROW_HOLES));
     wait_frames(1);
     clk_wait(300);
     program_set(sets[1], "the set of frame 1");
@@ -1596,8 +1646,8 @@ module vse_tb;
     sets[1].h[0] = -2048;    sets[1].h[1] = 2047;
 
     program_set(sets[0], "the set of frame 0");
-    start = plan_frame(cycle + 64, 2, 2600, 0, 64, ROW_RINGING);
-    void'(plan_frame(start, 2, 2600, 0, 64, ROW_EXTREME));
+    start = plan_frame(cycle + 64, 2, shortest_period(), 0, 64, ROW_RINGING);
+    void'(plan_frame(start, 2, shortest_period(), 0, 64, ROW_EXTREME));
     wait_frames(1);
     clk_wait(300);
     program_set(sets[1], "the set of frame 1");
@@ -1605,14 +1655,15 @@ module vse_tb;
 
   task automatic run_shortest_period();
     program_set(history_set(90, SET_MILD, 0, 0), "the set of frame 0");
-    void'(plan_frame(cycle + 64, 6, 2600, 1, 512, ROW_SCENE));
+    note($sformatf("six rows at %0d cycles with camera R 512 cycles ahead", shortest_period()));
+    void'(plan_frame(cycle + 64, 6, shortest_period(), 1, 512, ROW_SCENE));
   endtask
 
   task automatic run_camera_errors();
     int start;
     int period;
 
-    period = 2600;
+    period = shortest_period();
     drops_allowed = 1'b1;
     program_set(history_set(100, SET_MILD, 0, 0), "the set of frames");
 
@@ -1659,6 +1710,36 @@ module vse_tb;
     program_set(random_set(mix(seed, 111), SET_FULL), "the set of frame 1");
   endtask
 
+  // Send one row with the reset coefficients and take the lane count from its output
+  //
+  // The run's own frames start once its right eye has left, so that their
+  // row 0 finds buffer pair A free.
+  task automatic find_lanes();
+    int waited;
+
+    note("sending a single-row frame to find the lane count");
+    void'(plan_frame(cycle + 64, 1, 0, 0, 0, ROW_SCENE));
+    waited = 0;
+    while (lanes == 0 && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (lanes == 0) begin
+      fail("no eye row came out of the single-row frame, so the bench takes one lane");
+      lanes = 1;
+    end
+
+    waited = 0;
+    while ((!cameras_idle() || gather_queue.size() > 0 || out_active || right_pending) &&
+           waited < 2 * eye_pair_cycles()) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (gather_queue.size() > 0 || out_active || right_pending) fail("the single-row frame never left the block");
+    frame_base = next_frame_id;
+    note($sformatf("the run's frames are numbered from %0d in this log", frame_base));
+  endtask
+
   // End of a run
   task automatic finish_run();
     int waited;
@@ -1671,7 +1752,8 @@ module vse_tb;
     if (!cameras_idle()) fail("cameras still busy at the end of the run");
 
     waited = 0;
-    while ((gather_queue.size() > 0 || out_active || right_pending || streaming) && waited < 15000) begin
+    while ((gather_queue.size() > 0 || out_active || right_pending || streaming) &&
+           waited < 7 * eye_pair_cycles()) begin
       @(posedge clk);
       waited++;
     end
@@ -1684,9 +1766,14 @@ module vse_tb;
     ring_wait(4);
     if (ring_received.size() > 0) fail($sformatf("%0d unexpected packet(s) on ring_out", ring_received.size()));
 
+    if (check_row_cycles && row_cycles_max > row_cycles_bound())
+      fail($sformatf("a row pair took %0d cycles, over the bound of %0d for %0d lane(s)", row_cycles_max,
+                     row_cycles_bound(), lanes));
     if (report_figure) $display("FIGURE row_cycles %0d", row_cycles_max);
-    note($sformatf("%0d eye rows checked, %0d camera rows dropped, longest row pair %0d cycles, %0d error(s)",
-                   eye_rows_checked, rows_dropped, row_cycles_max, errors));
+    note($sformatf("%0d lane(s), longest row pair %0d cycles, longest gap before a right eye %0d cycles", lanes,
+                   row_cycles_max, right_gap_max));
+    note($sformatf("%0d eye rows checked, %0d camera rows dropped, %0d error(s)", eye_rows_checked, rows_dropped,
+                   errors));
     if (eye_rows_checked == 0) fail("no eye row was checked");
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
@@ -1722,6 +1809,8 @@ module vse_tb;
     clk_wait(4);
     reset_checks = 1'b1;
     ring_checks  = 1'b1;
+
+    find_lanes();
 
     case (test_name)
       "workload":        run_workload();
