@@ -20,7 +20,7 @@ module vse_cam_gather_disp #(
   localparam int DEPTH = 32 + LANES;
   localparam int TAIL = 16 + LANES;
   localparam int PERIOD = 16 / LANES;
-  localparam logic [3:0] FIRST_WAIT = (LANES == 2) ? 4'd3 : 4'd11;
+  localparam logic [3:0] FIRST_WAIT = (LANES == 2) ? 4'd3 : 4'd13;
   localparam logic [7:0] FIRST_WORD = (LANES == 2) ? 8'd0 : 8'd1;
   localparam logic [7:0] IDLE_WORD = 8'd129;
 
@@ -63,8 +63,9 @@ module vse_cam_gather_disp #(
   end
 
   // Read word 0 at eye_start with one lane
-  // The first look-ahead code is then due in that very cycle, so the read is
-  // taken straight from the pulse.
+  // Its first code is due on the ahead tap two cycles later, one cycle too
+  // early for the regular schedule, so the read is taken straight from the
+  // pulse and the word is loaded at the tap.
   logic first_read;
 
   if (LANES == 1) begin : early
@@ -100,10 +101,10 @@ module vse_cam_gather_disp #(
       for (int m = 0; m < 16; m++)
         codes[TAIL + m] <= fetched[8 * m +: 8];
 
-    // Place word 0 two codes below the ahead tap
+    // Place word 0 at the ahead tap
     if (first_load)
       for (int m = 0; m < 16; m++)
-        codes[14 + m] <= fetched[8 * m +: 8];
+        codes[16 + m] <= fetched[8 * m +: 8];
   end
 
   // Tap the lanes

@@ -3,7 +3,6 @@ package vse_pkg;
 
   // Pixel geometry
   localparam int ROW_PIXELS = 2048;
-  localparam int PRIME_CYCLES = 16;
   localparam int LOOK_AHEAD = 16;
 
   // Coefficient set

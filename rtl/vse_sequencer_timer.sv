@@ -16,8 +16,12 @@ module vse_sequencer_timer #(
 );
 
   // Cycles counted from eye_start
-  localparam logic [11:0] LANE_FROM   = 12'd15;
-  localparam logic [11:0] LANE_LAST   = (LANES == 2) ? 12'd1039 : 12'd2063;
+  // Each FROM value is one short of the stream's first cycle, since the
+  // streams are decided a cycle ahead. One lane starts two cycles later than
+  // two, because its first disparity word is only read at eye_start.
+  localparam logic [11:0] AHEAD_FROM  = (LANES == 2) ? 12'd7 : 12'd1;
+  localparam logic [11:0] LANE_FROM   = (LANES == 2) ? 12'd15 : 12'd17;
+  localparam logic [11:0] LANE_LAST   = (LANES == 2) ? 12'd1039 : 12'd2065;
   localparam logic [11:0] ACTIVE_LAST = LANE_LAST + 12'd12;
   localparam logic [11:0] NEXT_FROM   = LANE_LAST + 12'd7;
   localparam logic [11:0] AHEAD_STEP  = (LANES == 2) ? 12'd2 : 12'd1;
@@ -25,16 +29,8 @@ module vse_sequencer_timer #(
 
   logic        running;
   logic [11:0] eye_cycle;
-  logic        ahead_open;
   logic        ahead_next;
   logic        lane_next;
-
-  // Open the ahead stream 8 cycles before the lanes with two lanes, and at eye_start with one
-  if (LANES == 2) begin : g_two_lanes
-    assign ahead_open = eye_cycle >= 12'd7;
-  end else begin : g_one_lane
-    assign ahead_open = 1'b1;
-  end
 
   assign gather_active = running;
   assign start_allowed = !running || eye_cycle >= NEXT_FROM;
@@ -44,10 +40,8 @@ module vse_sequencer_timer #(
   always_comb begin
     ahead_next = 1'b0;
     lane_next = 1'b0;
-    if (launch) begin
-      ahead_next = LANES == 1;
-    end else if (running) begin
-      ahead_next = ahead_open && eye_cycle < LANE_LAST;
+    if (running && !launch) begin
+      ahead_next = eye_cycle >= AHEAD_FROM && eye_cycle < LANE_LAST;
       lane_next = eye_cycle >= LANE_FROM && eye_cycle < LANE_LAST;
     end
   end

@@ -6,8 +6,8 @@ module cam_gather_tb;
   parameter int LANES = 2;
 
   localparam int PAIR_CYCLES = W / LANES;
-  localparam int AHEAD_START = (LANES == 2) ? 8 : 0;
-  localparam int LANE_START = 16;
+  localparam int AHEAD_START = (LANES == 2) ? 8 : 2;
+  localparam int LANE_START = (LANES == 2) ? 16 : 18;
   localparam int LAST_LANE = LANE_START + PAIR_CYCLES - 1;
   localparam int REPORT_LIMIT = 20;
   localparam int ROWS = 10;
@@ -105,7 +105,6 @@ module cam_gather_tb;
   longint      cycle;
   int          checks;
   int          failures;
-  int          skipped;
   int          phase_count [4];
   int          clamp_count;
   int          saturate_count;
@@ -209,9 +208,11 @@ module cam_gather_tb;
     plan[index].gain = gain;
     plan[index].eye = eye;
     plan[index].parity = parity;
-    plan[index].gap = 8 + draw(17);
+
+    // Leave 8 to 24 cycles from the last lane cycle to the next eye_start
+    plan[index].gap = 7 + draw(17);
     if (index == 0)
-      plan[index].gap = 8;
+      plan[index].gap = 7;
     plan[index].cut = cut;
     make_row(index);
   endfunction
@@ -268,15 +269,9 @@ module cam_gather_tb;
 
           x = int'(ahead_x) + i;
           expected = x < W ? plan[current].codes[x] : 8'd255;
-          // With one lane the first two look-ahead codes are due before the
-          // buffer can answer
-          if (LANES == 1 && x < 2) begin
-            skipped++;
-          end else begin
-            checks++;
-            if (disp_ahead[i] != expected)
-              fail($sformatf("disp_ahead[%0d] at x %0d is %0d, expected %0d", i, x, disp_ahead[i], expected));
-          end
+          checks++;
+          if (disp_ahead[i] != expected)
+            fail($sformatf("disp_ahead[%0d] at x %0d is %0d, expected %0d", i, x, disp_ahead[i], expected));
         end
 
       while (pending.size() > 0 && pending[0].due == cycle) begin
@@ -364,7 +359,6 @@ module cam_gather_tb;
     current = 0;
     checks = 0;
     failures = 0;
-    skipped = 0;
     phase_count = '{0, 0, 0, 0};
     clamp_count = 0;
     saturate_count = 0;
@@ -403,8 +397,6 @@ module cam_gather_tb;
 
     $display("cam_gather: phases %0d %0d %0d %0d, clamped %0d, saturated channels %0d", phase_count[0],
              phase_count[1], phase_count[2], phase_count[3], clamp_count, saturate_count);
-    if (LANES == 1)
-      $display("cam_gather: %0d look-ahead codes before the first read not checked", skipped);
     if (phase_count[0] == 0 || phase_count[1] == 0 || phase_count[2] == 0 || phase_count[3] == 0 ||
         clamp_count == 0 || saturate_count == 0)
       fail("the rows did not reach every phase, the row ends and saturation");

@@ -6,6 +6,7 @@ module history_tb;
 
   localparam int WIDTH = 2048;
   localparam int LANE_CYCLES = (LANES == 2) ? 1024 : 2048;
+  localparam int LANE_START = (LANES == 2) ? 16 : 18;
   localparam int LATENCY = (LANES == 2) ? 8 : 9;
   localparam int DEADLINE = 2048;
 
@@ -656,7 +657,7 @@ module history_tb;
     driving.scale = rows[index].scale[eye];
     driving.offset = rows[index].offset[eye];
     driving.sof = eye == 0 && rows[index].y == 0;
-    driving.lane_start = start + 16;
+    driving.lane_start = start + LANE_START;
     for (int x = 0; x < WIDTH; x++) begin
       driving.disp[x] = disp_draw();
       driving.color[x] = {channel_draw(), channel_draw(), channel_draw()};
@@ -666,7 +667,7 @@ module history_tb;
 
     @(negedge clk);
     eye_start <= 1'b0;
-    repeat (15) @(negedge clk);
+    repeat (LANE_START - 1) @(negedge clk);
 
     for (int step = 0; step < LANE_CYCLES; step++) begin
       lane_valid <= 1'b1;

@@ -375,9 +375,9 @@ module merge_tb;
     expect_row();
     rows++;
 
-    lane_start  = 16;
+    lane_start  = (LANES == 2) ? 16 : 18;
     lane_steps  = PAIRS;
-    ahead_start = (LANES == 2) ? 8 : 0;
+    ahead_start = (LANES == 2) ? 8 : 2;
     last_step   = lane_start + lane_steps - 1;
 
     for (int t = 0; t <= last_step + 7; t++) begin

@@ -5,12 +5,12 @@ module sequencer_tb;
   parameter int LANES = 2;
 
   // Eye row schedule in cycles after eye_start
-  localparam int AHEAD_FIRST = (LANES == 2) ? 8 : 0;
-  localparam int LANE_FIRST = 16;
-  localparam int LANE_LAST = (LANES == 2) ? 16 + 1023 : 16 + 2047;
+  localparam int AHEAD_FIRST = (LANES == 2) ? 8 : 2;
+  localparam int LANE_FIRST = (LANES == 2) ? 16 : 18;
+  localparam int LANE_LAST = (LANES == 2) ? LANE_FIRST + 1023 : LANE_FIRST + 2047;
   localparam int ACTIVE_LAST = LANE_LAST + 12;
   localparam int X_STEP = (LANES == 2) ? 2 : 1;
-  localparam int OUT_LATENCY = (LANES == 2) ? 8 : 9;
+  localparam int OUT_LATENCY = 8;
   localparam int NO_CYCLE = -1000000;
 
   // Cycles from a camera event to its row_dead at the latest
@@ -179,7 +179,7 @@ module sequencer_tb;
         schedule_error("gather_active", gather_active, want_active);
       end
 
-      // Model the output: the last beat of the eye row leaves OUT_LATENCY cycles after its lanes
+      // Model the output: the last beat of the eye row leaves OUT_LATENCY cycles after its last lane cycle
       if (lane_valid && since == LANE_LAST) begin
         done_at = cycle + OUT_LATENCY;
       end
@@ -246,7 +246,7 @@ module sequencer_tb;
     $display("sequencer: FAIL no eye_start within %0d cycles", limit);
   endtask
 
-  // Eye L's eye_done can follow eye R's eye_start with one lane, and must not release the pair
+  // Eye L's eye_done can come with or after eye R's eye_start, and must not release the pair
   task automatic wait_for_release(input int parity, input int limit);
     for (int i = 0; i < limit; i++) begin
       next_cycle();
