@@ -151,11 +151,15 @@ module vse_cam_ingress (
 
   // Pack eight pixels into a color word.  Every beat is packed, because only
   // the write enable needs to know whether the pixel belongs to a written row.
+  // Each slot has its own constant select, because a variable part-select
+  // write is turned into a shift that netlist simulation gets wrong.
   logic [255:0] color_word;
 
   always_ff @(posedge clk) begin
-    if (beat_valid)
-      color_word[32*pixel_x[2:0] +: 32] <= {beat_conf, beat_rgb};
+    for (int slot = 0; slot < 8; slot++) begin
+      if (beat_valid && pixel_x[2:0] == 3'(slot))
+        color_word[32*slot +: 32] <= {beat_conf, beat_rgb};
+    end
   end
 
   always_ff @(posedge clk) begin
