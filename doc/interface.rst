@@ -194,6 +194,10 @@ Every port on ``clk`` is sampled or driven by a register at the port.
      - south
      - chain outputs, 0 until the chains are stitched
 
+Between beats ``eye_data`` holds the last beat's pixels, so it changes only
+in cycles where ``eye_valid`` is 1. It is undefined until the first beat
+after a compute reset.
+
 Timing at the ports
 ~~~~~~~~~~~~~~~~~~~
 
