@@ -3,7 +3,7 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/flow/results/asap7/vse/base/1_synth.v"
+synth = "build/flow/results/asap7/vse/base/1_2_yosys.v"
 def = "build/flow/results/asap7/vse/base/6_final.def"
 gds = "build/flow/results/asap7/vse/base/6_final.gds"
 

@@ -1,0 +1,35 @@
+#!/usr/bin/env bash
+# Landing checks
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+passed=0
+failed=0
+failures=()
+
+# Run one named step and count it
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAIL ($((SECONDS - start)) s)"
+  fi
+}
+
+step model bash tests/model/run.sh
+for unit in cam_front cam_gather merge history ctrl; do
+  step "unit $unit" bash tests/unit/run_$unit.sh
+done
+step function signoff run signoff/vse.toml --only ${FUNCTION_CHECKS:-lock,design,bench,mutants} --out build/signoff/function
+step flow make ci
+
+[ $failed -eq 0 ] || echo "failed steps: ${failures[*]}"
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
