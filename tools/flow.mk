@@ -1,0 +1,134 @@
+# Tool commands of the flow
+
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+EQCHECK ?= eqcheck
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+THREADS ?= 6
+
+# Platform cells barred everywhere, plus the flip-flops without a scan twin
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFLQN*
+
+SS_LIBS := $(foreach vt,L R SL,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*)))
+MACRO_LIBS := $(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeram_256x128.lib
+
+# Rewrite a stamp only when the sums of its inputs or its settings change,
+# so that make reruns a step for a change in content alone
+define write-stamp
+	@mkdir -p $(@D)
+	@{ echo '$(strip $(1))'; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(@D)/$(@F) changed"; fi
+endef
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+.PHONY: FORCE
+FORCE:
+
+# Synthesis
+# One folder for each LANES value, with the netlist, reports, register
+# record, synchronizer list and the stages that guide equivalence.
+synth-dir = $(BUILD)/synth/lanes$(1)
+
+define synth-rules
+$(call synth-dir,$(1))/inputs.sha: $(RTL_FILES) $(ROOT)/tools/synth.tcl $(SDC_FILES) FORCE
+	$$(call write-stamp,LANES=$(1) $(DONT_USE) $(GATESYN) $(shell $(GATESYN) --version))
+
+$(call synth-dir,$(1))/vse.v: $(call synth-dir,$(1))/inputs.sha
+	@echo "Synthesizing vse with LANES=$(1)"
+	printf '%s\n' $(RTL_FILES) > $(call synth-dir,$(1))/sources.f
+	cd $(ROOT) && PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' \
+	  $(GATESYN) tools/synth.tcl $(call synth-dir,$(1))/sources.f $(1) $(FUNC_SDC) $(call synth-dir,$(1)) \
+	  > $(call synth-dir,$(1))/synth.log 2>&1 || { tail -20 $(call synth-dir,$(1))/synth.log; exit 1; }
+	@grep -E 'FLOW-04[0-2]|PROOF-001' $(call synth-dir,$(1))/synth.log
+endef
+$(foreach lanes,1 2,$(eval $(call synth-rules,$(lanes))))
+
+SYNTH_DIR := $(call synth-dir,$(LANES))
+NETLIST := $(SYNTH_DIR)/vse.v
+SYNCHRONIZERS := $(SYNTH_DIR)/synchronizers.txt
+
+# Layout through detailed placement
+# Each step of the stock flow runs on its own, and only once the files it
+# reads have changed in content.
+ORFS_WORK := $(BUILD)
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/vse/base
+ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/vse/base
+ORFS := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(ROOT)/flow/config.mk FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(ORFS_WORK) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) 'DONT_USE_CELLS=$(DONT_USE)' \
+  VSE_ROOT=$(ROOT) VSE_NETLIST=$(NETLIST) VSE_SYNCHRONIZERS=$(SYNCHRONIZERS)
+
+1_synth_READS := $(NETLIST) $(SYNCHRONIZERS) $(SDC_FILES)
+2_1_floorplan_READS := 1_synth $(addprefix $(ROOT)/flow/,dont_use.tcl columns.tcl floorplan.tcl io_pins.tcl scan_swap.tcl)
+2_2_floorplan_macro_READS := 2_1_floorplan $(addprefix $(ROOT)/flow/,columns.tcl macro_place.tcl)
+2_3_floorplan_tapcell_READS := 2_2_floorplan_macro $(ROOT)/flow/tapcell.tcl
+2_4_floorplan_pdn_READS := 2_3_floorplan_tapcell $(addprefix $(ROOT)/flow/,columns.tcl pdn.tcl pdn_check.tcl)
+3_1_place_gp_skip_io_READS := 2_4_floorplan_pdn
+3_2_place_iop_READS := 3_1_place_gp_skip_io
+3_3_place_gp_READS := 3_2_place_iop $(ROOT)/flow/scan_stitch.tcl
+3_4_place_resized_READS := 3_3_place_gp
+3_5_place_dp_READS := 3_4_place_resized $(ROOT)/flow/place_report.tcl
+1_synth_RUN := do-yosys do-1_synth
+2_4_floorplan_pdn_RUN := do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+3_5_place_dp_RUN := do-3_5_place_dp do-3_place do-3_place.sdc
+
+# A bare step name among the inputs stands for that step's database
+define layout-rules
+$(ORFS_RESULTS)/$(1).sha: $(foreach input,$($(1)_READS),$(if $(findstring /,$(input)),$(input),$(ORFS_RESULTS)/$(input).odb)) $(ROOT)/flow/config.mk FORCE
+	$$(call write-stamp,$(LAYPNR) $(shell $(LAYPNR) -version) THREADS=$(THREADS) $(DONT_USE))
+
+$(ORFS_RESULTS)/$(1).odb: $(ORFS_RESULTS)/$(1).sha
+	@echo "Running layout step $(1)"
+	cd $(ROOT) && $(ORFS) $(or $($(1)_RUN),do-$(1))
+endef
+$(foreach step,1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
+  3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp,$(eval $(call layout-rules,$(step))))
+
+FLOORPLAN_DB := $(ORFS_RESULTS)/2_4_floorplan_pdn.odb
+PLACED_DB := $(ORFS_RESULTS)/3_5_place_dp.odb
+PLACED_DEF := $(ORFS_RESULTS)/3_place.def
+PLACED_NETLIST := $(ORFS_RESULTS)/3_place.v
+PLACED_ENDPOINTS := $(ORFS_REPORTS)/3_place_endpoints.rpt
+$(PLACED_DEF) $(PLACED_NETLIST) $(PLACED_ENDPOINTS): $(PLACED_DB)
+
+# Equivalence of the placed netlist with the RTL
+# The scan outputs leave the reference and the netlist copy, scan_en is
+# held at 0, and both clocks are listed. The checker refuses links and
+# inputs in its working folder, so it runs in the real folder with its
+# inputs one level below.
+EQUIVALENCE_PASS := $(BUILD)/equivalence/pass
+EQ_DIR = $(realpath $(BUILD))/equivalence
+$(EQUIVALENCE_PASS): $(PLACED_NETLIST) $(RTL_FILES)
+	@mkdir -p $(BUILD)/equivalence/in
+	@echo "Writing the reference from the RTL"
+	$(GATESYN) ref --top vse -G LANES=$(LANES) $(addprefix --lib ,$(SS_LIBS) $(MACRO_LIBS)) \
+	  --remove-port scan_out -o $(EQ_DIR)/in/ref.v $(RTL_FILES)
+	perl -0777 -pe 's{^(module vse \(.*?\);)}{ my $$h = $$1; $$h =~ s/\s*\bscan_out\b,?//; $$h =~ s/,(\s*\);)$$/$$1/; $$h }mse;' \
+	  -e 's/^(\s*)output (\[15:0\] )?scan_out;/$$1wire $$2scan_out;/m' $(PLACED_NETLIST) > $(EQ_DIR)/in/net.v
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: vse"; \
+	  echo "verilog_design2_top: vse"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(SS_LIBS) $(MACRO_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [clk, ring_clk]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['$(realpath $(SYNTH_DIR))/stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 900"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; } > $(EQ_DIR)/job.yaml
+	@echo "Proving the placed netlist equal to the RTL"
+	rm -f $@
+	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml
+	touch $@
