@@ -672,9 +672,15 @@ Floorplan
 
 Each buffer pair is stacked in one column, A flush with the north edge of the
 core and B flush with the south edge, with a 4 um gap between them that holds
-no rows. The core is therefore 2 x 84 + 4 = 172 um tall. Its width follows
-from 52% utilization at the first synthesis. The columns and channels run
-from west to east in the order of the data flow:
+no rows. The core is therefore 2 x 84 + 4 = 172 um tall, which snaps to 637
+rows of 0.27 um (171.99 um). Its width follows from 52% utilization at the
+first synthesis with one lane: 8,643 um2 of cells and 22,376 um2 of macros
+give (8,643 + 22,376) / 0.52 / 171.99 = 346.8 um, rounded up to 6,423 sites
+(346.842 um). The die adds 2.16 um on every side for the pins, so it is
+351.162 um by 176.31 um, about twice as wide as it is tall. The columns and
+channels run from west to east in the order of the data flow, and the
+channels share the width that the macros leave in proportion to the planned
+widths below:
 
 .. list-table::
    :header-rows: 1
