@@ -151,23 +151,21 @@ module vse_warp_eye (
 
   // Window of five words
   logic [127:0] window [5];
-  logic [7:0]   current;
-  logic         accept;
+  logic [79:0]  accept;
   logic         clear;
 
   assign clear = first;
 
-  // Read the target entry
+  // Against the scan an earlier pixel may be nearer, so only an empty entry
+  // or a larger code is replaced.  Each entry compares its own code, which
+  // keeps a read of the whole window off the write path.
   always_comb begin
-    current = '0;
     for (int slot = 0; slot < 5; slot++)
       for (int entry = 0; entry < 16; entry++)
-        current |= {8{win_hit[16*slot + entry]}} & window[slot][8*entry +: 8];
+        accept[16*slot + entry] = !against_scan
+                                  || window[slot][8*entry +: 8] == 8'hFF
+                                  || win_code > window[slot][8*entry +: 8];
   end
-
-  // Against the scan an earlier pixel may be nearer, so only an empty entry
-  // or a larger code is replaced
-  assign accept = !against_scan || current == 8'hFF || win_code > current;
 
   // Retire the base word, from a pixel or from the flush
   logic         retire;
@@ -193,7 +191,7 @@ module vse_warp_eye (
       for (int entry = 0; entry < 16; entry++)
         if (clear || (retire && retire_slot[slot]))
           window[slot][8*entry +: 8] <= 8'hFF;
-        else if (win_hit[16*slot + entry] && accept)
+        else if (win_hit[16*slot + entry] && accept[16*slot + entry])
           window[slot][8*entry +: 8] <= win_code;
   end
 
