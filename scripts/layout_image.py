@@ -5,7 +5,7 @@ import pya
 
 platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 
-# Read the DEF with the technology, cell and macro LEFs
+# Read the DEF with the technology, cell and macro LEFs, keeping instance names
 options = pya.LoadLayoutOptions()
 config = options.lefdef_config
 config.read_lef_with_def = False
@@ -18,21 +18,92 @@ config.lef_files = [os.path.join(platform, "lef", name) for name in (
     "fakeram_256x128.lef",
 )]
 config.produce_cell_outlines = True
-config.produce_placement_blockages = True
-config.produce_regions = False
-config.produce_special_routing = False
-config.produce_labels = False
-config.produce_pin_names = False
-config.produce_net_names = False
-config.produce_lef_pins = False
-config.produce_pins = False
-config.produce_obstructions = True
+config.instance_property_name = "name"
 
+placed = pya.Layout()
+placed.read(layout, options)
+top = placed.top_cell()
+
+# Take each cell's size from its LEF, since the cells carry no shapes here
+sizes = {}
+for path in config.lef_files:
+    macro = None
+    for line in open(path):
+        words = line.split()
+        if len(words) >= 2 and words[0] == "MACRO":
+            macro = words[1]
+        elif macro and len(words) >= 4 and words[0] == "SIZE":
+            sizes[macro] = (float(words[1]), float(words[3]))
+
+# Colour cells by the unit that holds them
+groups = [
+    ("macros", None, "#6a3d9a"),
+    ("camera L", "u_cam_l", "#1f78b4"),
+    ("camera R", "u_cam_r", "#33a02c"),
+    ("merge", "u_merge", "#e31a1c"),
+    ("history and output", "u_history", "#ff7f00"),
+    ("sequencer and ring", ("u_sequencer", "u_ring"), "#b15928"),
+    ("gates without a unit name", "", "#c8c8c8"),
+]
+
+picture = pya.Layout()
+picture.dbu = placed.dbu
+canvas = picture.create_cell("vse")
+layers = [picture.layer(index + 1, 0) for index in range(len(groups) + 1)]
+outline_layer = layers[-1]
+canvas.shapes(outline_layer).insert(top.bbox())
+
+
+def group_of(name, is_macro):
+    if is_macro:
+        return 0
+    for index, (_, prefix, _) in enumerate(groups[1:-1], start=1):
+        prefixes = prefix if isinstance(prefix, tuple) else (prefix,)
+        if any(name.startswith(p + ".") or name.startswith(p + "/") or name.startswith("\\" + p) for p in prefixes):
+            return index
+    return len(groups) - 1
+
+
+counts = [0] * len(groups)
+for instance in top.each_inst():
+    name = str(instance.property("name") or "")
+    master = instance.cell
+    if "_ASAP7_75t_" not in master.name and not master.name.startswith("fakeram"):
+        continue
+    index = group_of(name, master.name.startswith("fakeram"))
+    counts[index] += 1
+    width, height = sizes[master.name]
+    box = pya.DBox(0, 0, width, height).to_itype(placed.dbu)
+    canvas.shapes(layers[index]).insert(box.transformed(instance.trans))
+
+for (label, _, _), count in zip(groups, counts):
+    print(f"layout_image: {count:6d} {label}")
+if sum(counts[1:-1]) == 0:
+    raise SystemExit("layout_image: no instance names were read from the DEF")
+
+# Draw filled boxes, one colour a unit
 view = pya.LayoutView()
-view.load_layout(layout, options, True)
+view.show_layout(picture, False)
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.add_missing_layers()
+colours = {picture.get_info(layer).layer: colour for (_, _, colour), layer in zip(groups, layers)}
+node = view.begin_layers()
+while not node.at_end():
+    properties = node.current().dup()
+    number = properties.source_layer
+    if number in colours:
+        properties.fill_color = 0xFF000000 | int(colours[number][1:], 16)
+        properties.frame_color = 0xFF000000 | int(colours[number][1:], 16)
+        properties.dither_pattern = 0
+    else:
+        properties.frame_color = 0xFF000000
+        properties.dither_pattern = 1
+    view.set_layer_properties(node, properties)
+    node.next()
 view.max_hier()
 view.zoom_fit()
 
 # Save a small picture of the whole die
 print(f"layout_image: writing {image}")
-view.save_image(image, 1200, 600)
+view.save_image(image, 1200, 620)
