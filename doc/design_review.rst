@@ -120,3 +120,10 @@ Bench runs are named by their ``+test`` argument.
      - A step above ``edge_threshold`` fills from the foreground and a
        smaller one from the background.
      - bench run ``test=holes`` (steps above and below the threshold)
+
+Every bench run named above passes in the bench's runs on the RTL, with one
+lane. The stage-balance script and the floorplan check have run on the
+placed design (record ``runs/02_placement.rst``). The covers that need a
+clock tree or routing have not run yet: the stage balance of the signed-off
+layout (DR-8), the hold report at FF (DR-9) and the global-route overflow on
+the crossings (DR-10).
