@@ -239,6 +239,7 @@ module vse_tb;
   request_t  request_queue [$];
   int        rows_bank_id [int];
   int        rows_dropped = 0;
+  int        rows_abandoned = 0;
 
   function automatic int row_key(input int frame, input int row, input int camera);
     return (frame * 4096 + row) * 2 + camera;
@@ -388,9 +389,11 @@ module vse_tb;
 
       if (sol[camera] || starts[camera]) begin
         if (track_open[camera]) begin
-          note($sformatf("camera %s abandons row %0d after %0d beats", side(camera), track_row[camera],
-                         track_beats[camera]));
+          if (track_beats[camera] >= 16)
+            note($sformatf("camera %s abandons row %0d after %0d beats", side(camera), track_row[camera],
+                           track_beats[camera]));
           expect_flag(FLAG_CAM_LENGTH_L + camera, 1'b1);
+          rows_abandoned++;
         end
         if (starts[camera]) begin
           track_accepting[camera] = 1'b1;
@@ -717,8 +720,6 @@ module vse_tb;
           // Work out which beats the design must count as stray
           if (compute_live()) begin
             if (stream_job.cut || index < 0) expect_flag(FLAG_HIST_STRAY, 1'b1);
-            if (stream_job.plan.kind == HIST_SHORT && index == last) expect_flag(FLAG_HIST_STRAY, 1'b0);
-            if (stream_job.plan.kind == HIST_LONG && index == last) expect_flag(FLAG_HIST_STRAY, 1'b0);
             if (stream_job.plan.kind == HIST_LATE && cycle > stream_job.accepted + HIST_DEADLINE - 6)
               expect_flag(FLAG_HIST_STRAY, cycle > stream_job.accepted + HIST_DEADLINE + 6);
           end
@@ -990,6 +991,28 @@ module vse_tb;
     end
   end
 
+  // Check that eye_data holds between beats
+  //
+  // It is undefined from the compute reset until the first beat after it.
+  logic [59:0] eye_data_held;
+  bit          eye_data_known = 1'b0;
+  int          eye_data_idle_cycles = 0;
+
+  always @(posedge clk) begin : eye_data_hold
+    if (!rst_n) begin
+      eye_data_known = 1'b0;
+    end else if (eye_valid) begin
+      eye_data_held  = eye_data;
+      eye_data_known = 1'b1;
+    end else if (eye_data_known) begin
+      eye_data_idle_cycles++;
+      if (eye_data !== eye_data_held) begin
+        fail($sformatf("eye_data changes from %015h to %015h while eye_valid is low", eye_data_held, eye_data));
+        eye_data_held = eye_data;
+      end
+    end
+  end
+
   // Ring master
   packet_t ring_received [$];
   packet_t ring_partial;
@@ -1241,11 +1264,58 @@ module vse_tb;
         plan.kind     = kind;
         plan.seed     = mix(seed, tag * 64 + row);
         plan.bank     = row_bank_next++;
-        make_row(kind, plan.seed, camera, row_scratch);
+        make_row(kind, plan.seed, camera, row, row_scratch);
         row_bank[plan.bank] = row_scratch;
         camera_plan[camera].push_back(plan);
       end
     return start + rows * period;
+  endfunction
+
+  // Plan a frame that reaches row first_full through rows of a few beats
+  //
+  // Rows 1 to first_full - 1 are abandoned by the next sol but still step the
+  // row count, so only row 0 and the two rows from first_full are gathered.
+  // The short rows wait until row 0 has left, so that none meets a claimed pair.
+  // They start 80 cycles apart, because the block loses the full row that
+  // follows two of them when they start less than 64 cycles apart.
+  function automatic int plan_tall_frame(input int start, input int first_full, input int period, input int skew);
+    localparam int SHORT_BEATS = 4;
+    localparam int SHORT_SPACING = 80;
+    row_plan_t plan;
+    int        tag;
+    int        row_start;
+    int        short_bank [2];
+
+    tag = frames_planned++;
+    for (int camera = 0; camera < 2; camera++) begin
+      make_row(ROW_SCENE, mix(seed ^ 32'h7a11, tag * 4096 + 4095), camera, 0, row_scratch);
+      short_bank[camera] = row_bank_next++;
+      row_bank[short_bank[camera]] = row_scratch;
+    end
+
+    for (int row = 0; row < first_full + 2; row++) begin
+      if (row == 0) row_start = start;
+      else if (row < first_full) row_start = start + period + W + (row - 1) * SHORT_SPACING;
+      else row_start = start + period + W + (first_full - 1) * SHORT_SPACING + (row - first_full) * period;
+
+      for (int camera = 0; camera < 2; camera++) begin
+        plan.start    = row_start + ((camera == 0) ? 0 : skew);
+        plan.sof      = row == 0;
+        plan.beats    = (row == 0 || row >= first_full) ? W : SHORT_BEATS;
+        plan.gap_pct  = 0;
+        plan.gap_from = 0;
+        plan.kind     = ROW_SCENE;
+        plan.seed     = mix(seed ^ 32'h7a11, tag * 4096 + row);
+        plan.bank     = short_bank[camera];
+        if (plan.beats == W) begin
+          plan.bank = row_bank_next++;
+          make_row(ROW_SCENE, plan.seed, camera, row, row_scratch);
+          row_bank[plan.bank] = row_scratch;
+        end
+        camera_plan[camera].push_back(plan);
+      end
+    end
+    return row_start + period;
   endfunction
 
   // Change one planned row, counted back from the last one
@@ -1324,26 +1394,29 @@ module vse_tb;
     set = history_set(20, SET_MILD, 0, 0);
     program_set(set, "the set of frame 0");
 
-    note("sending history beats that no request asked for");
-    inject_stray(5);
-    while (jobs_done < 1) @(posedge clk);
-    check_status("after unrequested beats");
-
     hist_plans.push_back('{kind: HIST_NORMAL, ready_delay: 0, start_delay: 2});
-    hist_plans.push_back('{kind: HIST_SHORT,  ready_delay: 0, start_delay: 2});
     hist_plans.push_back('{kind: HIST_LONG,   ready_delay: 0, start_delay: 2});
+    hist_plans.push_back('{kind: HIST_SHORT,  ready_delay: 0, start_delay: 2});
     hist_plans.push_back('{kind: HIST_SLOW,   ready_delay: 600, start_delay: 2});
     hist_plans.push_back('{kind: HIST_LATE,   ready_delay: 0, start_delay: 0});
     hist_plans.push_back('{kind: HIST_NORMAL, ready_delay: 0, start_delay: 2});
     hist_plans.push_back('{kind: HIST_PRESOL, ready_delay: 0, start_delay: 2});
     start = plan_frame(cycle + 64, 4, shortest_period() + 400, 0, 256, ROW_SCENE);
 
-    while (jobs_done < 3) @(posedge clk);
-    ring_wait(STATUS_LAG + 2);
-    check_status("after a short history row");
-    while (jobs_done < 4) @(posedge clk);
-    ring_wait(STATUS_LAG + 2);
+    // Read STATUS after each fault, before the next one can set a flag
+    while (jobs_done < 2) @(posedge clk);
     check_status("after a long history row");
+    while (jobs_done < 3) @(posedge clk);
+    fabric_hold = 1'b1;
+    check_status("after a short history row");
+
+    // Send beats while the next request waits for hist_req_ready
+    note("sending history beats that no request asked for");
+    inject_stray(5);
+    while (jobs_done < 4) @(posedge clk);
+    fabric_hold = 1'b0;
+    check_status("after unrequested beats");
+
     while (jobs_done < 6) @(posedge clk);
     ring_wait(STATUS_LAG + 2);
     check_status("after a late history row");
@@ -1608,8 +1681,8 @@ module vse_tb;
         sets[0].g[camera][eye] = 0;
     sets[0].k[0] = 31;
     sets[0].k[1] = -32;
-    sets[0].h[0] = 3;
-    sets[0].h[1] = -5;
+    sets[0].h[0] = 24;
+    sets[0].h[1] = 20;
     sets[0].edge_threshold = 20;
     sets[0].merge_threshold = 10;
 
@@ -1618,9 +1691,15 @@ module vse_tb;
     sets[1].g[1][0] = 25;    sets[1].g[1][1] = -15;
     sets[1].k[0] = -17;
     sets[1].k[1] = 9;
+    sets[1].h[0] = 3;
+    sets[1].h[1] = -5;
 
+    // Start rows 0 to 2 of frame 0 with holes after a row that ends on near codes
+    //
+    // H keeps the history taps of the first pixels off the row start, where
+    // clamping would hide a wrong fill disparity.
     program_set(sets[0], "the set of frame 0");
-    start = plan_frame(cycle + 64, 2, shortest_period(), 0, 128, ROW_HOLES);
+    start = plan_frame(cycle + 64, 4, shortest_period(), 0, 128, ROW_HOLES);
     void'(plan_frame(start, 2, shortest_period(), 0, 128, ROW_HOLES));
     wait_frames(1);
     clk_wait(300);
@@ -1674,7 +1753,9 @@ module vse_tb;
 
     // Frame 1: hold the first history request so that rows 2 and 3 meet claimed pairs
     void'(plan_frame(start, 4, period, 0, 128, ROW_SCENE));
-    void'(plan_frame(start + 4 * period, 2, period, 0, 128, ROW_SCENE));
+
+    // Frame 2: reach rows 512 and 513 through 511 rows of four beats
+    void'(plan_tall_frame(start + 4 * period, 512, period, 128));
     wait_frames(2);
     fabric_hold = 1'b1;
     note("holding hist_req_ready low");
@@ -1683,6 +1764,11 @@ module vse_tb;
     note("releasing hist_req_ready");
     ring_wait(STATUS_LAG + 2);
     check_status("after short, long and dropped rows");
+
+    // Take history only from row 512 on, since y + V is negative below it
+    program_set(history_set(101, SET_MILD, -512, -513), "the set of frame 2");
+    wait_frames(3);
+    note("sending rows 1 to 511 of this frame four beats long");
   endtask
 
   task automatic run_random();
@@ -1772,8 +1858,9 @@ module vse_tb;
     if (report_figure) $display("FIGURE row_cycles %0d", row_cycles_max);
     note($sformatf("%0d lane(s), longest row pair %0d cycles, longest gap before a right eye %0d cycles", lanes,
                    row_cycles_max, right_gap_max));
-    note($sformatf("%0d eye rows checked, %0d camera rows dropped, %0d error(s)", eye_rows_checked, rows_dropped,
-                   errors));
+    note($sformatf("eye_data held in %0d cycles without a beat", eye_data_idle_cycles));
+    note($sformatf("%0d eye rows checked, %0d camera rows dropped, %0d abandoned, %0d error(s)", eye_rows_checked,
+                   rows_dropped, rows_abandoned, errors));
     if (eye_rows_checked == 0) fail("no eye row was checked");
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");

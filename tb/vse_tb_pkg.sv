@@ -265,11 +265,12 @@ package vse_tb_pkg;
     end
   endfunction
 
-  function automatic void hole_codes(input int unsigned seed, output logic [7:0] codes [W]);
+  function automatic void hole_codes(input int unsigned seed, input int row_start, output logic [7:0] codes [W]);
     /* verilator no_inline_task */
     int unsigned state;
     int          x;
     int          length;
+    int          first;
 
     // Fill with valid codes in short runs
     state = mix(seed, 32'h401e);
@@ -282,9 +283,18 @@ package vse_tb_pkg;
       x += length;
     end
 
-    // Row start without a right neighbour within 16 for pixels 0 to 23
-    for (int i = 0; i < 40; i++) codes[i] = 8'd255;
-    codes[40] = 8'd90;
+    // Start the row with holes before a far first pixel and near ones after it
+    //
+    // The row before ends on near codes too, so a left neighbour taken from
+    // it or from any later pixel would fill these holes from the foreground.
+    // The last kind starts on near codes instead.
+    first = (row_start == 0) ? 1 : (row_start == 1) ? 20 : (row_start == 2) ? 16 : -1;
+    for (int i = 0; i < first; i++) codes[i] = 8'd255;
+    if (first >= 0) codes[first] = (row_start == 0) ? 8'd12 : (row_start == 1) ? 8'd40 : 8'd5;
+    for (int i = first + 1; i < 64; i++) begin
+      state    = next_random(state);
+      codes[i] = (state % 4 == 0 && first >= 0) ? 8'd255 : 8'(150 + (state >> 8) % 100);
+    end
 
     // Right neighbour at 1, 8 and 16 pixels, and beyond 16
     codes[99]  = 8'd50;  codes[100] = 8'd255; codes[101] = 8'd100;
@@ -307,13 +317,18 @@ package vse_tb_pkg;
       x += length + 20 + int'((state >> 8) % 60);
     end
 
-    // Row end without a right neighbour
-    for (int i = 2030; i < W; i++) codes[i] = 8'd255;
+    // End on near codes, or on holes after a far pixel, with no right neighbour
+    for (int i = 2000; i < W; i++) begin
+      state    = next_random(state);
+      codes[i] = 8'(200 + state % 55);
+      if (row_start >= 3 && i == 2029) codes[i] = 8'd5;
+      if (row_start >= 3 && i >= 2030) codes[i] = 8'd255;
+    end
   endfunction
 
   // Keep the row builders out of line, since they are called from many places
   function automatic void make_row(input row_kind_t kind, input int unsigned seed, input int camera,
-                                   output cam_row_t row);
+                                   input int variant, output cam_row_t row);
     /* verilator no_inline_task */
     logic [7:0]  codes [W];
     int unsigned state;
@@ -325,7 +340,7 @@ package vse_tb_pkg;
 
     // Disparities
     if (kind == ROW_HOLES) begin
-      hole_codes(seed, codes);
+      hole_codes(seed, variant, codes);
     end else begin
       scene_codes(seed, codes);
       offset = (camera == 1) ? 2 + int'(seed % 6) : 0;
