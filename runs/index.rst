@@ -78,5 +78,6 @@ tree and routing, so those columns are empty.
      - 55.3%
 
 Cells after placement include the taps and the buffers that placement adds.
-Records: ``01_cell_count.rst`` (run 01) and ``02_placement.rst`` (runs 02 to
-05).
+Records: ``01_cell_count.rst`` (run 01), ``02_placement.rst`` (runs 02 to
+05) and ``03_bench_and_mutants.rst`` (the testbench and mutant runs of the
+sign-off command).
