@@ -98,8 +98,15 @@ module vse_sequencer
   end
 
   // First sol of each row
+  //
+  // Abandoned rows let one camera run several rows ahead within the skew.
+  // Each camera therefore lists the rows it has started that the other has not
+  // reached, and a sol of the other camera is matched with the oldest of them.
   logic [1:0]  sol_unmatched;
-  logic [10:0] sol_unmatched_row [2];
+  logic [10:0] sol_oldest_row    [2];
+  logic [10:0] sol_newest_row    [2];
+  logic [1:0]  sol_wrapped;
+  logic [10:0] sol_frame_end_row [2];
   logic        sol_match_l;
   logic        sol_match_r;
   logic        sol_pair;
@@ -109,32 +116,77 @@ module vse_sequencer
   logic [10:0] start_row;
   logic [3:0]  start_seq;
 
-  assign sol_match_l = event_sol[0] && sol_unmatched[1] && sol_unmatched_row[1] == event_sol_row[0];
-  assign sol_match_r = event_sol[1] && sol_unmatched[0] && sol_unmatched_row[0] == event_sol_row[1];
+  assign sol_match_l = event_sol[0] && sol_unmatched[1] && sol_oldest_row[1] == event_sol_row[0];
+  assign sol_match_r = event_sol[1] && sol_unmatched[0] && sol_oldest_row[0] == event_sol_row[1];
   assign sol_pair = event_sol[0] && event_sol[1] && event_sol_row[0] == event_sol_row[1];
   assign start_l = event_sol[0] && !sol_match_l;
   assign start_r = event_sol[1] && !sol_match_r && !start_l;
   assign start = start_l || start_r;
   assign start_row = start_l ? event_sol_row[0] : event_sol_row[1];
 
+  // Update the lists of unmatched rows
+  logic [1:0]  sol_taken;
+  logic [1:0]  sol_stale;
+  logic [1:0]  sol_added;
+  logic [1:0]  unmatched_next;
+  logic [10:0] oldest_next    [2];
+  logic [10:0] newest_next    [2];
+  logic [1:0]  wrapped_next;
+  logic [10:0] frame_end_next [2];
+
+  assign sol_taken = {sol_match_l, sol_match_r};
+  assign sol_added = {start_r, start_l && !sol_pair};
+
+  // A sol that misses the other camera's oldest row means that list is stale
+  assign sol_stale = {event_sol[0] && !sol_match_l, event_sol[1] && !sol_match_r};
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      unmatched_next[c] = sol_unmatched[c] && !sol_stale[c];
+      oldest_next[c] = sol_oldest_row[c];
+      newest_next[c] = sol_newest_row[c];
+      wrapped_next[c] = sol_wrapped[c];
+      frame_end_next[c] = sol_frame_end_row[c];
+
+      // Drop the oldest row
+      if (sol_taken[c]) begin
+        if (sol_wrapped[c] && sol_oldest_row[c] == sol_frame_end_row[c]) begin
+          oldest_next[c] = '0;
+          wrapped_next[c] = 1'b0;
+        end else if (!sol_wrapped[c] && sol_oldest_row[c] == sol_newest_row[c]) begin
+          unmatched_next[c] = 1'b0;
+        end else begin
+          oldest_next[c] = sol_oldest_row[c] + 11'd1;
+        end
+      end
+
+      // Add the new row
+      if (sol_added[c]) begin
+        newest_next[c] = event_sol_row[c];
+        if (!unmatched_next[c]) begin
+          unmatched_next[c] = 1'b1;
+          oldest_next[c] = event_sol_row[c];
+          wrapped_next[c] = 1'b0;
+        end else if (event_sol_row[c] == 11'd0) begin
+          // Keep the last row of the old frame when a sof joins the list
+          wrapped_next[c] = 1'b1;
+          frame_end_next[c] = sol_newest_row[c];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       sol_unmatched <= '0;
+      sol_wrapped <= '0;
       start_seq <= '0;
       row_start <= 1'b0;
       row_start_seq <= '0;
       row_start_y <= '0;
     end else begin
-      if (start_l) begin
-        sol_unmatched[0] <= !sol_pair;
-      end else if (sol_match_r) begin
-        sol_unmatched[0] <= 1'b0;
-      end
-      if (start_r) begin
-        sol_unmatched[1] <= 1'b1;
-      end else if (sol_match_l) begin
-        sol_unmatched[1] <= 1'b0;
-      end
+      sol_unmatched <= unmatched_next;
+      sol_wrapped <= wrapped_next;
       row_start <= start;
       if (start) begin
         row_start_seq <= start_seq;
@@ -145,12 +197,9 @@ module vse_sequencer
   end
 
   always_ff @(posedge clk) begin
-    if (start_l) begin
-      sol_unmatched_row[0] <= event_sol_row[0];
-    end
-    if (start_r) begin
-      sol_unmatched_row[1] <= event_sol_row[1];
-    end
+    sol_oldest_row <= oldest_next;
+    sol_newest_row <= newest_next;
+    sol_frame_end_row <= frame_end_next;
   end
 
   // Rows open in each buffer pair, started and not yet claimed

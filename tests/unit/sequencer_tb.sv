@@ -288,6 +288,46 @@ module sequencer_tb;
     wait_for_release(parity, LANE_LAST + 100);
   endtask
 
+  // Send abandoned rows on both cameras, the leading camera first
+  //
+  // Every row of the list but the last fails one cycle after the next sol, as
+  // the camera front reports it. The last row is full and is neither landed nor
+  // failed here. Row 0 comes with a sof.
+  task automatic short_rows(input int lead, input int lag, input int spacing, input int rows [$]);
+    int span;
+    int since;
+    int index;
+
+    span = (rows.size() - 1) * spacing + lag + 2;
+    for (int t = 0; t < span; t++) begin
+      for (int c = 0; c < 2; c++) begin
+        since = t - ((c == lead) ? 0 : lag);
+        index = since / spacing;
+        if (since >= 0 && since % spacing == 0 && index < rows.size()) begin
+          sol(c, rows[index], rows[index] == 0);
+        end
+        if (since > 0 && since % spacing == 1 && index >= 1 && index < rows.size()) begin
+          failed_row(c, rows[index - 1]);
+        end
+      end
+      next_cycle();
+    end
+  endtask
+
+  // Check the row_start and row_dead records since a point
+  task automatic expect_short_rows(input int start_from, input int death_from, input int first_seq, input int rows [$],
+                                   input string what);
+    check({what, ": one row_start per row"}, 64'(starts.size() - start_from), 64'(rows.size()));
+    for (int i = 0; i < rows.size() && start_from + i < starts.size(); i++) begin
+      check({what, ": row_start_y in order"}, 64'(starts[start_from + i][10:0]), 64'(rows[i]));
+      check({what, ": row_start_seq in order"}, 64'(starts[start_from + i][14:11]), 64'((first_seq + i) % 16));
+    end
+    check({what, ": one row_dead per abandoned row"}, 64'(deaths.size() - death_from), 64'(rows.size() - 1));
+    for (int i = death_from; i < deaths.size(); i++) begin
+      check({what, ": no row_dead for the full row"}, 64'(deaths[i] == (first_seq + rows.size() - 1) % 16), 0);
+    end
+  endtask
+
   // Coefficient sets that differ in every field
   function automatic coeff_t make_set(input logic [7:0] seed);
     coeff_t set;
@@ -311,6 +351,8 @@ module sequencer_tb;
   int right_start;
   int ready_cycle;
   int eye_count;
+  int start_mark;
+  int death_mark;
 
   initial begin
     coeff_t set_a;
@@ -576,6 +618,34 @@ module sequencer_tb;
     landed(1, 0);
     next_cycle();
     gather_row_now(0, 0, 0, "row 0 after reset");
+
+    // Rows of four beats can come 20 cycles apart, so within the skew one
+    // camera can be several rows ahead of the other
+    $display("sequencer: camera L three rows ahead through abandoned rows");
+    start_mark = starts.size();
+    death_mark = deaths.size();
+    short_rows(0, 70, 20, '{1, 2, 3, 4, 5, 6, 7});
+    wait_cycles(DEATH_DELAY);
+    expect_short_rows(start_mark, death_mark, 1, '{1, 2, 3, 4, 5, 6, 7}, "rows 1 to 7");
+    landed(0, 7);
+    next_cycle();
+    landed(1, 7);
+    wait_cycles(3);
+    check("row 7 claimed after six abandoned rows", 64'(claimed), 2'b10);
+    gather_row_now(7, 7, 1, "row 7 after six abandoned rows");
+
+    $display("sequencer: camera R runs into the next frame through abandoned rows");
+    start_mark = starts.size();
+    death_mark = deaths.size();
+    short_rows(1, 70, 20, '{8, 9, 10, 11, 0});
+    wait_cycles(DEATH_DELAY);
+    expect_short_rows(start_mark, death_mark, 8, '{8, 9, 10, 11, 0}, "rows 8 to 11 and row 0 of the next frame");
+    landed(1, 0);
+    next_cycle();
+    landed(0, 0);
+    wait_cycles(3);
+    check("row 0 of the next frame claimed after a short frame end", 64'(claimed), 2'b01);
+    gather_row_now(12, 0, 0, "row 0 after a short frame end");
 
     wait_cycles(20);
     check("schedule errors", 64'(schedule_errors), 0);
