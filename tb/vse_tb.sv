@@ -1276,11 +1276,20 @@ module vse_tb;
   // Rows 1 to first_full - 1 are abandoned by the next sol but still step the
   // row count, so only row 0 and the two rows from first_full are gathered.
   // The short rows wait until row 0 has left, so that none meets a claimed pair.
-  // They start 80 cycles apart, because the block loses the full row that
-  // follows two of them when they start less than 64 cycles apart.
+  // Most of them start 20 cycles apart (four beats and the 16 idle cycles the
+  // camera must leave), with 24, 48 and 62 now and then. With first_full at 512,
+  // rows 509 to 512 each start 20 cycles after the row before.
+  function automatic int short_spacing(input int row);
+    case (row % 16)
+      3:       return 24;
+      7:       return 48;
+      11:      return 62;
+      default: return 20;
+    endcase
+  endfunction
+
   function automatic int plan_tall_frame(input int start, input int first_full, input int period, input int skew);
     localparam int SHORT_BEATS = 4;
-    localparam int SHORT_SPACING = 80;
     row_plan_t plan;
     int        tag;
     int        row_start;
@@ -1295,8 +1304,9 @@ module vse_tb;
 
     for (int row = 0; row < first_full + 2; row++) begin
       if (row == 0) row_start = start;
-      else if (row < first_full) row_start = start + period + W + (row - 1) * SHORT_SPACING;
-      else row_start = start + period + W + (first_full - 1) * SHORT_SPACING + (row - first_full) * period;
+      else if (row == 1) row_start = start + period + W;
+      else if (row <= first_full) row_start += short_spacing(row - 1);
+      else row_start += period;
 
       for (int camera = 0; camera < 2; camera++) begin
         plan.start    = row_start + ((camera == 0) ? 0 : skew);
