@@ -81,28 +81,37 @@ Results
      - -28.7 ps
      - 55.3%
      - 2.3%
+   * - 06, after the sequencer fix of commit ``b0bf0a9``
+     - 346.8 um
+     - -9.4 ps
+     - -9.4 ps
+     - 55.4%
+     - 2.5%
 
-The remaining worst path of run 05 runs from the warp's new-code register to
+Run 06 is the landed state (commit ``1931b98``, 58,353 cells after
+synthesis). Its sequencer change moved the placement, and its worst path is
+now the pixel-group select of camera R's lane (stage 2) at -9.4 ps, the only
+failing endpoint. The worst path of run 05 ran from the warp's new-code register to
 the window entries, through an inverter of the smallest size that drives
 eight loads. The flow sizes no cell for timing before the clock tree, so this
 path is left to timing repair after it.
 
-Stage balance of run 05, from ``make stage-balance``::
+Stage balance of run 06, from ``make stage-balance``::
 
-   Worst stage slack 7.0 ps, limit 141.0 ps above it
+   Worst stage slack -9.4 ps, limit 141.0 ps above it
    stage  endpoints     slack     above
-   1             61      37.7      30.7
-   2            538      75.8      68.8
-   3            252      12.4       5.4
-   4             79       7.0       0.0
-   5            133      36.5      29.5
-   6            101     114.5     107.5
-   7             64      16.5       9.5
-   8             65      65.8      58.8
+   1             61      36.5      45.9
+   2            538      -9.4       0.0
+   3            252      12.0      21.4
+   4             79      66.0      75.4
+   5            133      18.4      27.8
+   6            101      83.5      92.9
+   7             64     106.2     115.6
+   8             65      72.8      82.2
 
-Every stage lies within 141 ps of the worst, with a spread of 107.5 ps.
-Stage 6 (the merge's blend sum and the history lanes' linear-tap products)
-carries the least logic.
+Every stage lies within 141 ps of the worst, with a spread of 115.6 ps (107.5
+ps in run 05). Stage 7 (the history lanes' linear-tap sum, hole select and
+blend products) carries the least logic.
 
 In every run the placed netlist was proved equal to the RTL, all 16 chains
 were whole (203 to 981 flip-flops), and the floorplan check passed.

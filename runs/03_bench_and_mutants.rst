@@ -72,13 +72,31 @@ command's mutated netlist and still passes every run, so it stays a known
 weakness. It may change nothing at the ports, but no proof of that was
 decided.
 
+Closely spaced abandoned rows
+-----------------------------
+
+When the better test for the row-number survivor first ran, abandoned camera
+rows whose ``sol`` came less than 64 cycles apart made the next full row go
+ungathered, although the specification allows rows 20 cycles apart (4 beats
+and 16 idle cycles). The trigger was a camera skew of at least twice the
+spacing. The sequencer held one unmatched row for each camera, so when the
+leading camera ran several short rows ahead, the lagging camera's ``sol``
+for rows already started matched nothing and started false rows, which
+retired the next full row. Commit ``b0bf0a9`` keeps the range of rows that
+each camera has started ahead of the other, including the last row of the
+old frame when a ``sof`` falls inside it. In a scratch sweep of both leading
+cameras, skews of 0 to 512 cycles and spacings of 17 to 80 cycles, 129 of 210
+runs failed before the fix and none after it, with one lane and with two.
+``test=camera_errors`` now spaces its short rows 20 cycles apart, with a few
+at 24, 48 and 62, and fails on the old sequencer.
+
 Weaknesses left
 ---------------
 
-* Abandoned camera rows whose ``sol`` follow each other by less than 64
-  cycles made the next full row go ungathered in a scratch run of the bench,
-  although the specification allows 20 cycles (4 beats and 16 idle). The
-  bench's own short rows are 80 cycles apart, so this case is not tested.
+* The top-level bench runs its closely spaced abandoned rows with camera L
+  leading only. A frame that ends in abandoned rows, with the next ``sof``
+  arriving before the lagging camera's last ``sol``, is covered by the
+  sequencer's unit test alone.
 * ``hist_req_row``, ``hist_req_eye`` and ``ring_out_data`` are not checked
   while their valids are low.
 * A two-lane design that sends a beat in every second cycle would pass as a

@@ -76,8 +76,19 @@ tree and routing, so those columns are empty.
      -
      - 62,751
      - 55.3%
+   * - 06
+     - ``1931b98``
+     - 1
+     - detailed placement, core 346.8 um
+     - -9.4
+     - -9.4
+     -
+     -
+     -
+     - 63,392
+     - 55.4%
 
 Cells after placement include the taps and the buffers that placement adds.
 Records: ``01_cell_count.rst`` (run 01), ``02_placement.rst`` (runs 02 to
-05) and ``03_bench_and_mutants.rst`` (the testbench and mutant runs of the
+06) and ``03_bench_and_mutants.rst`` (the testbench and mutant runs of the
 sign-off command).
