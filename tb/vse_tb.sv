@@ -1274,11 +1274,14 @@ module vse_tb;
   // Plan a frame that reaches row first_full through rows of a few beats
   //
   // Rows 1 to first_full - 1 are abandoned by the next sol but still step the
-  // row count, so only row 0 and the two rows from first_full are gathered.
-  // The short rows wait until row 0 has left, so that none meets a claimed pair.
-  // Most of them start 20 cycles apart (four beats and the 16 idle cycles the
-  // camera must leave), with 24, 48 and 62 now and then. With first_full at 512,
-  // rows 509 to 512 each start 20 cycles after the row before.
+  // row count, so only row 0 and the full_rows rows from first_full are
+  // gathered. The short rows wait until row 0 has left, so that none meets a
+  // claimed pair. Most of them start 20 cycles apart (four beats and the 16
+  // idle cycles the camera must leave), with 24, 48 and 62 now and then. With
+  // first_full at 512, rows 509 to 512 each start 20 cycles after the row
+  // before. A frame without full rows at the end returns the start of the
+  // next frame one spacing after its last short row, so the leading camera's
+  // next sof comes before the lagging camera's last short rows.
   function automatic int short_spacing(input int row);
     case (row % 16)
       3:       return 24;
@@ -1288,7 +1291,8 @@ module vse_tb;
     endcase
   endfunction
 
-  function automatic int plan_tall_frame(input int start, input int first_full, input int period, input int skew);
+  function automatic int plan_tall_frame(input int start, input int first_full, input int full_rows, input int period,
+                                         input int lead, input int skew);
     localparam int SHORT_BEATS = 4;
     row_plan_t plan;
     int        tag;
@@ -1302,14 +1306,14 @@ module vse_tb;
       row_bank[short_bank[camera]] = row_scratch;
     end
 
-    for (int row = 0; row < first_full + 2; row++) begin
+    for (int row = 0; row < first_full + full_rows; row++) begin
       if (row == 0) row_start = start;
-      else if (row == 1) row_start = start + period + W;
+      else if (row == 1) row_start = start + period + W + skew;
       else if (row <= first_full) row_start += short_spacing(row - 1);
       else row_start += period;
 
       for (int camera = 0; camera < 2; camera++) begin
-        plan.start    = row_start + ((camera == 0) ? 0 : skew);
+        plan.start    = row_start + ((camera == lead) ? 0 : skew);
         plan.sof      = row == 0;
         plan.beats    = (row == 0 || row >= first_full) ? W : SHORT_BEATS;
         plan.gap_pct  = 0;
@@ -1325,7 +1329,7 @@ module vse_tb;
         camera_plan[camera].push_back(plan);
       end
     end
-    return row_start + period;
+    return row_start + ((full_rows == 0) ? short_spacing(first_full - 1) : period);
   endfunction
 
   // Change one planned row, counted back from the last one
@@ -1743,13 +1747,24 @@ module vse_tb;
   endtask
 
   task automatic run_shortest_period();
+    int start;
+
     program_set(history_set(90, SET_MILD, 0, 0), "the set of frame 0");
     note($sformatf("six rows at %0d cycles with camera R 512 cycles ahead", shortest_period()));
-    void'(plan_frame(cycle + 64, 6, shortest_period(), 1, 512, ROW_SCENE));
+    start = plan_frame(cycle + 64, 6, shortest_period(), 1, 512, ROW_SCENE);
+
+    // Frame 1: camera R runs up to 25 short rows ahead of camera L before rows 96 and 97
+    void'(plan_tall_frame(start, 96, 2, shortest_period(), 1, 512));
+    wait_frames(1);
+    clk_wait(300);
+    program_set(history_set(91, SET_MILD, -96, -96), "the set of frame 1");
+    wait_frames(2);
+    note("sending rows 1 to 95 of this frame four beats long, camera R 512 cycles ahead");
   endtask
 
   task automatic run_camera_errors();
     int start;
+    int later;
     int period;
 
     period = shortest_period();
@@ -1765,7 +1780,11 @@ module vse_tb;
     void'(plan_frame(start, 4, period, 0, 128, ROW_SCENE));
 
     // Frame 2: reach rows 512 and 513 through 511 rows of four beats
-    void'(plan_tall_frame(start + 4 * period, 512, period, 128));
+    later = plan_tall_frame(start + 4 * period, 512, 2, period, 0, 128);
+
+    // Frame 3 ends in short rows with camera R 256 cycles ahead, and frame 4 has two full rows
+    later = plan_tall_frame(later, 48, 0, period, 1, 256);
+    void'(plan_frame(later, 2, period, 1, 256, ROW_SCENE));
     wait_frames(2);
     fabric_hold = 1'b1;
     note("holding hist_req_ready low");
@@ -1779,6 +1798,14 @@ module vse_tb;
     program_set(history_set(101, SET_MILD, -512, -513), "the set of frame 2");
     wait_frames(3);
     note("sending rows 1 to 511 of this frame four beats long");
+
+    // Give frame 4 history on both of its rows
+    wait_frames(4);
+    clk_wait(300);
+    program_set(history_set(102, SET_MILD, 0, 1), "the set of frame 4");
+    note("sending rows 1 to 47 of this frame four beats long, camera R 256 cycles ahead");
+    wait_frames(5);
+    note("camera R starts the last frame while camera L still sends short rows");
   endtask
 
   task automatic run_random();
