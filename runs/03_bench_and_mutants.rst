@@ -65,6 +65,12 @@ Survivors and better tests
        ``bffac9c``)
      - 30 of 30
      - 20 of 20
+   * - after the sequencer fix (commit ``1931b98``)
+     - 29 of 30 (97%)
+     - 20 of 20
+   * - with frames of abandoned rows led by camera R (commit of this record)
+     - 30 of 30
+     - 20 of 20
 
 The draw changed with the RTL change of commit ``bffac9c``, so the merge's
 ``stage1_valid`` mutant is no longer drawn. It was tried by hand on the
@@ -90,13 +96,18 @@ runs failed before the fix and none after it, with one lane and with two.
 ``test=camera_errors`` now spaces its short rows 20 cycles apart, with a few
 at 24, 48 and 62, and fails on the old sequencer.
 
+The sequencer fix brought a new survivor: the step that advances the oldest
+row that a camera has started ahead of the other was drawn with no step, and
+no run saw it. ``test=shortest_period`` now ends with a frame of 98 rows in
+which camera R runs 512 cycles ahead through 95 abandoned rows, and
+``test=camera_errors`` adds a frame that ends in abandoned rows with camera R
+256 cycles ahead, followed by a frame of two full rows with history on.
+``test=shortest_period`` catches the survivor.
+
 Weaknesses left
 ---------------
 
-* The top-level bench runs its closely spaced abandoned rows with camera L
-  leading only. A frame that ends in abandoned rows, with the next ``sof``
-  arriving before the lagging camera's last ``sol``, is covered by the
-  sequencer's unit test alone.
+* No run has camera L more than 128 cycles ahead through abandoned rows.
 * ``hist_req_row``, ``hist_req_eye`` and ``ring_out_data`` are not checked
   while their valids are low.
 * A two-lane design that sends a beat in every second cycle would pass as a
