@@ -68,7 +68,7 @@ Survivors and better tests
    * - after the sequencer fix (commit ``1931b98``)
      - 29 of 30 (97%)
      - 20 of 20
-   * - with frames of abandoned rows led by camera R (commit of this record)
+   * - with frames of abandoned rows led by camera R (commit ``6b0225c``)
      - 30 of 30
      - 20 of 20
 
