@@ -79,6 +79,18 @@ Every port on ``clk`` is sampled or driven by a register at the port.
      - ``clk``
      - east
      - first beat of a history row
+   * - ``hist_eye``
+     - in
+     - 1
+     - ``clk``
+     - east
+     - eye of the history row, read with ``hist_sol``
+   * - ``hist_row``
+     - in
+     - 11
+     - ``clk``
+     - east
+     - row of the history row, read with ``hist_sol``
    * - ``hist_data``
      - in
      - 60
@@ -133,6 +145,12 @@ Every port on ``clk`` is sampled or driven by a register at the port.
      - ``clk``
      - east
      - first beat of the left eye row of camera row 0
+   * - ``eye_row``
+     - out
+     - 11
+     - ``clk``
+     - east
+     - camera row of the eye row, on every beat
    * - ``eye_data``
      - out
      - 60
@@ -194,7 +212,7 @@ Every port on ``clk`` is sampled or driven by a register at the port.
      - south
      - chain outputs, 0 until the chains are stitched
 
-Between beats ``eye_data`` holds the last beat's pixels, so it changes only
+Between beats ``eye_data`` and ``eye_row`` hold the last beat's values, so it changes only
 in cycles where ``eye_valid`` is 1. It is undefined until the first beat
 after a compute reset.
 
@@ -210,7 +228,8 @@ Timing at the ports
    * - ``cam_*``
      - input 470 ps
      - 473 ps
-   * - ``hist_valid``, ``hist_sol``, ``hist_data``, ``hist_req_ready``
+   * - ``hist_valid``, ``hist_sol``, ``hist_eye``, ``hist_row``,
+       ``hist_data``, ``hist_req_ready``
      - input 380 ps
      - 563 ps
    * - ``hist_req_valid``, ``hist_req_eye``, ``hist_req_row``
@@ -338,7 +357,17 @@ Where requests meet
        still completes the row
    * - a ``hist_sol`` while a row streams
      - the streaming row is short and absent, and the request is closed
-   * - a ring write or commit while the commit handshake is busy
+   * - a ``hist_sol`` for another eye or row than the outstanding request's
+     - its row is stray, and the request keeps waiting until its deadline
+   * - the other camera's ``sof`` more than 512 cycles after a provisional
+       frame start
+     - the first camera's frame is abandoned, and the block waits for the
+       next ``sof`` on each camera
+   * - a camera row that one camera drops and the other lands
+     - neither is gathered, and the row's eye rows are missing from the
+       output, whose ``eye_row`` tells the rows apart
+   * - a ring write or commit while the commit handshake is busy,
+       including while the compute domain is in reset
      - refused, ``commit_refused`` is set, the shadow set is unchanged
    * - a commit completes while a camera ``sof`` arrives
      - the order is free: the frame set takes the old or the new pending set

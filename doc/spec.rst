@@ -323,7 +323,10 @@ The history row of eye row ``y`` is row ``y + V[e]`` of the previous output
 frame of the same eye. When that row lies outside 0..2047, or
 ``history_enable`` is 0, no request is made and the eye row is rendered with
 history off. An eye row is also rendered with history off when its history
-row is short, long or late (see History stream).
+row is short, long or late (see History stream). A column outside 0..2047
+is clamped to the nearest edge pixel of the history row, as the formula
+below gives, so every pixel of an eye row with history on has a history
+value.
 
 Every pixel, hole or not, fetches a history value ``h`` with ``d = M`` (or
 ``F`` for a hole):
@@ -352,9 +355,9 @@ Output
 ------
 
 An output beat carries pixels ``2k`` in [29:0] and ``2k + 1`` in [59:30] of
-one eye row. ``eye_right`` is 1 for the right eye, ``eye_sol`` marks the
-first beat of each eye row, and ``eye_sof`` marks the first beat of the left
-eye row of camera row 0. The compositor takes every beat. An eye row is 1,024
+one eye row. ``eye_right`` is 1 for the right eye, ``eye_row`` is the camera
+row, ``eye_sol`` marks the first beat of each eye row, and ``eye_sof`` marks
+the first beat of the left eye row of camera row 0. The compositor takes every beat. An eye row is 1,024
 beats. With ``LANES`` = 2 they come in consecutive cycles, and with one lane
 in every second cycle. The right eye starts at most 32 cycles after the left
 eye ends.
@@ -376,6 +379,16 @@ Row sequencing
 A camera row is accepted from its ``sol``. After a compute reset each camera
 ignores beats until its next ``sof``.
 
+A ``sof`` that arrives while the other camera has no unmatched ``sof``
+starts the frame provisionally. The other camera's ``sof`` must follow
+within 512 cycles (the one in the 512th cycle after still counts). If it
+does not, the first camera's frame is abandoned. Its rows are discarded
+without a flag, any row of it that is open or claimed is never gathered,
+and the camera ignores beats until its next ``sof``. This happens after a
+compute reset that ends between the two cameras' ``sof`` beats, and it keeps
+rows of different frames from being gathered together. The frame set keeps
+what it loaded and ``FRAME_COUNT`` keeps the abandoned frame's count.
+
 * Row length: beats after the 2,048th and before the next ``sol`` are dropped
   and set ``cam_length``. A ``sol`` before the 2,048th beat abandons the row,
   sets ``cam_length`` and starts the new row.
@@ -384,6 +397,13 @@ ignores beats until its next ``sof``.
 * A buffer pair is claimed when both cameras have landed the same row ``y``
   in it, and released when the last beat of its right eye row has left the
   block.
+* A row that either camera drops or abandons is never gathered, even when
+  the other camera lands it. The gather only pairs rows with equal numbers,
+  counted from ``sof``.
+
+A row that is not gathered produces no eye rows. Every output beat carries
+its camera row number on ``eye_row``, so a lost row costs the compositor
+that row alone, and the rows after it keep their places.
 
 The gather takes claimed rows in order. Eye L starts when its history row is
 ready or absent, and eye R when the left eye has ended and its own history
@@ -402,10 +422,17 @@ row can no longer be gathered. Only one request is outstanding at a time.
 outstanding from that cycle until its row is complete or absent.
 
 The answer is 1,024 beats of two pixels (pixel ``2k`` in [29:0]), with
-``hist_sol`` on the first. The rules are:
+``hist_sol`` on the first. The beat with ``hist_sol`` also carries the eye
+(``hist_eye``) and the row (``hist_row``) of the answer. The rules are:
 
 * Beats while no request is outstanding, and beats of an outstanding
   request before its ``hist_sol``, are dropped and set ``hist_stray``.
+* A ``hist_sol`` whose eye or row differs from the outstanding request's
+  starts no row. That beat and the rest of its row are stray, and the
+  request keeps waiting for its own row until its deadline. A late answer
+  to an earlier request is therefore never taken for a later one, and an
+  answer still in flight across a compute reset can only be taken for a
+  request of the same eye and row, whose history it holds.
 * A row is complete in the cycle after its 1,024th beat, unless that cycle
   carries a further beat without ``hist_sol``. Such a beat makes the row
   long: it is absent and sets ``hist_long``.
@@ -718,7 +745,9 @@ widths below:
 
 The macros' pins are on M4 along one vertical edge. The macros block M1 to
 M4, and a third of the M7 tracks are reserved over the macro columns for the
-top's camera and display buses, so signals cross a column on M6. West and
+top's camera and display buses, so signals cross a column on M6. The block's
+LEF leaves these bands free of M7 obstructions and obstructs M7 everywhere
+else, so that the top's router can use the bands and only them. West and
 east edge pins are on M6 and south edge pins on M5. Signals use M1 to M7.
 Power uses M1 and M2 rails, M5 and M6 straps and an M8 and M9 mesh with the
 supply pins on M9, and stays out of the reserved M7 bands.
