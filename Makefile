@@ -13,13 +13,19 @@ SDC_FILES := $(FUNC_SDC) $(ROOT)/constraints/vse_common.sdc
 
 include $(ROOT)/tools/flow.mk
 
-.PHONY: synth floorplan place early check-floorplan stage-balance equivalence count ci test
+.PHONY: synth floorplan place cts grt route early check-floorplan stage-balance equivalence count ci test
 
 synth: $(NETLIST)
 
 floorplan: $(FLOORPLAN_DB)
 
 place: $(PLACED_DB)
+
+cts: $(CTS_DB)
+
+grt: $(GRT_DB)
+
+route: $(FILLED_DB)
 
 early: $(PLACED_DEF)
 	cd $(ROOT) && signoff run signoff/vse.toml --early $(PLACED_DEF) --out $(BUILD)/signoff-early

@@ -60,3 +60,27 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export TIE_SEPARATION = 0
 export POST_GLOBAL_PLACE_TCL = $(VSE_ROOT)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(VSE_ROOT)/flow/place_report.tcl
+
+# Corners
+# Every stage from the floorplan on times and repairs both corners: setup
+# at SS and hold at FF. The row buffers have a typical view only, which
+# serves both.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Clock tree
+# The macros' clock pins come off before the tree is built and go back on
+# taps of the register tree after it. Timing is repaired after the taps,
+# with the SDC read again so that the port budgets follow the tree.
+export PRE_CTS_TCL = $(VSE_ROOT)/flow/cts_pre.tcl
+export POST_CTS_TCL = $(VSE_ROOT)/flow/cts_post.tcl
+export VSE_FUNC_SDC = $(VSE_ROOT)/constraints/vse_func.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+
+# Repair margins
+# Hold gets 10 ps over the 8 ps uncertainty for the difference between the
+# flow's parasitics and sign-off's extraction.
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0

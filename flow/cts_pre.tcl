@@ -1,0 +1,20 @@
+# Clock tree preparation
+
+# Estimate clock wires on M5, where the tree runs, in place of the platform's
+# average clock layer, which has more than twice M5's resistance
+set_wire_rc -clock -layer M5
+
+# Take the row buffers' clock pins off the tree
+# The tree builder would give the macros a branch of their own, balanced
+# apart from the registers. They go back on the register tree after it is
+# built, on taps ahead of the registers that launch into them.
+set ::vse_macro_clocks [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match fakeram* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  dict set ::vse_macro_clocks [$inst getName] [[$pin getNet] getName]
+  $pin disconnect
+}
+puts "Clock tree: [dict size $::vse_macro_clocks] macro clock pins taken off the tree"
