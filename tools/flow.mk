@@ -7,7 +7,7 @@ EQCHECK ?= eqcheck
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
-THREADS ?= 6
+THREADS ?= 8
 
 # Platform cells barred everywhere, plus the flip-flops without a scan twin
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFLQN*
@@ -74,9 +74,15 @@ ORFS := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 3_3_place_gp_READS := 3_2_place_iop $(ROOT)/flow/scan_stitch.tcl
 3_4_place_resized_READS := 3_3_place_gp
 3_5_place_dp_READS := 3_4_place_resized $(ROOT)/flow/place_report.tcl
+4_1_cts_READS := 3_5_place_dp $(addprefix $(ROOT)/flow/,cts_pre.tcl cts_post.tcl) $(SDC_FILES)
+5_1_grt_READS := 4_1_cts
+5_2_route_READS := 5_1_grt
+5_3_fillcell_READS := 5_2_route
 1_synth_RUN := do-yosys do-1_synth
 2_4_floorplan_pdn_RUN := do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 3_5_place_dp_RUN := do-3_5_place_dp do-3_place do-3_place.sdc
+4_1_cts_RUN := do-4_1_cts do-4_cts
+5_1_grt_RUN := do-5_1_grt
 
 # A bare step name among the inputs stands for that step's database
 define layout-rules
@@ -88,8 +94,13 @@ $(ORFS_RESULTS)/$(1).odb: $(ORFS_RESULTS)/$(1).sha
 	cd $(ROOT) && $(ORFS) $(or $($(1)_RUN),do-$(1))
 endef
 $(foreach step,1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
-  3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp,$(eval $(call layout-rules,$(step))))
+  3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp \
+  4_1_cts 5_1_grt 5_2_route 5_3_fillcell,$(eval $(call layout-rules,$(step))))
 
+CTS_DB := $(ORFS_RESULTS)/4_1_cts.odb
+GRT_DB := $(ORFS_RESULTS)/5_1_grt.odb
+ROUTED_DB := $(ORFS_RESULTS)/5_2_route.odb
+FILLED_DB := $(ORFS_RESULTS)/5_3_fillcell.odb
 FLOORPLAN_DB := $(ORFS_RESULTS)/2_4_floorplan_pdn.odb
 PLACED_DB := $(ORFS_RESULTS)/3_5_place_dp.odb
 PLACED_DEF := $(ORFS_RESULTS)/3_place.def
