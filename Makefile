@@ -12,8 +12,9 @@ FUNC_SDC := $(ROOT)/constraints/vse_func.sdc
 SDC_FILES := $(FUNC_SDC) $(ROOT)/constraints/vse_common.sdc
 
 include $(ROOT)/tools/flow.mk
+include $(ROOT)/tools/views.mk
 
-.PHONY: synth floorplan place cts grt route early check-floorplan stage-balance equivalence count ci test
+.PHONY: synth floorplan place cts grt route eco final early check-floorplan stage-balance equivalence count ci test
 
 synth: $(NETLIST)
 
@@ -26,6 +27,10 @@ cts: $(CTS_DB)
 grt: $(GRT_DB)
 
 route: $(FILLED_DB)
+
+eco: $(ECO_DB)
+
+final: $(FINAL_DB)
 
 early: $(PLACED_DEF)
 	cd $(ROOT) && signoff run signoff/vse.toml --early $(PLACED_DEF) --out $(BUILD)/signoff-early

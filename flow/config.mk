@@ -84,3 +84,7 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 # flow's parasitics and sign-off's extraction.
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(VSE_ROOT)/flow/final_pre.tcl
+export POST_FINAL_REPORT_TCL = $(VSE_ROOT)/flow/final_post.tcl
