@@ -101,6 +101,38 @@ CTS_DB := $(ORFS_RESULTS)/4_1_cts.odb
 GRT_DB := $(ORFS_RESULTS)/5_1_grt.odb
 ROUTED_DB := $(ORFS_RESULTS)/5_2_route.odb
 FILLED_DB := $(ORFS_RESULTS)/5_3_fillcell.odb
+# Timing ECO on the routed and filled design, then the final report and
+# the GDS merge
+ECO_DB := $(ORFS_RESULTS)/5_4_eco.odb
+FINAL_DB := $(ORFS_RESULTS)/6_final.odb
+FINAL_DEF := $(ORFS_RESULTS)/6_final.def
+FINAL_NETLIST := $(ORFS_RESULTS)/6_final.v
+FINAL_GDS := $(ORFS_RESULTS)/6_final.gds
+
+$(ORFS_RESULTS)/5_4_eco.sha: $(FILLED_DB) $(ROOT)/flow/eco.tcl $(ROOT)/flow/config.mk FORCE
+	$(call write-stamp,$(LAYPNR) $(shell $(LAYPNR) -version) THREADS=$(THREADS) ECO_SPEF_DIR=$(ECO_SPEF_DIR))
+
+$(ECO_DB): $(ORFS_RESULTS)/5_4_eco.sha
+	@echo "Running layout step 5_4_eco"
+	rm -f $@
+	cd $(ROOT) && $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(if $(ECO_SPEF_DIR),ECO_SPEF_DIR=$(ECO_SPEF_DIR))
+	test -f $@
+	cp $@ $(ORFS_RESULTS)/5_route.odb
+	cp $(ORFS_RESULTS)/5_4_eco.sdc $(ORFS_RESULTS)/5_route.sdc
+
+$(ORFS_RESULTS)/6_final.sha: $(ECO_DB) $(ROOT)/flow/final_pre.tcl $(ROOT)/flow/config.mk FORCE
+	$(call write-stamp,$(LAYPNR) $(shell $(LAYPNR) -version) THREADS=$(THREADS))
+
+$(FINAL_DB): $(ORFS_RESULTS)/6_final.sha
+	@echo "Running layout steps 6_report and gds"
+	rm -f $@
+	cd $(ROOT) && $(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	test -f $@
+	cd $(ROOT) && $(ORFS) do-gds
+	test -f $(FINAL_GDS)
+
+$(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS): $(FINAL_DB)
+
 FLOORPLAN_DB := $(ORFS_RESULTS)/2_4_floorplan_pdn.odb
 PLACED_DB := $(ORFS_RESULTS)/3_5_place_dp.odb
 PLACED_DEF := $(ORFS_RESULTS)/3_place.def
