@@ -18,8 +18,8 @@ set_input_delay {*}$outside -max 470 [get_ports {cam_l_* cam_r_*}]
 set_input_delay {*}$outside -min 0 [get_ports {cam_l_* cam_r_*}]
 
 # History stream and row request
-set_input_delay {*}$outside -max 380 [get_ports {hist_valid hist_sol hist_data* hist_req_ready}]
-set_input_delay {*}$outside -min 0 [get_ports {hist_valid hist_sol hist_data* hist_req_ready}]
+set_input_delay {*}$outside -max 380 [get_ports {hist_valid hist_sol hist_eye hist_row* hist_data* hist_req_ready}]
+set_input_delay {*}$outside -min 0 [get_ports {hist_valid hist_sol hist_eye hist_row* hist_data* hist_req_ready}]
 set_output_delay {*}$outside -max 380 [get_ports {hist_req_valid hist_req_eye hist_req_row*}]
 set_output_delay {*}$outside -min 0 [get_ports {hist_req_valid hist_req_eye hist_req_row*}]
 

@@ -18,7 +18,7 @@ set outside [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]
 
 # Compute clock ports
-set clk_inputs [get_ports {cam_l_* cam_r_* hist_valid hist_sol hist_data* hist_req_ready}]
+set clk_inputs [get_ports {cam_l_* cam_r_* hist_valid hist_sol hist_eye hist_row* hist_data* hist_req_ready}]
 set clk_outputs [get_ports {hist_req_valid hist_req_eye hist_req_row* eye_*}]
 set_input_delay {*}$outside -max 4000 $clk_inputs
 set_input_delay {*}$outside -min 0 $clk_inputs

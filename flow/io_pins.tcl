@@ -33,10 +33,10 @@ foreach base {cam_l_valid cam_l_sof cam_l_sol cam_l_conf cam_l_disp cam_l_rgb} {
 foreach base {cam_r_valid cam_r_sof cam_r_sol cam_r_conf cam_r_disp cam_r_rgb} {
   lappend west {*}[dict get $bits $base]
 }
-foreach base {hist_req_valid hist_req_ready hist_req_eye hist_req_row hist_valid hist_sol hist_data} {
+foreach base {hist_req_valid hist_req_ready hist_req_eye hist_req_row hist_valid hist_sol hist_eye hist_row hist_data} {
   lappend east {*}[dict get $bits $base]
 }
-foreach base {eye_valid eye_right eye_sol eye_sof eye_data} {
+foreach base {eye_valid eye_right eye_sol eye_sof eye_row eye_data} {
   lappend east {*}[dict get $bits $base]
 }
 

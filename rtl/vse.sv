@@ -23,6 +23,8 @@ module vse
 
   input  logic        hist_valid,
   input  logic        hist_sol,
+  input  logic        hist_eye,
+  input  logic [10:0] hist_row,
   input  logic [59:0] hist_data,
 
   output logic        hist_req_valid,
@@ -34,6 +36,7 @@ module vse
   output logic        eye_right,
   output logic        eye_sol,
   output logic        eye_sof,
+  output logic [10:0] eye_row,
   output logic [59:0] eye_data,
 
   input  logic        ring_clk,
@@ -89,6 +92,7 @@ module vse
   logic        cam_err_drop   [2];
   logic [1:0]  claimed;
   logic        frame_start;
+  logic        frame_abandon  [2];
 
   // Gather control
   logic        eye_start;
@@ -180,6 +184,7 @@ module vse
     .warp_gain_l    (frame_set_next.gain_ll),
     .warp_gain_r    (frame_set_next.gain_lr),
     .claimed        (claimed),
+    .frame_abandon  (frame_abandon[0]),
     .ev_sof         (cam_sof[0]),
     .ev_sol         (cam_sol[0]),
     .ev_sol_row     (cam_sol_row[0]),
@@ -229,6 +234,7 @@ module vse
     .warp_gain_l    (frame_set_next.gain_rl),
     .warp_gain_r    (frame_set_next.gain_rr),
     .claimed        (claimed),
+    .frame_abandon  (frame_abandon[1]),
     .ev_sof         (cam_sof[1]),
     .ev_sol         (cam_sol[1]),
     .ev_sol_row     (cam_sol_row[1]),
@@ -408,6 +414,8 @@ module vse
     .scan_en          (scan_en),
     .in_valid         (hist_valid),
     .in_sol           (hist_sol),
+    .in_eye           (hist_eye),
+    .in_row           (hist_row),
     .in_data          (hist_data),
     .req_valid        (hist_req_valid_q),
     .req_ready        (hist_req_ready),
@@ -442,6 +450,7 @@ module vse
     .out_right        (eye_right),
     .out_sol          (eye_sol),
     .out_sof          (eye_sof),
+    .out_row          (eye_row),
     .out_data         (eye_data),
     .eye_done         (eye_done),
     .err_short        (hist_err_short),
@@ -466,6 +475,7 @@ module vse
     .cam_failed     (cam_failed),
     .cam_failed_row (cam_failed_row),
     .frame_start    (frame_start),
+    .frame_abandon  (frame_abandon),
     .claimed        (claimed),
     .row_start      (row_start),
     .row_start_seq  (row_start_seq),

@@ -9,6 +9,7 @@ module vse_cam_ingress (
   input  logic [1:0]   in_conf,
   input  logic [7:0]   in_disp,
   input  logic [1:0]   claimed,
+  input  logic         frame_abandon,
   input  logic         warp_done,
   output logic         ev_sof,
   output logic         ev_sol,
@@ -56,6 +57,7 @@ module vse_cam_ingress (
 
   // Row state
   logic        in_frame;
+  logic        frame_live;
   logic [10:0] row;
   logic [11:0] beat_count;
   logic        row_full;
@@ -64,6 +66,9 @@ module vse_cam_ingress (
   logic        row_busy;
 
   assign row_full = beat_count[11];
+
+  // Stop taking beats when the sequencer gives up the frame, but still take a sof in that cycle
+  assign frame_live = in_frame && !frame_abandon;
 
   // Classify the beat
   logic        row_begin;
@@ -74,17 +79,18 @@ module vse_cam_ingress (
   logic        long_beat;
   logic        abandon;
 
-  assign row_begin = beat_valid && (beat_sof || (beat_sol && in_frame));
-  assign row_beat  = beat_valid && in_frame && !beat_sof && !beat_sol;
+  assign row_begin = beat_valid && (beat_sof || (beat_sol && frame_live));
+  assign row_beat  = beat_valid && frame_live && !beat_sof && !beat_sol;
   assign next_row  = beat_sof ? 11'd0 : row + 11'd1;
   assign drop      = row_begin && claimed[next_row[0]];
-  assign short_row = row_begin && in_frame && !row_full;
+  assign short_row = row_begin && frame_live && !row_full;
   assign long_beat = row_beat && row_full && !row_long;
 
   // A row that is still landing when the next row begins is lost as well.
   // Only a gap of fewer than 16 idle cycles can cause that, and it is
-  // reported as a length error.
-  assign abandon = row_begin && row_busy && !warp_done;
+  // reported as a length error. The row of an abandoned frame ends without a
+  // report, since the sequencer retires it.
+  assign abandon = row_begin && row_busy && !warp_done && !frame_abandon;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -102,17 +108,21 @@ module vse_cam_ingress (
       row_long    <= 1'b0;
       row_busy    <= !drop;
     end else begin
+      if (frame_abandon)
+        in_frame <= 1'b0;
       if (row_beat && !row_full)
         beat_count <= beat_count + 12'd1;
       if (long_beat)
         row_long <= 1'b1;
-      if (warp_done)
+      if (warp_done || frame_abandon)
         row_busy <= 1'b0;
     end
   end
 
-  // Pixels for the buffers and the warp
-  assign row_restart  = row_begin;
+  // Pixels for the buffers and the warp. An abandoned frame restarts the warp
+  // too, which empties its pipeline and holding registers, so a busy row
+  // neither lands nor fails later.
+  assign row_restart  = row_begin || frame_abandon;
   assign pixel_valid  = (row_begin && !drop) || (row_beat && !row_full && !row_dropped);
   assign pixel_first  = row_begin;
   assign pixel_x      = row_begin ? 11'd0 : beat_count[10:0];
@@ -184,6 +194,8 @@ module vse_cam_ingress (
         else $error("ingress: an abandon and a drop fail in one cycle");
       assert (!(warp_done && !row_busy))
         else $error("ingress: the warp finished a row that is not landing");
+      assert (!(warp_done && frame_abandon))
+        else $error("ingress: a row landed as its frame was abandoned");
     end
   end
 

@@ -17,6 +17,7 @@ module vse_camera
   input  logic [7:0]   warp_gain_l,
   input  logic [7:0]   warp_gain_r,
   input  logic [1:0]   claimed,
+  input  logic         frame_abandon,
 
   output logic         ev_sof,
   output logic         ev_sol,
@@ -71,6 +72,7 @@ module vse_camera
     .warp_gain_l   (warp_gain_l),
     .warp_gain_r   (warp_gain_r),
     .claimed       (claimed),
+    .frame_abandon (frame_abandon),
     .ev_sof        (ev_sof),
     .ev_sol        (ev_sol),
     .ev_sol_row    (ev_sol_row),

@@ -9,6 +9,8 @@ module vse_history
   input  logic         scan_en,
   input  logic         in_valid,
   input  logic         in_sol,
+  input  logic         in_eye,
+  input  logic [10:0]  in_row,
   input  logic [59:0]  in_data,
   output logic         req_valid,
   input  logic         req_ready,
@@ -43,6 +45,7 @@ module vse_history
   output logic         out_right,
   output logic         out_sol,
   output logic         out_sof,
+  output logic [10:0]  out_row,
   output logic [59:0]  out_data,
   output logic         eye_done,
   output logic         err_short,
@@ -54,6 +57,8 @@ module vse_history
   // Register the stream at the port
   logic        beat_valid;
   logic        beat_sol;
+  logic        beat_eye;
+  logic [10:0] beat_row;
   logic [59:0] beat_data;
 
   always_ff @(posedge clk) begin
@@ -66,6 +71,8 @@ module vse_history
 
   always_ff @(posedge clk) begin
     beat_sol <= in_sol;
+    beat_eye <= in_eye;
+    beat_row <= in_row;
     beat_data <= in_data;
   end
 
@@ -73,6 +80,7 @@ module vse_history
   logic        prime;
   logic        row_right;
   logic        row_sof;
+  logic [10:0] row_number;
   logic [5:0]  start_scale;
   logic [11:0] start_offset;
 
@@ -93,16 +101,23 @@ module vse_history
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (eye_start) begin
+      row_number <= gather_row;
+    end
+  end
+
   // Request history rows
-  logic       accepted;
-  logic       accepted_eye;
-  logic [3:0] accepted_seq;
-  logic       stream_busy;
-  logic       close;
-  logic       close_eye;
-  logic [3:0] close_seq;
-  logic       close_complete;
-  logic       history_on;
+  logic        accepted;
+  logic        accepted_eye;
+  logic [10:0] accepted_row;
+  logic [3:0]  accepted_seq;
+  logic        stream_busy;
+  logic        close;
+  logic        close_eye;
+  logic [3:0]  close_seq;
+  logic        close_complete;
+  logic        history_on;
 
   vse_history_requester u_requester (
     .clk            (clk),
@@ -121,6 +136,7 @@ module vse_history
     .req_row        (req_row),
     .accepted       (accepted),
     .accepted_eye   (accepted_eye),
+    .accepted_row   (accepted_row),
     .accepted_seq   (accepted_seq),
     .stream_busy    (stream_busy),
     .close          (close),
@@ -142,9 +158,12 @@ module vse_history
     .rst            (rst),
     .in_valid       (beat_valid),
     .in_sol         (beat_sol),
+    .in_eye         (beat_eye),
+    .in_row         (beat_row),
     .in_data        (beat_data),
     .accepted       (accepted),
     .accepted_eye   (accepted_eye),
+    .accepted_row   (accepted_row),
     .accepted_seq   (accepted_seq),
     .busy           (stream_busy),
     .close          (close),
@@ -216,12 +235,14 @@ module vse_history
     .lane_x        (lane_x),
     .row_right     (row_right),
     .row_sof       (row_sof),
+    .row_number    (row_number),
     .result        (result),
     .stage3_valid  (stage3_valid),
     .out_valid     (out_valid),
     .out_right     (out_right),
     .out_sol       (out_sol),
     .out_sof       (out_sof),
+    .out_row       (out_row),
     .out_data      (out_data),
     .eye_done      (eye_done)
   );

@@ -16,6 +16,7 @@ module vse_history_requester (
   output logic [10:0] req_row,
   output logic        accepted,
   output logic        accepted_eye,
+  output logic [10:0] accepted_row,
   output logic [3:0]  accepted_seq,
   input  logic        stream_busy,
   input  logic        close,
@@ -182,6 +183,7 @@ module vse_history_requester (
 
   // The request fields hold still until the stream has taken them, since the next raise waits for it
   assign accepted_eye = req_eye;
+  assign accepted_row = req_row;
   assign accepted_seq = req_seq;
 
   // Claim a slot at eye_start when it holds the settled row for gather_seq

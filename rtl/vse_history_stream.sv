@@ -4,9 +4,12 @@ module vse_history_stream (
   input  logic         rst,
   input  logic         in_valid,
   input  logic         in_sol,
+  input  logic         in_eye,
+  input  logic [10:0]  in_row,
   input  logic [59:0]  in_data,
   input  logic         accepted,
   input  logic         accepted_eye,
+  input  logic [10:0]  accepted_row,
   input  logic [3:0]   accepted_seq,
   output logic         busy,
   output logic         close,
@@ -25,6 +28,7 @@ module vse_history_stream (
   // Track the outstanding request
   logic        outstanding;
   logic        stream_eye;
+  logic [10:0] stream_row;
   logic [3:0]  stream_seq;
   logic        got_sol;
   logic [10:0] beat_count;
@@ -35,6 +39,7 @@ module vse_history_stream (
   logic       started;
   logic       full;
   logic       deadline;
+  logic       tag_match;
   logic       take_first;
   logic       take_next;
   logic       short_row;
@@ -47,7 +52,8 @@ module vse_history_stream (
   assign active = outstanding || accepted;
   assign started = outstanding && got_sol;
   assign full = started && beat_count[10];
-  assign take_first = active && !started && in_valid && in_sol;
+  assign tag_match = in_eye == stream_eye && in_row == stream_row;
+  assign take_first = active && !started && in_valid && in_sol && tag_match;
   assign take_next = started && !full && in_valid && !in_sol;
   assign short_row = started && !full && in_valid && in_sol;
   assign long_row = full && in_valid && !in_sol;
@@ -93,9 +99,12 @@ module vse_history_stream (
     end
   end
 
+  // Follow the request fields while idle, so the tag already holds the
+  // accepted request in the acceptance cycle and the compare runs flop to flop
   always_ff @(posedge clk) begin
-    if (accepted) begin
+    if (!outstanding) begin
       stream_eye <= accepted_eye;
+      stream_row <= accepted_row;
       stream_seq <= accepted_seq;
     end
   end

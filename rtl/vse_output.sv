@@ -10,12 +10,14 @@ module vse_output #(
   input  logic [10:0] lane_x,
   input  logic        row_right,
   input  logic        row_sof,
+  input  logic [10:0] row_number,
   input  logic [29:0] result [LANES],
   output logic        stage3_valid,
   output logic        out_valid,
   output logic        out_right,
   output logic        out_sol,
   output logic        out_sof,
+  output logic [10:0] out_row,
   output logic [59:0] out_data,
   output logic        eye_done
 );
@@ -78,6 +80,7 @@ module vse_output #(
   logic        stage8_sol;
   logic        stage8_sof;
   logic        stage8_done;
+  logic [10:0] stage8_row;
   logic [59:0] stage8_data;
 
   always_ff @(posedge clk) begin
@@ -106,6 +109,12 @@ module vse_output #(
     .gated_clk   (output_clk)
   );
 
+  always_ff @(posedge output_clk) begin
+    if (stage7_flags.beat) begin
+      stage8_row <= row_number;
+    end
+  end
+
   if (LANES == 2) begin : g_two
     always_ff @(posedge output_clk) begin
       if (stage7_flags.beat) begin
@@ -130,6 +139,7 @@ module vse_output #(
   assign out_right = stage8_right;
   assign out_sol = stage8_sol;
   assign out_sof = stage8_sof;
+  assign out_row = stage8_row;
   assign out_data = stage8_data;
   assign eye_done = stage8_done;
 

@@ -14,6 +14,7 @@ module vse_sequencer
   input  logic        cam_failed     [2],
   input  logic [10:0] cam_failed_row [2],
   output logic        frame_start,
+  output logic        frame_abandon  [2],
   output logic [1:0]  claimed,
   output logic        row_start,
   output logic [3:0]  row_start_seq,
@@ -38,16 +39,70 @@ module vse_sequencer
 );
 
   // Frame start
+  localparam logic [9:0] SOF_WAIT = 10'd512;
+
   logic [1:0] sof_unmatched;
+  logic [9:0] sof_wait;
+  logic [1:0] sof_expired;
+  logic [1:0] sof_confirmed;
+  logic [1:0] abandon_event;
 
   assign frame_start = (cam_sof[0] && !sof_unmatched[1]) || (cam_sof[1] && !sof_unmatched[0]);
+
+  // Give up a provisional frame once sof_wait has read 512 without the other camera's sof.
+  // A second sof of the same camera restarts the wait instead.
+  for (genvar c = 0; c < 2; c++) begin : g_sof
+    assign sof_expired[c] = sof_unmatched[c] && sof_wait == SOF_WAIT && !cam_sof[0] && !cam_sof[1];
+    assign sof_confirmed[c] = sof_unmatched[c] && cam_sof[1-c];
+    assign frame_abandon[c] = abandon_event[c];
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       sof_unmatched <= '0;
+      abandon_event <= '0;
     end else begin
-      sof_unmatched[0] <= (cam_sof[0] && !cam_sof[1] && !sof_unmatched[1]) || (sof_unmatched[0] && !cam_sof[1]);
-      sof_unmatched[1] <= (cam_sof[1] && !cam_sof[0] && !sof_unmatched[0]) || (sof_unmatched[1] && !cam_sof[0]);
+      sof_unmatched[0] <= (cam_sof[0] && !cam_sof[1] && !sof_unmatched[1]) || (sof_unmatched[0] && !cam_sof[1] && !sof_expired[0]);
+      sof_unmatched[1] <= (cam_sof[1] && !cam_sof[0] && !sof_unmatched[0]) || (sof_unmatched[1] && !cam_sof[0] && !sof_expired[1]);
+      abandon_event <= sof_expired;
+    end
+  end
+
+  // Count from every sof, read only while a sof is unmatched
+  always_ff @(posedge clk) begin
+    if (cam_sof[0] || cam_sof[1]) begin
+      sof_wait <= 10'd1;
+    end else if (sof_unmatched != 2'b00) begin
+      sof_wait <= sof_wait + 10'd1;
+    end
+  end
+
+  // Check that one camera at most waits for a partner
+  always_ff @(posedge clk) begin
+    if (!rst)
+      assert (sof_unmatched != 2'b11)
+        else $error("sequencer: both cameras wait for the other's sof");
+  end
+
+  // Line the frame decisions up with the row events and then with row_start. A row event
+  // belongs to a provisional frame while its camera's sof is unmatched or abandoned
+  // in the same cycle, because the events trail the sofs by one cycle.
+  logic [1:0] frame_provisional;
+  logic [1:0] abandon_seen;
+  logic [1:0] confirm_event;
+  logic [1:0] confirm_seen;
+
+  assign frame_provisional = sof_unmatched | abandon_event;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      abandon_seen <= '0;
+      confirm_event <= '0;
+      confirm_seen <= '0;
+    end else begin
+      abandon_seen <= abandon_event;
+      confirm_event <= sof_confirmed;
+      confirm_seen <= confirm_event;
     end
   end
 
@@ -115,14 +170,21 @@ module vse_sequencer
   logic        start;
   logic [10:0] start_row;
   logic [3:0]  start_seq;
+  logic        start_camera;
+  logic        start_provisional;
+  logic        row_start_camera;
+  logic        row_start_provisional;
 
-  assign sol_match_l = event_sol[0] && sol_unmatched[1] && sol_oldest_row[1] == event_sol_row[0];
-  assign sol_match_r = event_sol[1] && sol_unmatched[0] && sol_oldest_row[0] == event_sol_row[1];
+  // Match nothing against the list of an abandoned frame
+  assign sol_match_l = event_sol[0] && sol_unmatched[1] && !abandon_event[1] && sol_oldest_row[1] == event_sol_row[0];
+  assign sol_match_r = event_sol[1] && sol_unmatched[0] && !abandon_event[0] && sol_oldest_row[0] == event_sol_row[1];
   assign sol_pair = event_sol[0] && event_sol[1] && event_sol_row[0] == event_sol_row[1];
   assign start_l = event_sol[0] && !sol_match_l;
   assign start_r = event_sol[1] && !sol_match_r && !start_l;
   assign start = start_l || start_r;
   assign start_row = start_l ? event_sol_row[0] : event_sol_row[1];
+  assign start_camera = !start_l;
+  assign start_provisional = start_l ? frame_provisional[0] : frame_provisional[1];
 
   // Update the lists of unmatched rows
   logic [1:0]  sol_taken;
@@ -135,14 +197,14 @@ module vse_sequencer
   logic [10:0] frame_end_next [2];
 
   assign sol_taken = {sol_match_l, sol_match_r};
-  assign sol_added = {start_r, start_l && !sol_pair};
+  assign sol_added = {start_r && !abandon_event[1], start_l && !sol_pair && !abandon_event[0]};
 
   // A sol that misses the other camera's oldest row means that list is stale
   assign sol_stale = {event_sol[0] && !sol_match_l, event_sol[1] && !sol_match_r};
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      unmatched_next[c] = sol_unmatched[c] && !sol_stale[c];
+      unmatched_next[c] = sol_unmatched[c] && !sol_stale[c] && !abandon_event[c];
       oldest_next[c] = sol_oldest_row[c];
       newest_next[c] = sol_newest_row[c];
       wrapped_next[c] = sol_wrapped[c];
@@ -200,6 +262,10 @@ module vse_sequencer
     sol_oldest_row <= oldest_next;
     sol_newest_row <= newest_next;
     sol_frame_end_row <= frame_end_next;
+    if (start) begin
+      row_start_camera <= start_camera;
+      row_start_provisional <= start_provisional;
+    end
   end
 
   // Rows open in each buffer pair, started and not yet claimed
@@ -207,6 +273,10 @@ module vse_sequencer
   logic [3:0]  pair_seq    [2];
   logic [10:0] pair_row    [2];
   logic [1:0]  pair_landed [2];
+  logic [1:0]  pair_provisional;
+  logic        pair_camera [2];
+  logic        start_abandoned;
+  logic [1:0]  abandon_here;
   logic [1:0]  start_here;
   logic [1:0]  fail_here;
   logic [1:0]  land_here   [2];
@@ -225,6 +295,9 @@ module vse_sequencer
   // A front that drops a row at its sol fails it in the same cycle
   assign failed_at_start = (failed_seen[0] && failed_seen_row[0] == row_start_y) || (failed_seen[1] && failed_seen_row[1] == row_start_y);
 
+  // The last row of an abandoned frame can start in the cycle of the abandon
+  assign start_abandoned = row_start_provisional && abandon_seen[row_start_camera];
+
   // Match this cycle's events against the open rows
   for (genvar p = 0; p < 2; p++) begin : g_pair
     assign start_here[p] = row_start && row_start_y[0] == p;
@@ -234,13 +307,14 @@ module vse_sequencer
     end
 
     assign fail_here[p] = pair_open[p] && ((failed_seen[0] && pair_row[p] == failed_seen_row[0]) || (failed_seen[1] && pair_row[p] == failed_seen_row[1]));
-    assign born_dead[p] = start_here[p] && failed_at_start;
-    assign claim_now[p] = pair_open[p] && &(pair_landed[p] | land_here[p]) && !fail_here[p] && !start_here[p] && !claimed[p];
+    assign abandon_here[p] = pair_open[p] && pair_provisional[p] && abandon_seen[pair_camera[p]];
+    assign born_dead[p] = start_here[p] && (failed_at_start || start_abandoned);
+    assign claim_now[p] = pair_open[p] && &(pair_landed[p] | land_here[p]) && !fail_here[p] && !start_here[p] && !abandon_here[p] && !claimed[p];
 
     // A row claimed in the other pair ends every older open row, which can no longer land on both cameras
     assign overtaken[p] = claim_now[1-p] && pair_open[p] && !claim_now[p] && pair_seq[p] - pair_seq[1-p] > 4'd7;
 
-    assign retire[p] = pair_open[p] && !claim_now[p] && (start_here[p] || fail_here[p] || overtaken[p]);
+    assign retire[p] = pair_open[p] && !claim_now[p] && (start_here[p] || fail_here[p] || overtaken[p] || abandon_here[p]);
   end
 
   always_ff @(posedge clk) begin
@@ -266,6 +340,10 @@ module vse_sequencer
       if (start_here[p]) begin
         pair_seq[p] <= row_start_seq;
         pair_row[p] <= row_start_y;
+        pair_camera[p] <= row_start_camera;
+        pair_provisional[p] <= row_start_provisional;
+      end else if (confirm_seen[pair_camera[p]]) begin
+        pair_provisional[p] <= 1'b0;
       end
       if (claim_now[p]) begin
         claim_seq[p] <= pair_seq[p];
