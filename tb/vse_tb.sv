@@ -8,6 +8,7 @@ module vse_tb;
   import vse_tb_pkg::*;
 
   localparam int NEVER = 32'h7fffffff;
+  localparam int SOF_WINDOW = 512;
   localparam int STATUS_LAG = 30;
 
   // Design ports
@@ -30,6 +31,8 @@ module vse_tb;
 
   logic        hist_valid = 1'b0;
   logic        hist_sol = 1'b0;
+  logic        hist_eye = 1'b0;
+  logic [10:0] hist_row = '0;
   logic [59:0] hist_data = '0;
 
   logic        hist_req_valid;
@@ -41,6 +44,7 @@ module vse_tb;
   logic        eye_right;
   logic        eye_sol;
   logic        eye_sof;
+  logic [10:0] eye_row;
   logic [59:0] eye_data;
 
   logic        ring_clk = 1'b0;
@@ -206,7 +210,7 @@ module vse_tb;
   } request_t;
 
   logic [85:0] camera_next = '0;
-  logic [62:0] fabric_next = '0;
+  logic [74:0] fabric_next = '0;
 
   row_plan_t camera_plan [2][$];
   cam_row_t  row_bank [int];
@@ -220,13 +224,14 @@ module vse_tb;
   int        camera_free [2] = '{0, 0};
 
   bit        track_accepting [2];
-  int        track_sof_count [2];
   int        track_frame [2];
   int        track_row [2];
   int        track_beats [2];
   bit        track_open [2];
   bit        track_full [2];
-  int        unmatched_frame = 0;
+  int        provisional_camera = -1;
+  int        provisional_cycle = 0;
+  int        frames_abandoned = 0;
   int        first_sol_frame = -1;
   int        first_sol_row = -1;
   bit        landed_valid [2][2];
@@ -239,6 +244,7 @@ module vse_tb;
   request_t  request_queue [$];
   int        rows_bank_id [int];
   int        rows_dropped = 0;
+  bit        row_dropped [int];
   int        rows_abandoned = 0;
 
   function automatic int row_key(input int frame, input int row, input int camera);
@@ -256,15 +262,15 @@ module vse_tb;
   function automatic void clear_tracking();
     for (int camera = 0; camera < 2; camera++) begin
       track_accepting[camera] = 1'b0;
-      track_sof_count[camera] = 0;
       track_open[camera]      = 1'b0;
       track_full[camera]      = 1'b0;
       for (int parity = 0; parity < 2; parity++)
         landed_valid[camera][parity] = 1'b0;
       claim_valid[camera] = 1'b0;
     end
-    first_sol_frame = -1;
-    first_sol_row   = -1;
+    provisional_camera = -1;
+    first_sol_frame    = -1;
+    first_sol_row      = -1;
     gather_queue.delete();
     request_queue.delete();
   endfunction
@@ -305,7 +311,7 @@ module vse_tb;
   // Note the first sol of a row, which is when the requester takes V and history_enable
   function automatic void first_sol(input int frame, input int row);
     request_t request;
-    int       hist_row;
+    int       past_row;
     bit       known;
 
     first_sol_frame = frame;
@@ -316,11 +322,11 @@ module vse_tb;
       request.eye   = eye;
       request.count = 0;
       for (int index = 0; index < frame_set_count[frame]; index++) begin
-        hist_row = history_row(candidate_set(frame, index), eye, row);
+        past_row = history_row(candidate_set(frame, index), eye, row);
         known = 1'b0;
         for (int i = 0; i < request.count; i++)
-          if (request.rows[i] == hist_row) known = 1'b1;
-        if (hist_row >= 0 && !known) request.rows[request.count++] = hist_row;
+          if (request.rows[i] == past_row) known = 1'b1;
+        if (past_row >= 0 && !known) request.rows[request.count++] = past_row;
       end
       if (request.count > 0) request_queue.push_back(request);
     end
@@ -350,6 +356,26 @@ module vse_tb;
     end
   endfunction
 
+  // Give up a provisional frame whose other sof did not come in time
+  //
+  // Its rows are discarded without a flag, and the camera waits for its next sof.
+  function automatic void abandon_frame();
+    int camera;
+
+    camera = provisional_camera;
+    note($sformatf("camera %s's frame %0d is abandoned, since camera %s sent no sof within %0d cycles",
+                   side(camera), track_frame[camera], side(1 - camera), SOF_WINDOW));
+    if (track_open[camera]) note($sformatf("camera %s's row %0d is discarded", side(camera), track_row[camera]));
+    track_accepting[camera] = 1'b0;
+    track_open[camera]      = 1'b0;
+    track_full[camera]      = 1'b0;
+    for (int parity = 0; parity < 2; parity++)
+      if (landed_valid[camera][parity] && landed_frame[camera][parity] == track_frame[camera])
+        landed_valid[camera][parity] = 1'b0;
+    provisional_camera = -1;
+    frames_abandoned++;
+  endfunction
+
   function automatic void track_cameras(input bit valid [2], input bit sof [2], input bit sol [2]);
     bit starts [2];
     int parity;
@@ -361,25 +387,27 @@ module vse_tb;
     end
     if (!compute_live()) return;
 
+    // The other camera's sof still counts in the 512th cycle after the first
+    if (provisional_camera >= 0 && cycle - provisional_cycle > SOF_WINDOW) abandon_frame();
+
     // Start frames, once when both sofs come together
     for (int camera = 0; camera < 2; camera++)
       starts[camera] = valid[camera] && sof[camera];
-    if (starts[0] && starts[1] && track_sof_count[0] == track_sof_count[1]) begin
+    if (starts[0] && starts[1] && provisional_camera < 0) begin
       frame = start_frame();
-      for (int camera = 0; camera < 2; camera++) begin
+      for (int camera = 0; camera < 2; camera++)
         track_frame[camera] = frame;
-        track_sof_count[camera]++;
-      end
     end else begin
       for (int camera = 0; camera < 2; camera++)
         if (starts[camera]) begin
-          if (track_sof_count[1 - camera] <= track_sof_count[camera]) begin
-            track_frame[camera] = start_frame();
-            unmatched_frame = track_frame[camera];
+          if (provisional_camera == 1 - camera) begin
+            track_frame[camera] = track_frame[1 - camera];
+            provisional_camera  = -1;
           end else begin
-            track_frame[camera] = unmatched_frame;
+            track_frame[camera] = start_frame();
+            provisional_camera  = camera;
+            provisional_cycle   = cycle;
           end
-          track_sof_count[camera]++;
         end
     end
 
@@ -414,6 +442,7 @@ module vse_tb;
                          side(camera), track_row[camera], track_frame[camera]));
           expect_flag(FLAG_ROW_DROP_L + camera, 1'b1);
           rows_dropped++;
+          row_dropped[row_key(track_frame[camera], track_row[camera], camera)] = 1'b1;
           if (!drops_allowed) fail($sformatf("camera %s row %0d dropped", side(camera), track_row[camera]));
         end else begin
           track_open[camera]  = 1'b1;
@@ -494,7 +523,7 @@ module vse_tb;
   always @(negedge clk) begin
     {cam_l_valid, cam_l_sof, cam_l_sol, cam_l_rgb, cam_l_conf, cam_l_disp,
      cam_r_valid, cam_r_sof, cam_r_sol, cam_r_rgb, cam_r_conf, cam_r_disp} = camera_next;
-    {hist_valid, hist_sol, hist_data, hist_req_ready} = fabric_next;
+    {hist_valid, hist_sol, hist_eye, hist_row, hist_data, hist_req_ready} = fabric_next;
   end
 
   function automatic void camera_stop(input int camera);
@@ -525,6 +554,8 @@ module vse_tb;
     bit         cut;
     bit         stray;
     int         beats;
+    int         tag_eye;
+    int         tag_row;
   } hist_job_t;
 
   hist_record_t hist_records [int];
@@ -549,7 +580,11 @@ module vse_tb;
   bit           stray_at_release = 1'b0;
   int           late_deadline = NEVER;
 
-  function automatic void take_request(input int eye, input int hist_row);
+  function automatic bit late_kind(input hist_kind_t kind);
+    return kind == HIST_LATE || kind == HIST_OVERDUE;
+  endfunction
+
+  function automatic void take_request(input int eye, input int past_row);
     int           found;
     int           key;
     hist_plan_t   plan;
@@ -561,14 +596,14 @@ module vse_tb;
       if (found >= 0) break;
       if (request_queue[i].eye != eye) continue;
       for (int j = 0; j < request_queue[i].count; j++)
-        if (request_queue[i].rows[j] == hist_row) found = i;
+        if (request_queue[i].rows[j] == past_row) found = i;
     end
 
     plan = '{kind: HIST_NORMAL, ready_delay: 0, start_delay: 1 + int'(draw(fabric_delay_max))};
     if (hist_plans.size() > 0) plan = hist_plans.pop_front();
 
     if (found < 0) begin
-      fail($sformatf("history request for eye %s row %0d that no camera row asked for", side(eye), hist_row));
+      fail($sformatf("history request for eye %s row %0d that no camera row asked for", side(eye), past_row));
       key = -1;
       taken.frame = -1;
       taken.row   = -1;
@@ -580,23 +615,24 @@ module vse_tb;
     end
 
     // Serve the previous output frame, or filler where it has no such row
-    source = eye_row_key(taken.frame - 1, hist_row, eye);
+    source = eye_row_key(taken.frame - 1, past_row, eye);
     if (taken.frame > 0 && output_store.exists(source)) taken.data = output_store[source].p;
-    else filler_row(mix(seed, 32'(key) ^ (32'(hist_row) << 20)), taken.data);
+    else filler_row(mix(seed, 32'(key) ^ (32'(past_row) << 20)), taken.data);
 
     taken.eye      = eye;
-    taken.hist_row = hist_row;
-    taken.present  = plan.kind == HIST_NORMAL || plan.kind == HIST_SLOW || plan.kind == HIST_PRESOL;
+    taken.hist_row = past_row;
+    taken.present  = !(plan.kind inside {HIST_SHORT, HIST_LONG, HIST_LATE, HIST_OVERDUE});
     taken.accepted = cycle;
-    taken.done     = (plan.kind == HIST_LATE) ? cycle + HIST_DEADLINE : -1;
+    taken.done     = late_kind(plan.kind) ? cycle + HIST_DEADLINE : -1;
     if (key >= 0) hist_records[key] = taken;
 
     note($sformatf("history request eye %s row %0d taken for frame %0d row %0d, answered %s",
-                   side(eye), hist_row, taken.frame, taken.row, plan.kind.name()));
-    job = '{key: key, plan: plan, accepted: cycle, cut: 1'b0, stray: 1'b0, beats: 0};
+                   side(eye), past_row, taken.frame, taken.row, plan.kind.name()));
+    job = '{key: key, plan: plan, accepted: cycle, cut: 1'b0, stray: 1'b0, beats: 0, tag_eye: eye,
+            tag_row: past_row};
     fabric_jobs.push_back(job);
-    request_open_until = (plan.kind == HIST_LATE) ? cycle + HIST_DEADLINE - 2 : NEVER;
-    if (plan.kind == HIST_LATE) late_deadline = cycle + HIST_DEADLINE;
+    request_open_until = late_kind(plan.kind) ? cycle + HIST_DEADLINE - 2 : NEVER;
+    if (late_kind(plan.kind)) late_deadline = cycle + HIST_DEADLINE;
   endfunction
 
   function automatic void finish_job(input int done);
@@ -605,9 +641,9 @@ module vse_tb;
       if (stream_job.plan.kind == HIST_LONG) expect_flag(FLAG_HIST_LONG, 1'b1);
     end
     if (stream_job.key >= 0 && hist_records.exists(stream_job.key) && !stream_job.cut &&
-        stream_job.plan.kind != HIST_LATE)
+        !late_kind(stream_job.plan.kind))
       hist_records[stream_job.key].done = done;
-    if (!stream_job.stray && !stream_job.cut && stream_job.plan.kind != HIST_LATE) request_open_until = done;
+    if (!stream_job.stray && !stream_job.cut && !late_kind(stream_job.plan.kind)) request_open_until = done;
     streaming = 1'b0;
     jobs_done++;
   endfunction
@@ -616,13 +652,15 @@ module vse_tb;
     hist_job_t job;
 
     job = '{key: -1, plan: '{kind: HIST_NORMAL, ready_delay: 0, start_delay: 0}, accepted: cycle, cut: 1'b0,
-            stray: 1'b1, beats: beats};
+            stray: 1'b1, beats: beats, tag_eye: int'(draw(2)), tag_row: int'(draw(W))};
     fabric_jobs.push_back(job);
   endfunction
 
   always @(posedge clk) begin : fabric
     bit          valid_now;
     bit          sol_now;
+    logic        eye_now;
+    logic [10:0] row_now;
     logic [59:0] data_now;
     bit          ready_now;
     bit          accept;
@@ -632,6 +670,8 @@ module vse_tb;
 
     valid_now = 1'b0;
     sol_now   = 1'b0;
+    eye_now   = 1'(draw(2));
+    row_now   = 11'(draw(W));
     data_now  = {random_pixel(draw(NEVER)), random_pixel(draw(NEVER))};
     accept    = rst_n && hist_req_valid && hist_req_ready;
 
@@ -688,17 +728,22 @@ module vse_tb;
     end else if (streaming) begin
       if (stream_wait > 0) begin
         stream_wait--;
+      end else if (stream_job.plan.kind == HIST_OVERDUE &&
+                   (fabric_jobs.size() == 0 || cycle < stream_job.accepted + HIST_DEADLINE)) begin
+        // Hold an overdue row back until the next request is outstanding
       end else if (stream_job.stray) begin
         valid_now = 1'b1;
         sol_now   = stream_index == 0;
+        if (sol_now) {eye_now, row_now} = {1'(stream_job.tag_eye), 11'(stream_job.tag_row)};
         stream_index++;
         if (compute_live()) expect_flag(FLAG_HIST_STRAY, 1'b1);
         if (stream_index == stream_job.beats) finish_job(cycle);
       end else begin
         index = stream_index;
         case (stream_job.plan.kind)
-          HIST_PRESOL: index = stream_index - 3;
-          default:     index = stream_index;
+          HIST_PRESOL:    index = stream_index - 3;
+          HIST_MISTAGGED: index = stream_index - 3 * MISTAG_BEATS;
+          default:        index = stream_index;
         endcase
         last = (stream_job.plan.kind == HIST_SHORT) ? 600 :
                (stream_job.plan.kind == HIST_LONG) ? HIST_BEATS : HIST_BEATS - 1;
@@ -711,6 +756,24 @@ module vse_tb;
 
         if (valid_now) begin
           sol_now = index == 0 || (stream_job.plan.kind == HIST_SHORT && index == last);
+          if (sol_now) {eye_now, row_now} = {1'(stream_job.tag_eye), 11'(stream_job.tag_row)};
+          if (index == 0 && stream_job.plan.kind == HIST_OVERDUE)
+            note($sformatf("sending eye %s row %0d %0d cycles after its request, while the next one is outstanding",
+                           side(stream_job.tag_eye), stream_job.tag_row, cycle + 1 - stream_job.accepted));
+
+          // Tag the rows before the right one with another row, then another eye
+          if (index < 0 && stream_job.plan.kind == HIST_MISTAGGED && stream_index % MISTAG_BEATS == 0) begin
+            sol_now = 1'b1;
+            eye_now = 1'(stream_job.tag_eye);
+            row_now = 11'(stream_job.tag_row);
+            case (stream_index / MISTAG_BEATS)
+              0:       row_now ^= 11'd1;
+              1:       row_now ^= 11'd1024;
+              default: eye_now = !eye_now;
+            endcase
+            note($sformatf("sending a history row tagged eye %s row %0d for eye %s row %0d", side(eye_now), row_now,
+                           side(stream_job.tag_eye), stream_job.tag_row));
+          end
           if (index >= 0 && index < HIST_BEATS && stream_job.key >= 0 && !(stream_job.plan.kind == HIST_SHORT && index == last)) begin
             pair[0]  = hist_records[stream_job.key].data[2 * index];
             pair[1]  = hist_records[stream_job.key].data[2 * index + 1];
@@ -719,7 +782,8 @@ module vse_tb;
 
           // Work out which beats the design must count as stray
           if (compute_live()) begin
-            if (stream_job.cut || index < 0) expect_flag(FLAG_HIST_STRAY, 1'b1);
+            if (stream_job.cut || index < 0 || stream_job.plan.kind == HIST_OVERDUE)
+              expect_flag(FLAG_HIST_STRAY, 1'b1);
             if (stream_job.plan.kind == HIST_LATE && cycle > stream_job.accepted + HIST_DEADLINE - 6)
               expect_flag(FLAG_HIST_STRAY, cycle > stream_job.accepted + HIST_DEADLINE + 6);
           end
@@ -734,7 +798,7 @@ module vse_tb;
     ready_now = !fabric_hold && draw(100) >= fabric_stall_pct;
     if (hist_plans.size() > 0 && request_waited < hist_plans[0].ready_delay) ready_now = 1'b0;
 
-    fabric_next = {valid_now, sol_now, data_now, ready_now};
+    fabric_next = {valid_now, sol_now, eye_now, row_now, data_now, ready_now};
   end
 
   // Output checking
@@ -743,6 +807,7 @@ module vse_tb;
   bit      right_pending = 1'b0;
   int      out_beat = 0;
   int      out_eye = 0;
+  bit      out_row_bad = 1'b0;
   gather_t out_entry;
   pixel_t  expected [2][W];
   int      expected_count = 0;
@@ -767,7 +832,7 @@ module vse_tb;
     cam_row_t cams [2];
     coeff_m_t set;
     int       gains [2];
-    int       hist_row;
+    int       past_row;
     int       key;
     bit       present;
     pixel_t   hist [W];
@@ -786,10 +851,10 @@ module vse_tb;
       set = candidate_set(frame, first + index);
       for (int camera = 0; camera < 2; camera++)
         gains[camera] = set.g[camera][eye];
-      hist_row = history_row(set, eye, row);
+      past_row = history_row(set, eye, row);
       present = 1'b0;
       for (int x = 0; x < W; x++) hist[x] = '0;
-      if (hist_row >= 0 && hist_records.exists(key)) begin
+      if (past_row >= 0 && hist_records.exists(key)) begin
         present = hist_records[key].present;
         hist    = hist_records[key].data;
       end
@@ -822,9 +887,10 @@ module vse_tb;
     int ready;
     int gap;
 
-    out_active = 1'b1;
-    out_beat   = 0;
-    out_eye    = eye_right;
+    out_active  = 1'b1;
+    out_beat    = 0;
+    out_eye     = eye_right;
+    out_row_bad = 1'b0;
     if (!eye_sol) fail("eye row starts without eye_sol");
 
     if (!eye_right) begin
@@ -832,7 +898,7 @@ module vse_tb;
                                         out_entry.row));
       right_pending = 1'b0;
       if (gather_queue.size() == 0) begin
-        fail("left eye row that no landed camera row explains");
+        fail($sformatf("left eye row with eye_row %0d that no landed camera row explains", eye_row));
         out_known = 1'b0;
         return;
       end
@@ -873,6 +939,11 @@ module vse_tb;
     if (eye_right != out_eye) fail($sformatf("eye_right changes inside an eye row at beat %0d", out_beat));
     if (out_beat > 0 && eye_sol) fail($sformatf("eye_sol at beat %0d", out_beat));
     if (out_beat > 0 && eye_sof) fail($sformatf("eye_sof at beat %0d", out_beat));
+    if (out_known && !out_row_bad && eye_row !== 11'(out_entry.row)) begin
+      fail($sformatf("eye_row is %0d at beat %0d of frame %0d row %0d eye %s", eye_row, out_beat, out_entry.frame,
+                     out_entry.row, side(out_eye)));
+      out_row_bad = 1'b1;
+    end
     received[2 * out_beat]     = eye_data[29:0];
     received[2 * out_beat + 1] = eye_data[59:30];
     out_beat++;
@@ -911,7 +982,7 @@ module vse_tb;
   initial begin : judge
     int       best;
     coeff_m_t set;
-    int       hist_row;
+    int       past_row;
     int       key;
     string    history;
 
@@ -938,19 +1009,19 @@ module vse_tb;
 
       // Check that the request matched the set
       set      = candidate_set(judge_frame, expected_index[best]);
-      hist_row = history_row(set, judge_eye, judge_row);
+      past_row = history_row(set, judge_eye, judge_row);
       key      = eye_row_key(judge_frame, judge_row, judge_eye);
       history  = "history off";
-      if (hist_row >= 0 && !hist_records.exists(key))
+      if (past_row >= 0 && !hist_records.exists(key))
         fail($sformatf("no history request for frame %0d row %0d eye %s", judge_frame, judge_row, side(judge_eye)));
-      if (hist_row < 0 && hist_records.exists(key))
+      if (past_row < 0 && hist_records.exists(key))
         fail($sformatf("history request for frame %0d row %0d eye %s, which needs none", judge_frame, judge_row,
                        side(judge_eye)));
-      if (hist_row >= 0 && hist_records.exists(key)) begin
-        if (hist_records[key].hist_row != hist_row)
+      if (past_row >= 0 && hist_records.exists(key)) begin
+        if (hist_records[key].hist_row != past_row)
           fail($sformatf("history row %0d requested for frame %0d row %0d eye %s, expected %0d",
-                         hist_records[key].hist_row, judge_frame, judge_row, side(judge_eye), hist_row));
-        if (hist_records[key].present) history = $sformatf("history row %0d", hist_row);
+                         hist_records[key].hist_row, judge_frame, judge_row, side(judge_eye), past_row));
+        if (hist_records[key].present) history = $sformatf("history row %0d", past_row);
       end
 
       output_store[key].p = expected[best];
@@ -991,10 +1062,11 @@ module vse_tb;
     end
   end
 
-  // Check that eye_data holds between beats
+  // Check that eye_data and eye_row hold between beats
   //
-  // It is undefined from the compute reset until the first beat after it.
+  // They are undefined from the compute reset until the first beat after it.
   logic [59:0] eye_data_held;
+  logic [10:0] eye_row_held;
   bit          eye_data_known = 1'b0;
   int          eye_data_idle_cycles = 0;
 
@@ -1003,12 +1075,17 @@ module vse_tb;
       eye_data_known = 1'b0;
     end else if (eye_valid) begin
       eye_data_held  = eye_data;
+      eye_row_held   = eye_row;
       eye_data_known = 1'b1;
     end else if (eye_data_known) begin
       eye_data_idle_cycles++;
       if (eye_data !== eye_data_held) begin
         fail($sformatf("eye_data changes from %015h to %015h while eye_valid is low", eye_data_held, eye_data));
         eye_data_held = eye_data;
+      end
+      if (eye_row !== eye_row_held) begin
+        fail($sformatf("eye_row changes from %0d to %0d while eye_valid is low", eye_row_held, eye_row));
+        eye_row_held = eye_row;
       end
     end
   end
@@ -1404,7 +1481,10 @@ module vse_tb;
   task automatic run_history_stream();
     coeff_m_t set;
     int       start;
+    int       period;
+    int       jobs;
 
+    period = shortest_period() + 400;
     set = history_set(20, SET_MILD, 0, 0);
     program_set(set, "the set of frame 0");
 
@@ -1415,7 +1495,7 @@ module vse_tb;
     hist_plans.push_back('{kind: HIST_LATE,   ready_delay: 0, start_delay: 0});
     hist_plans.push_back('{kind: HIST_NORMAL, ready_delay: 0, start_delay: 2});
     hist_plans.push_back('{kind: HIST_PRESOL, ready_delay: 0, start_delay: 2});
-    start = plan_frame(cycle + 64, 4, shortest_period() + 400, 0, 256, ROW_SCENE);
+    start = plan_frame(cycle + 64, 4, period, 0, 256, ROW_SCENE);
 
     // Read STATUS after each fault, before the next one can set a flag
     while (jobs_done < 2) @(posedge clk);
@@ -1434,18 +1514,45 @@ module vse_tb;
     while (jobs_done < 6) @(posedge clk);
     ring_wait(STATUS_LAG + 2);
     check_status("after a late history row");
+
+    // Clear the flags with a compute reset once the frame has left
+    wait_rows_out();
+    note("pulsing rst_n to clear the flags");
+    compute_reset_assert();
+    clk_wait(8);
+    compute_reset_release();
+    program_set(history_set(21, SET_MILD, 0, 0), "the set after the reset");
+
+    // Answer eye L of row 0 after rows tagged with another row and another eye
+    //
+    // Eye L of row 1 is answered whole after its deadline, once eye R's request
+    // is outstanding, and eye R's own row follows at once, so that its last
+    // beat falls in its own deadline cycle.
+    jobs = jobs_done;
+    hist_plans.push_back('{kind: HIST_MISTAGGED, ready_delay: 0, start_delay: 2});
+    hist_plans.push_back('{kind: HIST_NORMAL,    ready_delay: 0, start_delay: 2});
+    hist_plans.push_back('{kind: HIST_OVERDUE,   ready_delay: 0, start_delay: 0});
+    hist_plans.push_back('{kind: HIST_NORMAL,    ready_delay: 0, start_delay: 0});
+    start = plan_frame(cycle + 64, 4, period, 0, 256, ROW_SCENE);
+    void'(plan_frame(start, 2, period, 0, 256, ROW_SCENE));
+    while (jobs_done < jobs + 1) @(posedge clk);
+    check_status("after rows tagged with another row and another eye");
+    while (jobs_done < jobs + 4) @(posedge clk);
+    check_status("after a row that arrives whole after its deadline");
   endtask
 
   task automatic run_compute_reset();
     int       period;
     int       start;
     int       frame;
-    coeff_m_t sets [3];
+    int       first;
+    coeff_m_t sets [4];
 
     period = shortest_period();
     sets[0] = history_set(30, SET_MILD, 0, 0);
     sets[1] = history_set(31, SET_MILD, 0, 0);
     sets[2] = history_set(32, SET_MILD, 0, 0);
+    sets[3] = history_set(33, SET_MILD, 0, 0);
     program_set(sets[0], "the set of frame 0");
     start = cycle + 64;
     void'(plan_frame(start, 4, period, 0, 256, ROW_SCENE));
@@ -1464,8 +1571,8 @@ module vse_tb;
     clk_wait(24);
     compute_reset_release();
 
-    // Start a frame in the first cycle after the reset
-    start = plan_frame(cycle + 1, 2, period, 0, 256, ROW_SCENE);
+    // Start a frame in the first cycle after the reset, with camera R's sof in the 512th cycle after
+    start = plan_frame(cycle + 1, 2, period, 0, 512, ROW_SCENE);
     wait_commit_done();
     check_status("after the first compute reset");
     check_counters("after the first compute reset");
@@ -1488,8 +1595,59 @@ module vse_tb;
     check_status("after the second compute reset");
     check_counters("after the second compute reset");
 
-    // Start the next frame once the rows that the design ignores have passed
-    void'(plan_frame(start + 2 * period + 600, 2, period, 0, 256, ROW_SCENE));
+    // Start the next frame once the rows that the design ignores have passed, camera R 512 cycles ahead
+    void'(plan_frame(start + 2 * period + 600, 2, period, 1, 512, ROW_SCENE));
+
+    // End a reset between the two cameras' sofs, camera L 400 cycles ahead
+    //
+    // Camera R's sof then starts a frame that camera L never joins, so no row
+    // may leave before both cameras start the next frame. Camera R's row 1
+    // runs 40 beats long, which must set no flag, since the abandoned frame's
+    // beats are ignored.
+    wait_rows_out();
+    first = cycle + 200;
+    start = plan_frame(first, 2, period, 0, 400, ROW_SCENE);
+    shape_row(1, 0, W + 40, 0, 0);
+    void'(plan_frame(start, 2, period, 0, 400, ROW_SCENE));
+    wait_cycle(first - 40);
+    note("pulsing rst_n across camera L's sof, to end 200 cycles before camera R's");
+    compute_reset_assert();
+    wait_cycle(first + 200);
+    compute_reset_release();
+    program_set(sets[3], "the set of the next frame");
+    write_set(sets[1]);
+    wait_cycle(first + SOF_WINDOW + 500);
+    if (frames_abandoned != 1) fail($sformatf("bench: %0d frame(s) abandoned, expected 1", frames_abandoned));
+
+    // Commit between the two sofs of the next frame
+    //
+    // The frame set loads at camera L's sof, which starts the frame now that
+    // camera R's frame is abandoned, so the frame must keep the earlier set.
+    wait_cycle(first + 2 * period + 1);
+    note("committing between camera L's and camera R's sof");
+    commit_shadow();
+    wait_commit_done();
+
+    wait_rows_out();
+    check_status("after camera R's abandoned frame");
+    check_counters("after camera R's abandoned frame");
+
+    // Repeat with camera R's row 0 cut to four beats and its row 1 starting
+    // in the 512th cycle after its sof, the last cycle before its frame is
+    // abandoned, so that row 1 must be discarded as it starts
+    first = cycle + 200;
+    start = plan_frame(first, 2, period, 0, 400, ROW_SCENE);
+    shape_row(1, 1, 4, 0, 0);
+    camera_plan[1][camera_plan[1].size() - 1].start = first + 400 + SOF_WINDOW;
+    void'(plan_frame(start, 2, period, 0, 400, ROW_SCENE));
+    wait_cycle(first - 40);
+    note("pulsing rst_n across camera L's sof again, with camera R's row 1 in the last cycle of its frame");
+    compute_reset_assert();
+    wait_cycle(first + 200);
+    compute_reset_release();
+    program_set(sets[0], "the set of the next frame");
+    wait_cycle(first + 400 + SOF_WINDOW + 100);
+    if (frames_abandoned != 2) fail($sformatf("bench: %0d frame(s) abandoned, expected 2", frames_abandoned));
   endtask
 
   task automatic run_ring_reset();
@@ -1562,9 +1720,11 @@ module vse_tb;
     coeff_m_t    sets [3];
     logic [15:0] value;
     int          unmapped [6];
+    int          refused [5];
 
     period = shortest_period();
     unmapped = '{8'h0c, 8'h0f, 8'h13, 8'h20, 8'h7f, 8'hff};
+    refused  = '{0, 3, 5, 8, REG_CONTROL};
     sets[0] = history_set(50, SET_FULL, 0, 0);
     sets[1] = history_set(51, SET_FULL, 0, 1);
     sets[2] = history_set(52, SET_FULL, 1, 0);
@@ -1633,18 +1793,34 @@ module vse_tb;
     expect_register(2, shadow[2], "G_RL after a long burst");
     check_counters("after packets of the wrong length");
 
+    // Clear commit_refused with a ring reset, so that the refusals below show on their own
+    ring_reset_assert();
+    ring_wait(2);
+    ring_reset_release();
+    check_status("after a ring reset");
+
     // Hold the compute domain in reset so the handshake stays busy
+    //
+    // Set A is written and committed in the reset. Every field written after
+    // the commit is refused, so the next frame must use set A.
     wait_cycle(start + period);
-    note("holding rst_n low through a commit");
+    note("holding rst_n low through a commit of set A");
     compute_reset_assert();
     write_set(sets[2]);
     commit_shadow();
     ring_wait(12);
     read_register(REG_STATUS, value);
     if (!value[STATUS_BUSY]) fail("commit handshake not busy while the compute domain is in reset");
-    write_register(0, ~shadow[0], 1'b0);
+    if (value[STATUS_REFUSED]) fail("commit_refused set before any write was refused");
+
+    // Write part of set B and commit it
+    foreach (refused[i]) write_register(refused[i], shadow[refused[i]] ^ register_mask(refused[i]), 1'b0);
     ring_send('{8'h80});
-    expect_register(0, shadow[0], "write while the handshake is busy");
+    refused_expected = 1'b1;
+    read_register(REG_STATUS, value);
+    if (!value[STATUS_BUSY] || !value[STATUS_REFUSED])
+      fail($sformatf("STATUS reads %04h after refused writes in the reset, expected busy and commit_refused", value));
+    foreach (refused[i]) expect_register(refused[i], shadow[refused[i]], "write while the handshake is busy");
     compute_reset_release();
     wait_commit_done();
     check_status("after commits refused while busy");
@@ -1686,7 +1862,7 @@ module vse_tb;
   endtask
 
   task automatic run_holes();
-    coeff_m_t sets [2];
+    coeff_m_t sets [3];
     int       start;
 
     sets[0] = history_set(70, SET_MILD, 0, 0);
@@ -1708,16 +1884,25 @@ module vse_tb;
     sets[1].h[0] = 3;
     sets[1].h[1] = -5;
 
+    // History rows before row 0 for eye L and past row 2047 for eye R
+    sets[2] = history_set(72, SET_MILD, -10, 2037);
+    sets[2].h[0] = -20;
+    sets[2].h[1] = -20;
+
     // Start rows 0 to 2 of frame 0 with holes after a row that ends on near codes
     //
     // H keeps the history taps of the first pixels off the row start, where
     // clamping would hide a wrong fill disparity.
     program_set(sets[0], "the set of frame 0");
     start = plan_frame(cycle + 64, 4, shortest_period(), 0, 128, ROW_HOLES);
-    void'(plan_frame(start, 2, shortest_period(), 0, 128, ROW_HOLES));
+    start = plan_frame(start, 2, shortest_period(), 0, 128, ROW_HOLES);
+    void'(plan_tall_frame(start, 10, 2, shortest_period(), 0, 128));
     wait_frames(1);
     clk_wait(300);
     program_set(sets[1], "the set of frame 1");
+    wait_frames(2);
+    clk_wait(300);
+    program_set(sets[2], "the set of frame 2");
   endtask
 
   task automatic run_row_ends();
@@ -1766,6 +1951,9 @@ module vse_tb;
     int start;
     int later;
     int period;
+    int last;
+    int frame;
+    int release_at;
 
     period = shortest_period();
     drops_allowed = 1'b1;
@@ -1784,7 +1972,11 @@ module vse_tb;
 
     // Frame 3 ends in short rows with camera R 256 cycles ahead, and frame 4 has two full rows
     later = plan_tall_frame(later, 48, 0, period, 1, 256);
-    void'(plan_frame(later, 2, period, 1, 256, ROW_SCENE));
+    later = plan_frame(later, 2, period, 1, 256, ROW_SCENE);
+
+    // Frame 5: six rows with camera L 512 cycles ahead and a longer period
+    last = later;
+    void'(plan_frame(last, 6, period + 300, 0, 512, ROW_SCENE));
     wait_frames(2);
     fabric_hold = 1'b1;
     note("holding hist_req_ready low");
@@ -1805,7 +1997,24 @@ module vse_tb;
     program_set(history_set(102, SET_MILD, 0, 1), "the set of frame 4");
     note("sending rows 1 to 47 of this frame four beats long, camera R 256 cycles ahead");
     wait_frames(5);
-    note("camera R starts the last frame while camera L still sends short rows");
+    note("camera R starts frame 4 while camera L still sends short rows");
+
+    // Hold eye R's history of row 1 so that its last beat leaves about 256
+    // cycles after camera L's sol of row 3 and before camera R's, which drops
+    // camera L's row 3 alone. About 1,060 cycles pass from the acceptance of
+    // a history request to the first beat of its eye row.
+    wait_frames(6);
+    frame = next_frame_id - 1;
+    while (!hist_records.exists(eye_row_key(frame, 1, 0))) @(posedge clk);
+    fabric_hold = 1'b1;
+    release_at = last + 3 * (period + 300) + 256 - HIST_BEATS * beat_spacing() - 1060;
+    note($sformatf("holding eye R's history request of row 1 until cycle %0d", release_at));
+    wait_cycle(release_at);
+    fabric_hold = 1'b0;
+    wait_cycle(last + 3 * (period + 300) + SOF_WINDOW + 100);
+    if (!row_dropped.exists(row_key(frame, 3, 0)) || row_dropped.exists(row_key(frame, 3, 1)))
+      fail($sformatf("bench: row 3 of frame %0d was not dropped by camera L alone", frame));
+    else note($sformatf("camera L dropped row 3 of frame %0d and camera R landed it, so neither may leave", frame));
   endtask
 
   task automatic run_random();
@@ -1864,7 +2073,8 @@ module vse_tb;
   endtask
 
   // End of a run
-  task automatic finish_run();
+  // Wait until the cameras have sent every planned row and every landed row has left
+  task automatic wait_rows_out();
     int waited;
 
     waited = 0;
@@ -1872,7 +2082,7 @@ module vse_tb;
       @(posedge clk);
       waited++;
     end
-    if (!cameras_idle()) fail("cameras still busy at the end of the run");
+    if (!cameras_idle()) fail("cameras still busy after 60,000 cycles");
 
     waited = 0;
     while ((gather_queue.size() > 0 || out_active || right_pending || streaming) &&
@@ -1882,6 +2092,10 @@ module vse_tb;
     end
     if (gather_queue.size() > 0 || out_active || right_pending)
       fail($sformatf("%0d landed camera row(s) never left the block", gather_queue.size() + right_pending));
+  endtask
+
+  task automatic finish_run();
+    wait_rows_out();
     clk_wait(300);
 
     check_status("end of run");
@@ -1895,9 +2109,9 @@ module vse_tb;
     if (report_figure) $display("FIGURE row_cycles %0d", row_cycles_max);
     note($sformatf("%0d lane(s), longest row pair %0d cycles, longest gap before a right eye %0d cycles", lanes,
                    row_cycles_max, right_gap_max));
-    note($sformatf("eye_data held in %0d cycles without a beat", eye_data_idle_cycles));
-    note($sformatf("%0d eye rows checked, %0d camera rows dropped, %0d abandoned, %0d error(s)", eye_rows_checked,
-                   rows_dropped, rows_abandoned, errors));
+    note($sformatf("eye_data and eye_row held in %0d cycles without a beat", eye_data_idle_cycles));
+    note($sformatf("%0d eye rows checked, %0d camera rows dropped, %0d abandoned, %0d frame(s) abandoned, %0d error(s)",
+                   eye_rows_checked, rows_dropped, rows_abandoned, frames_abandoned, errors));
     if (eye_rows_checked == 0) fail("no eye row was checked");
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
@@ -1917,7 +2131,7 @@ module vse_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     rng = mix(seed, 32'h7e57);
-    watchdog_ns = 120000.0;
+    watchdog_ns = 150000.0;
     $display("[%8d] run %s, seed %0d", 0, test_name, seed);
 
     // Reset both domains

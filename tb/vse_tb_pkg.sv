@@ -30,11 +30,13 @@ package vse_tb_pkg;
 
   localparam int HIST_BEATS     = W / 2;
   localparam int HIST_DEADLINE  = 2048;
+  localparam int MISTAG_BEATS   = 160;
   localparam int MAX_PACKET     = 16;
 
   typedef enum int {ROW_SCENE, ROW_HOLES, ROW_COLLIDE, ROW_RINGING, ROW_EXTREME} row_kind_t;
 
-  typedef enum int {HIST_NORMAL, HIST_SHORT, HIST_LONG, HIST_LATE, HIST_SLOW, HIST_PRESOL} hist_kind_t;
+  typedef enum int {HIST_NORMAL, HIST_SHORT, HIST_LONG, HIST_LATE, HIST_SLOW, HIST_PRESOL, HIST_OVERDUE,
+                    HIST_MISTAGGED} hist_kind_t;
 
   typedef enum int {SET_MILD, SET_FULL} set_style_t;
 
