@@ -14,7 +14,13 @@ SDC_FILES := $(FUNC_SDC) $(ROOT)/constraints/vse_common.sdc
 include $(ROOT)/tools/flow.mk
 include $(ROOT)/tools/views.mk
 
-.PHONY: synth floorplan place cts grt route eco final early check-floorplan stage-balance equivalence count ci test
+# The project's own sign-off checks read sign-off's extraction of each corner
+SIGNOFF_OUT := $(ROOT)/build/signoff/vse
+FINAL_SPEF_SLOW := $(SIGNOFF_OUT)/parasitics/SS.spef
+FINAL_SPEF_FAST := $(SIGNOFF_OUT)/parasitics/FF.spef
+include $(ROOT)/tools/checks.mk
+
+.PHONY: synth floorplan place cts grt route eco final early signoff signoff-command signoff-own check-floorplan stage-balance equivalence count ci test
 
 synth: $(NETLIST)
 
@@ -56,3 +62,33 @@ ci: place equivalence check-floorplan early
 # The test command of CI: model, unit tests, sign-off function checks and the flow
 test:
 	bash scripts/test.sh
+
+# Whole sign-off
+# The layout is rebuilt to GDS with its views, the sign-off command runs
+# every check, and the project's own scripts follow. Each step runs even
+# when an earlier one fails, and the target fails if any did.
+signoff: $(FINAL_GDS) views
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-command || status=1; \
+	$(MAKE) --no-print-directory signoff-own || status=1; \
+	if [ $$status -eq 0 ]; then echo "make signoff: every step passed"; else echo "make signoff: some step failed, see above"; fi; \
+	exit $$status
+
+signoff-command:
+	cd $(ROOT) && signoff run signoff/vse.toml --out $(SIGNOFF_OUT)
+
+signoff-own:
+	@status=0; \
+	for check in scan-shift reset-sim clock-report layout-check final-latency final-stage-balance; do \
+	  echo "== $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then echo "== $$check: PASS"; else echo "== $$check: FAIL"; status=1; fi; \
+	done; \
+	exit $$status
+
+# Latency from the warped-disparity read to the output, on the RTL
+final-latency:
+	bash $(ROOT)/tests/latency/run.sh
+
+# Stage balance on the routed design with its extracted wires
+final-stage-balance: $(FINAL_DB)
+	tclsh $(ROOT)/scripts/stage_balance.tcl $(ORFS_REPORTS)/6_final_endpoints.rpt

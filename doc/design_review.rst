@@ -121,6 +121,82 @@ Bench runs are named by their ``+test`` argument.
        smaller one from the background.
      - bench run ``test=holes`` (steps above and below the threshold)
 
+A second review of the plan worked six more cases through it. Each held
+for the plan as it stood, and each has a fix in the specification and a
+test or check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - An answer for eye L row 100 misses its deadline, eye R row 100 is
+       requested, and the late left row arrives. It passes every check of
+       an untagged stream and is blended into the right eye, and every
+       later answer is one request behind.
+     - serious
+     - ``hist_sol`` carries ``hist_eye`` and ``hist_row``. A row for
+       another eye or row is stray, and the request keeps waiting for its
+       own row until its deadline.
+     - bench run ``test=history_stream`` (three wrongly tagged rows, then a
+       whole late row while the next request is outstanding) and the
+       history unit test
+   * - SR-2
+     - The plan put the reserved M7 bands into the block's LEF as
+       obstructions, which would close them to the top's router.
+     - serious
+     - The LEF leaves the bands free of M7 obstructions and obstructs M7
+       everywhere else in the block.
+     - the LEF check of ``make views``, which fails on the abstract as the
+       router writes it and passes on the edited one
+   * - SR-3
+     - Camera L's ``sof`` comes before a compute reset ends and camera R's
+       400 cycles later, after it. Camera R starts a frame that camera L
+       never joins, and the frame set and warp gains are then taken at the
+       wrong ``sof``.
+     - serious
+     - A ``sof`` starts a frame provisionally. If the other camera's ``sof``
+       does not follow within 512 cycles, the frame is abandoned without a
+       flag and the camera waits for its next ``sof``.
+     - bench run ``test=compute_reset`` (resets that end between the two
+       ``sof`` beats, partners in the 512th cycle either way) and the
+       sequencer unit test
+   * - SR-4
+     - Camera L drops row 12 while camera R lands it. Without row numbers
+       on the eye port, a lost row moves every later row of the frame up
+       by one line at the compositor.
+     - serious
+     - The gather pairs only rows of equal number, and a row that either
+       camera drops is gathered by neither. Every output beat carries its
+       camera row on ``eye_row``.
+     - bench run ``test=camera_errors`` (camera L 512 cycles ahead drops a
+       row that camera R lands) and the ``eye_row`` check on every beat of
+       every run
+   * - SR-5
+     - With ``rst_n`` low, set A is committed and set B written. If writes
+       were taken while the handshake waits, the compute domain would copy
+       a mix of both when the reset ends.
+     - serious
+     - Writes as well as commits are refused while the commit handshake is
+       busy, which the specification already required.
+     - bench run ``test=commits`` (set A committed in compute reset, five
+       writes of set B and a commit refused, the next frame uses set A)
+   * - SR-6
+     - With ``V[e] = -10`` eye row 0 needs history row -10, and with
+       ``H[e] = -20`` pixel 0 needs column -20. The plan gave neither a
+       result, nor a color to a hole with no history.
+     - minor
+     - A history row outside 0..2047 is not requested and the eye row is
+       rendered with history off, where a hole is 0. A column outside the
+       row is clamped to its edge pixel.
+     - bench run ``test=holes`` (``V`` of -10 and 2037, ``H`` of -20)
+
+
 Every bench run named above passes in the bench's runs on the RTL, with one
 lane. The stage-balance script and the floorplan check have run on the
 placed design (record ``runs/02_placement.rst``). The covers that need a

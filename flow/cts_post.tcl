@@ -95,6 +95,7 @@ global_connect
 # The port budgets count from the mean clock arrival once the tree is built.
 set ::clock_tree_built 1
 source $::env(VSE_FUNC_SDC)
+source $::env(VSE_ROOT)/flow/scan_hold.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -max -digits 1

@@ -18,3 +18,12 @@ foreach inst [[ord::get_db_block] getInsts] {
   $pin disconnect
 }
 puts "Clock tree: [dict size $::vse_macro_clocks] macro clock pins taken off the tree"
+
+# Buffer the scan ports
+# The chains are stitched after the ports were buffered, so every scan
+# input and output still meets a flip-flop pin directly.
+foreach port [get_ports {scan_in* scan_out*}] {
+  set net [get_nets -of_objects $port]
+  insert_buffer -net $net -buffer_cell BUFx2_ASAP7_75t_R -buffer_name scan_port_buf -net_name scan_port_net
+}
+puts "Clock tree: [llength [get_ports {scan_in* scan_out*}]] scan ports buffered"

@@ -8,9 +8,9 @@ set_propagated_clock [all_clocks]
 # Sign-off's own extraction, one SPEF for each corner, is read where
 # ECO_SPEF_DIR gives it. Otherwise the routed wires are extracted with the
 # platform's rules, which serve both corners.
-if {[info exists ::env(ECO_SPEF_DIR)] && [file exists $::env(ECO_SPEF_DIR)/slow.spef]} {
-  read_spef -corner slow $::env(ECO_SPEF_DIR)/slow.spef
-  read_spef -corner fast $::env(ECO_SPEF_DIR)/fast.spef
+if {[info exists ::env(ECO_SPEF_DIR)] && [file exists $::env(ECO_SPEF_DIR)/SS.spef]} {
+  read_spef -corner slow $::env(ECO_SPEF_DIR)/SS.spef
+  read_spef -corner fast $::env(ECO_SPEF_DIR)/FF.spef
   set parasitics "sign-off's SPEF from $::env(ECO_SPEF_DIR)"
 } else {
   extract_parasitics -ext_model_file $::env(RCX_RULES)

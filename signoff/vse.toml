@@ -35,6 +35,26 @@ from = ["ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous ring reset, released through a two-flop synchronizer"
 
+# The commit and status handshakes cross each way through two-flop synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.commit_ack", "u_ring.status_request", "u_ring.u_node.commit_request", "u_ring.u_node.status_ack"]
+reason = "request and acknowledge levels of the four-phase commit and status handshakes"
+
+# The shadow set is copied in the cycle that the synchronized commit request is seen
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_node.shadow"]
+to = ["u_ring.pending"]
+reason = "the shadow set holds still from the commit until the acknowledge returns, because writes are refused while the handshake is busy"
+
+# The status copies are taken when the synchronized status request is seen
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.status_flags", "u_ring.status_frame_count"]
+to = ["u_ring.u_node.flags_copy", "u_ring.u_node.frame_count_copy"]
+reason = "the compute domain holds the captured flags and frame count until the acknowledge returns"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
