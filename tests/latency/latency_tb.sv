@@ -8,6 +8,7 @@ module latency_tb #(
 
   localparam int WIDTH = 2048;
   localparam int CAMERA_ROWS = 4;
+  localparam int FRAME_ROWS = 2;
   localparam int EYE_ROWS = 2 * CAMERA_ROWS;
   localparam int ROW_PERIOD = 5000;
   localparam int SKEW = 37;
@@ -35,6 +36,8 @@ module latency_tb #(
 
   logic        hist_valid = 1'b0;
   logic        hist_sol = 1'b0;
+  logic        hist_eye = 1'b0;
+  logic [10:0] hist_row = '0;
   logic [59:0] hist_data = '0;
 
   logic        hist_req_valid;
@@ -46,6 +49,7 @@ module latency_tb #(
   logic        eye_right;
   logic        eye_sol;
   logic        eye_sof;
+  logic [10:0] eye_row;
   logic [59:0] eye_data;
 
   logic        ring_clk = 1'b0;
@@ -174,9 +178,12 @@ module latency_tb #(
     for (int line = 0; line < CAMERA_ROWS; line++) begin
       start = FIRST_ROW + line * ROW_PERIOD + ((line % 2 == camera) ? 0 : SKEW);
       while (cycle < start) @(negedge clk);
-      if (line % 2 == 0) $display("[%0d] latency: camera %s row %0d starts a frame", cycle, (camera == 1) ? "R" : "L", line);
-      else $display("[%0d] latency: camera %s row %0d starts", cycle, (camera == 1) ? "R" : "L", line);
-      send_row(camera, line, line % 2 == 0);
+      if (line % FRAME_ROWS == 0) begin
+        $display("[%0d] latency: camera %s row %0d starts a frame", cycle, (camera == 1) ? "R" : "L", line);
+      end else begin
+        $display("[%0d] latency: camera %s row %0d starts", cycle, (camera == 1) ? "R" : "L", line);
+      end
+      send_row(camera, line, line % FRAME_ROWS == 0);
     end
   endtask
 
@@ -213,6 +220,7 @@ module latency_tb #(
   int rows_started = 0;
   int rows_out = 0;
   int pixels_out [EYE_ROWS];
+  int row_beats = 0;
   int errors = 0;
   bit odd_lane_seen = 1'b0;
 
@@ -248,19 +256,35 @@ module latency_tb #(
   end
 
   // Record the output beats by the pixels that they carry
+  logic [10:0] last_eye_row;
+  bit          beat_seen = 1'b0;
+
   always @(posedge clk) begin
     int          row;
     logic [29:0] pixel;
     int          x;
 
+    // Hold eye_row between beats
+    if (rst_n && !eye_valid && beat_seen && eye_row !== last_eye_row) begin
+      fail($sformatf("eye_row changed from %0d to %0d between beats", last_eye_row, eye_row));
+    end
+
     if (rst_n && eye_valid) begin
       row = eye_sol ? rows_out : rows_out - 1;
       if (eye_sol) rows_out <= rows_out + 1;
+      last_eye_row = eye_row;
+      beat_seen = 1'b1;
 
       if (row < 0 || row >= EYE_ROWS) begin
         fail($sformatf("output beat outside the run's eye rows, row %0d", row));
       end else begin
         if (eye_right != 1'(row % 2)) fail($sformatf("eye row %0d has eye_right %0d", row, eye_right));
+        // Rows count from each frame's sof
+        if (eye_row !== 11'(row / 2 % FRAME_ROWS)) begin
+          fail($sformatf("eye row %0d has eye_row %0d, not camera row %0d", row, eye_row, row / 2 % FRAME_ROWS));
+        end else begin
+          row_beats++;
+        end
 
         for (int slot = 0; slot < 2; slot++) begin
           pixel = eye_data[30 * slot +: 30];
@@ -299,6 +323,8 @@ module latency_tb #(
 
     lanes = odd_lane_seen ? 1 : 2;
     $display("[%0d] latency: %0d eye rows started, %0d out, %0d lane(s)", cycle, rows_started, rows_out, lanes);
+    $display("latency: eye_row named the camera row on %0d of %0d beats", row_beats, EYE_ROWS * WIDTH / 2);
+    if (row_beats != EYE_ROWS * WIDTH / 2) fail("eye_row was wrong on some beats");
     if (rows_out == 0) fail("no eye row came out");
     else if (rows_out != EYE_ROWS) fail($sformatf("%0d of %0d eye rows came out", rows_out, EYE_ROWS));
 
@@ -335,6 +361,9 @@ module latency_tb #(
     // Report the spread and the worst pixel
     foreach (pixels_at[value]) $display("latency: %0d cycles for %0d pixels", value, pixels_at[value]);
     if (worst > LIMIT) fail($sformatf("latency %0d cycles exceeds the specification's %0d", worst, LIMIT));
+    if (worst >= 0 && worst != ((lanes == 1) ? 9 : 8)) begin
+      fail($sformatf("latency %0d cycles with %0d lane(s), not %0d", worst, lanes, (lanes == 1) ? 9 : 8));
+    end
 
     if (worst >= 0) $display("FIGURE latency_cycles %0d", worst);
     if (errors == 0 && worst >= 0) begin

@@ -17,6 +17,7 @@ while (( $# > 0 )); do
     -h|--help)
       echo "usage: tests/latency/run.sh [--lanes 1|2]"
       echo "Without --lanes the block keeps its own lane count. LATENCY_BUILD moves the build (default build/tests/latency)."
+      echo "RTL_DIR takes the RTL from another folder (default rtl)."
       exit 0
       ;;
     *)
@@ -26,13 +27,19 @@ while (( $# > 0 )); do
   esac
 done
 
+# Close with one result line, whatever ends the run
+trap 'status=$?; if [ $status -eq 0 ]; then echo "latency: PASS"; else echo "latency: FAIL"; fi' EXIT
+
 command -v verilator > /dev/null || {
   echo "latency: verilator not found" >&2
   exit 1
 }
 
-# Take the RTL list from the design description
+# Take the RTL list from the design description, optionally from another RTL folder
 mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+if [[ -n ${RTL_DIR:-} ]]; then
+  rtl=("${rtl[@]/#rtl\//$RTL_DIR/}")
+fi
 if (( ${#rtl[@]} == 0 )); then
   echo "latency: no RTL files in design.json" >&2
   exit 1
@@ -75,6 +82,6 @@ if (( status != 0 )); then
   exit 1
 fi
 if ! grep -q '^latency: PASS$' "$build/run.log" || ! grep -q '^FIGURE latency_cycles [0-9]*$' "$build/run.log"; then
-  echo "latency: FAIL" >&2
+  echo "latency: no pass line or no figure in $build/run.log" >&2
   exit 1
 fi

@@ -4,6 +4,9 @@ set -euo pipefail
 
 cd "$(dirname "$0")/../.."
 
+# Close with one result line, whatever ends the run
+trap 'status=$?; if [ $status -eq 0 ]; then echo "model: PASS"; else echo "model: FAIL"; fi' EXIT
+
 build=${MODEL_BUILD:-build/tests/model}
 mkdir -p "$build"
 

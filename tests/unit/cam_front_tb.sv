@@ -19,6 +19,7 @@ module cam_front_tb;
   logic [7:0]   warp_gain_l;
   logic [7:0]   warp_gain_r;
   logic [1:0]   claimed;
+  logic         frame_abandon;
   logic         ev_sof;
   logic         ev_sol;
   logic [10:0]  ev_sol_row;
@@ -79,6 +80,7 @@ module cam_front_tb;
   int       expect_length;
   int       expect_drop;
   int       expect_sof;
+  int       abandons;
   bit       mirror_in_frame;
   int       mirror_row;
   int       mirror_beats;
@@ -403,6 +405,35 @@ module cam_front_tb;
     mirror_live     = 1'b0;
   endtask
 
+  // Give up the frame after the last beat driven, as the sequencer does when the other camera's sof
+  // never comes. The open row neither lands nor fails, and no flag is set.
+  function automatic void mirror_abandon();
+    mirror_in_frame = 1'b0;
+    mirror_live     = 1'b0;
+    abandons++;
+  endfunction
+
+  task automatic abandon_frame();
+    mirror_abandon();
+    frame_abandon = 1'b1;
+    idle(1);
+    frame_abandon = 1'b0;
+  endtask
+
+  // Abandon the frame in the cycle that the front takes the next sof, which still starts a frame
+  task automatic abandon_at_sof(input cam_row_t row);
+    mirror_abandon();
+    fork
+      begin
+        @(negedge clk);
+        frame_abandon = 1'b1;
+        @(negedge clk);
+        frame_abandon = 1'b0;
+      end
+    join_none
+    send_row(row, 2, W, 0, GAP);
+  endtask
+
   // Give the front fresh gains for its next sof
   task automatic set_gains(input int left, input int right);
     gain_next_l = 8'(left);
@@ -420,6 +451,7 @@ module cam_front_tb;
     int gains [8][2];
 
     claimed = 2'b00;
+    frame_abandon = 1'b0;
     in_conf = 2'b00;
     set_gains(0, 0);
     @(negedge clk);
@@ -489,6 +521,41 @@ module cam_front_tb;
     send_row(random_row(10), 1, W, 0, GAP);
     send_row(random_row(10), 1, W, 0, GAP);
 
+    $display("cam_front: frame abandoned in mid-row");
+    set_gains(70, -20);
+    send_row(step_row(), 2, W, 0, GAP);
+    send_row(random_row(10), 1, 800, 0, 0);
+    abandon_frame();
+    send_row(random_row(10), 0, 300, 0, 5);
+    send_row(random_row(10), 1, W, 0, GAP);
+    send_row(random_row(10), 1, 40, 0, GAP);
+
+    // The front takes a beat a cycle after it is driven, so a gap of 0 abandons the row in its last beat
+    $display("cam_front: frame abandoned after a row's last beat, before it lands");
+    for (int index = 0; index < 3; index++) begin
+      set_gains(gains[index][0], gains[index][1]);
+      send_row(step_row(), 2, W, 0, GAP);
+      send_row(random_row(10), 1, W, 0, 2 * index);
+      abandon_frame();
+      idle(GAP);
+      send_row(random_row(10), 1, W, 0, GAP);
+    end
+
+    $display("cam_front: frame abandoned between rows, then a new frame");
+    set_gains(-5, 120);
+    send_row(random_row(20), 2, W, 0, GAP);
+    send_row(step_row(), 1, W, 10, GAP);
+    abandon_frame();
+    send_row(random_row(10), 1, W, 0, GAP);
+    send_row(step_row(), 2, W, 0, GAP);
+    send_row(random_row(10), 1, W, 0, GAP);
+
+    $display("cam_front: frame abandoned in the cycle of the next sof");
+    send_row(random_row(10), 1, 500, 0, 4);
+    set_gains(33, -77);
+    abandon_at_sof(step_row());
+    send_row(random_row(10), 1, W, 0, GAP);
+
     $display("cam_front: reset in mid-row");
     send_row(random_row(10), 1, 900, 0, 0);
     reset(3);
@@ -528,7 +595,8 @@ module cam_front_tb;
     else
       passed++;
 
-    $display("cam_front: %0d rows landed, %0d length errors, %0d drops", rows_landed, seen_length, seen_drop);
+    $display("cam_front: %0d rows landed, %0d length errors, %0d drops, %0d frames abandoned", rows_landed, seen_length,
+             seen_drop, abandons);
     $display("cam_front: rows landed at most %0d cycles after their last beat", landing_worst);
     $display("cam_front: %0d passed, %0d failed", passed, failed);
     if (failed != 0) begin

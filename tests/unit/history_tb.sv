@@ -19,7 +19,10 @@ module history_tb;
     EXACT,
     STRAY_FIRST,
     SOL_AFTER,
-    CUT
+    CUT,
+    WRONG_EYE,
+    WRONG_ROW,
+    WRONG_LATE
   } answer_t;
 
   // Rows of the scenario
@@ -60,6 +63,15 @@ module history_tb;
     int hist_row;
   } request_t;
 
+  // One planned history beat, at a cycle offset from the acceptance
+  typedef struct {
+    int          at;
+    bit          sol;
+    int          eye;
+    int          row;
+    logic [59:0] data;
+  } hist_beat_t;
+
   // Count cycles
   logic clk = 1'b0;
   int   cycle = 0;
@@ -73,6 +85,8 @@ module history_tb;
   logic         scan_en;
   logic         in_valid;
   logic         in_sol;
+  logic         in_eye;
+  logic [10:0]  in_row;
   logic [59:0]  in_data;
   logic         req_valid;
   logic         req_ready;
@@ -107,6 +121,7 @@ module history_tb;
   logic         out_right;
   logic         out_sol;
   logic         out_sof;
+  logic [10:0]  out_row;
   logic [59:0]  out_data;
   logic         eye_done;
   logic         err_short;
@@ -149,7 +164,8 @@ module history_tb;
   int          beats_checked = 0;
   int          beat_index = 0;
   int          tight_starts = 0;
-  int          served [8];
+  int          served [11];
+  int          wrong_rows = 0;
   bit          checking_row = 1'b0;
   bit          reset_beats = 1'b0;
 
@@ -170,10 +186,14 @@ module history_tb;
     return int'(state % limit);
   endfunction
 
+  // Count failures by check, with every pixel under one name
+  int          failures_of [string];
+
   function automatic void check(input string what, input int got, input int want);
     checks++;
     if (got != want) begin
       failures++;
+      failures_of[what.substr(0, 3) == "row " ? "pixel" : what]++;
       if (failures <= 20) begin
         $display("  FAIL cycle %0d %s: got %0h, expected %0h", cycle, what, got, want);
       end
@@ -285,7 +305,16 @@ module history_tb;
   endfunction
 
   function automatic bit answer_complete(input answer_t answer);
-    return answer == NORMAL || answer == EXACT || answer == STRAY_FIRST || answer == SOL_AFTER;
+    return answer == NORMAL || answer == EXACT || answer == STRAY_FIRST || answer == SOL_AFTER ||
+           answer == WRONG_EYE || answer == WRONG_ROW;
+  endfunction
+
+  function automatic answer_t random_answer();
+    case (draw(4))
+      0: return answer_t'(draw(7));
+      1: return answer_t'(WRONG_EYE + draw(3));
+      default: return NORMAL;
+    endcase
   endfunction
 
   task automatic build_scenario();
@@ -360,11 +389,26 @@ module history_tb;
     row.offset[1] = draw(30) - 2048;
     rows.push_back(row);
 
+    // Answers tagged for another eye or row, the right row following or never coming
+    row = plain_row(20);
+    row.answer[0] = WRONG_EYE;
+    row.answer[1] = WRONG_ROW;
+    rows.push_back(row);
+    row = plain_row(21);
+    row.answer[0] = WRONG_LATE;
+    row.answer[1] = WRONG_EYE;
+    row.early = 1'b1;
+    rows.push_back(row);
+    row = plain_row(1030);
+    row.answer[0] = WRONG_ROW;
+    row.answer[1] = WRONG_LATE;
+    rows.push_back(row);
+
     // Random rows
     for (int index = 0; index < 6; index++) begin
       row = plain_row(14 + index);
-      row.answer[0] = answer_t'(draw(2) == 0 ? draw(7) : 0);
-      row.answer[1] = answer_t'(draw(2) == 0 ? draw(7) : 0);
+      row.answer[0] = random_answer();
+      row.answer[1] = random_answer();
       row.early = draw(3) == 0;
       rows.push_back(row);
     end
@@ -451,10 +495,17 @@ module history_tb;
   endtask
 
   // Answer requests as the fabric
-  task automatic drive_beat(input bit valid, input bit sol, input logic [59:0] data);
+  task automatic drive_beat(input bit valid, input bit sol, input int eye, input int row, input logic [59:0] data);
     in_valid <= valid;
     in_sol <= sol;
+    in_eye <= 1'(eye);
+    in_row <= 11'(row);
     in_data <= data;
+  endtask
+
+  // Drive a beat whose tag fields carry noise, which only a hist_sol beat may be read with
+  task automatic drive_untagged(input bit valid, input bit sol, input logic [59:0] data);
+    drive_beat(valid, sol, draw(2), draw(WIDTH), data);
   endtask
 
   function automatic logic [59:0] row_beat(input int eye, input int hist_row, input int beat);
@@ -465,16 +516,30 @@ module history_tb;
     return {28'(draw(1 << 28)), 32'(draw(1 << 30)) ^ 32'(draw(1 << 30))};
   endfunction
 
+  // Queue a beat, with random tags unless it carries hist_sol
+  function automatic hist_beat_t plan(input int at, input bit sol, input int eye, input int row,
+                                      input logic [59:0] data);
+    hist_beat_t beat;
+    beat.at = at;
+    beat.sol = sol;
+    beat.eye = sol ? eye : draw(2);
+    beat.row = sol ? row : draw(WIDTH);
+    beat.data = data;
+    return beat;
+  endfunction
+
   task automatic serve(input request_t request);
     answer_t     answer;
-    int          beat_at [$];
-    bit          sol_at [$];
-    logic [59:0] data_at [$];
+    hist_beat_t  beats [$];
+    hist_beat_t  next;
     int          start;
     int          when;
     int          accept;
     int          close_at;
     int          strays;
+    int          wrong_eye;
+    int          wrong_row;
+    int          wrong_beats;
 
     answer = rows[request.row].answer[request.eye];
     served[answer]++;
@@ -484,11 +549,11 @@ module history_tb;
     // Send stray beats while the request waits
     strays = draw(3);
     for (int beat = 0; beat < strays; beat++) begin
-      drive_beat(1'b1, draw(2) == 0, noise());
+      drive_untagged(1'b1, draw(2) == 0, noise());
       expect_stray++;
       @(negedge clk);
     end
-    drive_beat(1'b0, 1'b0, '0);
+    drive_untagged(1'b0, 1'b0, '0);
     repeat (draw(4)) @(negedge clk);
 
     // Plan the beats relative to the acceptance cycle
@@ -497,35 +562,69 @@ module history_tb;
     close_at = 0;
     if (answer == STRAY_FIRST) begin
       for (int beat = 0; beat < 3; beat++) begin
-        beat_at.push_back(when);
-        sol_at.push_back(1'b0);
-        data_at.push_back(noise());
+        beats.push_back(plan(when, 1'b0, 0, 0, noise()));
         when++;
       end
       expect_stray += 3;
     end
-    for (int beat = 0; beat < 1024; beat++) begin
+
+    // Send a row tagged for another eye or row first, which must be stray
+    if (answer == WRONG_EYE || answer == WRONG_ROW || answer == WRONG_LATE) begin
+      wrong_eye = request.eye;
+      wrong_row = request.hist_row;
+      if (answer == WRONG_EYE || (answer == WRONG_LATE && draw(2) == 0)) begin
+        wrong_eye ^= 1;
+      end else begin
+        // Flip the top row bit first and the bottom one next to reach both ends of the compare
+        wrong_row ^= 1 << ((wrong_rows == 0) ? 10 : (wrong_rows == 1) ? 0 : draw(11));
+        wrong_rows++;
+      end
+
+      // Give a whole row back to back with the right one, part of a row, or a whole row across the deadline
+      case (answer)
+        WRONG_EYE: begin
+          when = draw(2);
+          wrong_beats = 1024;
+        end
+        WRONG_ROW: begin
+          wrong_beats = 1 + draw(900);
+        end
+        default: begin
+          when = DEADLINE - 500;
+          wrong_beats = 1024;
+        end
+      endcase
+      for (int beat = 0; beat < wrong_beats; beat++) begin
+        beats.push_back(plan(when, beat == 0, wrong_eye, wrong_row, row_beat(wrong_eye, wrong_row, beat)));
+        when++;
+      end
+      expect_stray += wrong_beats;
+      if (answer == WRONG_ROW) begin
+        when += draw(4);
+      end
+    end
+
+    for (int beat = 0; beat < 1024 && answer != WRONG_LATE; beat++) begin
       if (answer == SHORT && beat == 300) begin
         break;
       end
       if ((answer == EXACT && beat == 1023) || (answer == LATE && beat == 1023)) begin
         when = (answer == EXACT) ? DEADLINE : DEADLINE + 1;
       end
-      if (beat != 0 && (answer == NORMAL || answer == STRAY_FIRST || answer == SOL_AFTER) && draw(5) == 0) begin
+      // Leave gaps only where the row still completes well before its deadline
+      if (beat != 0 && (answer == NORMAL || answer == STRAY_FIRST || answer == SOL_AFTER || answer == WRONG_ROW) &&
+          when + 1024 - beat < DEADLINE - 8 && draw(5) == 0) begin
         when += draw(3);
       end
-      beat_at.push_back(when);
-      sol_at.push_back(beat == 0);
-      data_at.push_back(row_beat(request.eye, request.hist_row, beat));
+      beats.push_back(plan(when, beat == 0, request.eye, request.hist_row,
+                           row_beat(request.eye, request.hist_row, beat)));
       when++;
     end
     case (answer)
       SHORT: begin
         close_at = when;
         for (int beat = 0; beat < 1024; beat++) begin
-          beat_at.push_back(when);
-          sol_at.push_back(beat == 0);
-          data_at.push_back(noise());
+          beats.push_back(plan(when, beat == 0, request.eye, request.hist_row, noise()));
           when++;
         end
         expect_short++;
@@ -533,9 +632,7 @@ module history_tb;
       end
       LONG: begin
         close_at = when;
-        beat_at.push_back(when);
-        sol_at.push_back(1'b0);
-        data_at.push_back(noise());
+        beats.push_back(plan(when, 1'b0, 0, 0, noise()));
         expect_long++;
       end
       LATE: begin
@@ -545,13 +642,15 @@ module history_tb;
       end
       SOL_AFTER: begin
         close_at = when;
-        beat_at.push_back(when);
-        sol_at.push_back(1'b1);
-        data_at.push_back(noise());
+        beats.push_back(plan(when, 1'b1, draw(2), draw(WIDTH), noise()));
         expect_stray++;
       end
       CUT: begin
         close_at = DEADLINE;
+      end
+      WRONG_LATE: begin
+        close_at = DEADLINE;
+        expect_late++;
       end
       default: begin
         close_at = when;
@@ -562,15 +661,15 @@ module history_tb;
     req_ready <= 1'b1;
     accept = cycle;
     open_until = accept + close_at;
-    for (int offset = 0; beat_at.size() != 0; offset++) begin
+    for (int offset = 0; beats.size() != 0; offset++) begin
       if (offset == 1) begin
         req_ready <= 1'b0;
       end
-      if (beat_at[0] == offset) begin
-        void'(beat_at.pop_front());
-        drive_beat(1'b1, sol_at.pop_front(), data_at.pop_front());
+      if (beats[0].at == offset) begin
+        next = beats.pop_front();
+        drive_beat(1'b1, next.sol, next.eye, next.row, next.data);
       end else begin
-        drive_beat(1'b0, 1'b0, '0);
+        drive_untagged(1'b0, 1'b0, '0);
       end
 
       // Kill a row while its eye L streams
@@ -584,13 +683,11 @@ module history_tb;
         rst <= 1'b1;
         reset_beats = 1'b1;
         open_until = -1;
-        beat_at.delete();
-        sol_at.delete();
-        data_at.delete();
+        beats.delete();
+
+        // The rest of the row carries the right tags, and no request is outstanding
         for (int beat = 0; beat < 6; beat++) begin
-          beat_at.push_back(303 + beat);
-          sol_at.push_back(beat == 0);
-          data_at.push_back(noise());
+          beats.push_back(plan(303 + beat, beat == 0, request.eye, request.hist_row, noise()));
         end
         expect_stray += 6;
       end
@@ -601,7 +698,7 @@ module history_tb;
     end
     reset_beats = 1'b0;
     req_ready <= 1'b0;
-    drive_beat(1'b0, 1'b0, '0);
+    drive_untagged(1'b0, 1'b0, '0);
     if (answer == CUT) begin
       repeat (4) @(negedge clk);
     end
@@ -722,9 +819,19 @@ module history_tb;
   end
 
   // Check every output beat
+  logic [10:0] held_row;
+  bit          row_held = 1'b0;
+
   always @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      row_held = 1'b0;
+    end else begin
+      if (!out_valid && row_held) begin
+        check("eye_row held between beats", int'(out_row), int'(held_row));
+      end
       if (out_valid) begin
+        held_row = out_row;
+        row_held = 1'b1;
         if (out_sol) begin
           if (checking_row) begin
             check("eye row cut short", beat_index, 1024);
@@ -742,6 +849,7 @@ module history_tb;
           check("eye_right", int'(out_right), checking.eye);
           check("eye_sof", int'(out_sof), int'(checking.sof && beat_index == 0));
           check("eye_done", int'(eye_done), int'(beat_index == 1023));
+          check("eye_row", int'(out_row), rows[checking.row].y);
           check($sformatf("row %0d eye %0d pixel %0d", checking.row, checking.eye, 2 * beat_index),
                 int'(out_data[29:0]), int'(expected_pixel(2 * beat_index)));
           check($sformatf("row %0d eye %0d pixel %0d", checking.row, checking.eye, 2 * beat_index + 1),
@@ -858,6 +966,8 @@ module history_tb;
     scan_en = 1'b0;
     in_valid = 1'b0;
     in_sol = 1'b0;
+    in_eye = 1'b0;
+    in_row = '0;
     in_data = '0;
     req_ready = 1'b0;
     frame_set = '0;
@@ -933,10 +1043,15 @@ module history_tb;
     $display("history: answers normal %0d short %0d long %0d late %0d exact %0d stray-first %0d sol-after %0d cut %0d",
              served[NORMAL], served[SHORT], served[LONG], served[LATE], served[EXACT], served[STRAY_FIRST],
              served[SOL_AFTER], served[CUT]);
+    $display("history: answers tagged for another eye %0d, for another row %0d, tagged wrong and then late %0d",
+             served[WRONG_EYE], served[WRONG_ROW], served[WRONG_LATE]);
     $display("history: %0d beats, errors short %0d long %0d late %0d stray %0d", beats_checked, count_short,
              count_long, count_late, count_stray);
 
     if (failures != 0) begin
+      foreach (failures_of[what]) begin
+        $display("history: %0d failures of %s", failures_of[what], what);
+      end
       $fatal(1, "history: %0d of %0d checks failed", failures, checks);
     end
     $display("history: all %0d checks passed", checks);

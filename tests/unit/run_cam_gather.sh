@@ -4,6 +4,9 @@ set -euo pipefail
 
 cd "$(dirname "$0")/../.."
 
+# Close with one result line, whatever ends the run
+trap 'status=$?; if [ $status -eq 0 ]; then echo "cam_gather: PASS"; else echo "cam_gather: FAIL"; fi' EXIT
+
 build=${CAM_GATHER_BUILD:-build/tests/unit/cam_gather}
 stubs=${VSE_STUBS:-tests/models}
 cell=$stubs/ICGx2_ASAP7_75t_L.sv

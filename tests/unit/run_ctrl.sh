@@ -4,7 +4,11 @@ set -euo pipefail
 
 cd "$(dirname "$0")/../.."
 
+# Close with one result line, whatever ends the run
+trap 'status=$?; if [ $status -eq 0 ]; then echo "ctrl: PASS"; else echo "ctrl: FAIL"; fi' EXIT
+
 build=${CTRL_BUILD:-build/tests/unit/ctrl}
+rtl=${RTL_DIR:-rtl}
 mkdir -p "$build"
 rm -f "$build"/*.log
 
@@ -53,18 +57,20 @@ lint_unit() {
 
 failures=0
 
-lint_unit vse_ring rtl/vse_pkg.sv rtl/vse_sync.sv rtl/vse_ring_node.sv rtl/vse_ring.sv || failures=$((failures + 1))
+lint_unit vse_ring \
+  "$rtl/vse_pkg.sv" "$rtl/vse_sync.sv" "$rtl/vse_ring_node.sv" "$rtl/vse_ring.sv" || failures=$((failures + 1))
 for lanes in 2 1; do
   lint_unit vse_sequencer -GLANES=$lanes \
-    rtl/vse_pkg.sv rtl/vse_sequencer_timer.sv rtl/vse_sequencer.sv || failures=$((failures + 1))
+    "$rtl/vse_pkg.sv" "$rtl/vse_sequencer_timer.sv" "$rtl/vse_sequencer.sv" || failures=$((failures + 1))
 done
 
-run_bench ring ring_tb \
-  rtl/vse_pkg.sv rtl/vse_sync.sv rtl/vse_ring_node.sv rtl/vse_ring.sv tests/unit/ring_tb.sv || failures=$((failures + 1))
+run_bench ring ring_tb "$rtl/vse_pkg.sv" "$rtl/vse_sync.sv" "$rtl/vse_ring_node.sv" "$rtl/vse_ring.sv" \
+  tests/unit/ring_tb.sv || failures=$((failures + 1))
 
 for lanes in 2 1; do
   run_bench "sequencer_lanes$lanes" sequencer_tb -GLANES=$lanes \
-    rtl/vse_pkg.sv rtl/vse_sequencer_timer.sv rtl/vse_sequencer.sv tests/unit/sequencer_tb.sv || failures=$((failures + 1))
+    "$rtl/vse_pkg.sv" "$rtl/vse_sequencer_timer.sv" "$rtl/vse_sequencer.sv" tests/unit/sequencer_tb.sv \
+    || failures=$((failures + 1))
 done
 
 # Add up the checks of every bench that ran

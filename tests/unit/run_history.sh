@@ -4,6 +4,9 @@ set -euo pipefail
 
 cd "$(dirname "$0")/../.."
 
+# Close with one result line, whatever ends the run
+trap 'status=$?; if [ $status -eq 0 ]; then echo "history: PASS"; else echo "history: FAIL"; fi' EXIT
+
 build=${HISTORY_BUILD:-build/tests/unit/history}
 rtl=${RTL_DIR:-rtl}
 stubs=${VSE_STUBS:-tests/models}

@@ -4,6 +4,9 @@ set -euo pipefail
 
 cd "$(dirname "$0")/../.."
 
+# Close with one result line, whatever ends the run
+trap 'status=$?; if [ $status -eq 0 ]; then echo "merge: PASS"; else echo "merge: FAIL"; fi' EXIT
+
 build=${MERGE_BUILD:-build/tests/unit/merge}
 stubs=${VSE_STUBS:-tests/models}
 

@@ -16,6 +16,9 @@ module sequencer_tb;
   // Cycles from a camera event to its row_dead at the latest
   localparam int DEATH_DELAY = 22;
 
+  // A provisional frame start waits this many cycles for the other camera's sof
+  localparam int SOF_WAIT = 512;
+
   logic clk = 1'b0;
 
   always #500 clk = !clk;
@@ -29,6 +32,7 @@ module sequencer_tb;
   logic        cam_failed     [2];
   logic [10:0] cam_failed_row [2];
   logic        frame_start;
+  logic        frame_abandon  [2];
   logic [1:0]  claimed;
   logic        row_start;
   logic [3:0]  row_start_seq;
@@ -51,39 +55,7 @@ module sequencer_tb;
   logic        lane_valid;
   logic [10:0] lane_x;
 
-  vse_sequencer #(.LANES(LANES)) dut (
-    .clk            (clk),
-    .rst            (rst),
-    .cam_sof        (cam_sof),
-    .cam_sol        (cam_sol),
-    .cam_sol_row    (cam_sol_row),
-    .cam_landed     (cam_landed),
-    .cam_landed_row (cam_landed_row),
-    .cam_failed     (cam_failed),
-    .cam_failed_row (cam_failed_row),
-    .frame_start    (frame_start),
-    .claimed        (claimed),
-    .row_start      (row_start),
-    .row_start_seq  (row_start_seq),
-    .row_start_y    (row_start_y),
-    .row_dead       (row_dead),
-    .row_dead_seq   (row_dead_seq),
-    .hist_ready     (hist_ready),
-    .hist_ready_seq (hist_ready_seq),
-    .eye_done       (eye_done),
-    .frame_set      (frame_set),
-    .gather_set     (gather_set),
-    .gather_active  (gather_active),
-    .eye_start      (eye_start),
-    .gather_eye     (gather_eye),
-    .gather_parity  (gather_parity),
-    .gather_seq     (gather_seq),
-    .gather_row     (gather_row),
-    .ahead_valid    (ahead_valid),
-    .ahead_x        (ahead_x),
-    .lane_valid     (lane_valid),
-    .lane_x         (lane_x)
-  );
+  vse_sequencer #(.LANES(LANES)) dut (.*);
 
   // Checks
   int passed = 0;
@@ -127,6 +99,10 @@ module sequencer_tb;
   eye_record_t eyes [$];
   logic [14:0] starts [$];
   logic [3:0]  deaths [$];
+  int          sof_cycle [2] = '{NO_CYCLE, NO_CYCLE};
+  int          sol_cycle [2] = '{NO_CYCLE, NO_CYCLE};
+  int          abandon_count [2] = '{0, 0};
+  int          abandon_cycle [2] = '{NO_CYCLE, NO_CYCLE};
 
   function automatic void schedule_error(string what, longint got, longint want);
     schedule_errors++;
@@ -188,6 +164,18 @@ module sequencer_tb;
       end
       if (row_dead) begin
         deaths.push_back(row_dead_seq);
+      end
+      for (int c = 0; c < 2; c++) begin
+        if (cam_sof[c]) begin
+          sof_cycle[c] = cycle;
+        end
+        if (cam_sol[c]) begin
+          sol_cycle[c] = cycle;
+        end
+        if (frame_abandon[c] === 1'b1) begin
+          abandon_count[c]++;
+          abandon_cycle[c] = cycle;
+        end
       end
     end
     ready_before = hist_ready;
@@ -328,6 +316,76 @@ module sequencer_tb;
     end
   endtask
 
+  // Wait until the next sof on a camera comes the given number of cycles after the other camera's
+  task automatic sof_after(input int camera, input int since);
+    while (cycle < sof_cycle[1 - camera] + since) begin
+      next_cycle();
+    end
+    sol(camera, 0, 1'b1);
+  endtask
+
+  // Land a row on both cameras, the leading camera first, and expect its claim
+  task automatic land_both(input int lead, input int row, input int parity, input string what);
+    landed(lead, row);
+    next_cycle();
+    wait_cycles(30);
+    check({what, ": no claim with one camera landed"}, 64'(claimed[parity]), 0);
+    landed(1 - lead, row);
+    wait_cycles(3);
+    check({what, ": claimed when both cameras landed"}, 64'(claimed[parity]), 1);
+  endtask
+
+  // Gather a claimed row, and drop a later row of the same pair on one camera near the end of
+  // eye R. The other camera's sol comes after the release, so it lands the row.
+  task automatic gather_with_drop(input int seq, input int row, input int parity, input int camera, input int dropped,
+                                  input string what);
+    int left_start;
+    int right_start;
+    int start_from;
+    int death_from;
+
+    start_from = starts.size();
+    death_from = deaths.size();
+    hist_ready = 2'b11;
+    hist_ready_seq[0] = 4'(seq);
+    hist_ready_seq[1] = 4'(seq);
+    wait_for_eye_start(100, left_start);
+    check({what, ": eye L of the held row"}, 64'(gather_row), 64'(row));
+    wait_for_eye_start(LANE_LAST + 100, right_start);
+    wait_cycles(LANE_LAST - 150);
+    check({what, ": pair claimed at the drop"}, 64'(claimed[parity]), 1);
+
+    // Fail the row two cycles after its sol, as the camera front does
+    sol(camera, dropped);
+    next_cycle();
+    next_cycle();
+    failed_row(camera, dropped);
+    next_cycle();
+    wait_for_release(parity, 400);
+    wait_cycles(100);
+    sol(1 - camera, dropped);
+    next_cycle();
+    wait_cycles(2000);
+    landed(1 - camera, dropped);
+    next_cycle();
+    wait_cycles(DEATH_DELAY);
+    check({what, ": never claimed"}, 64'(claimed[parity]), 0);
+    check({what, ": one row_start"}, 64'(starts.size() - start_from), 1);
+    check({what, ": one row_dead"}, 64'(deaths.size() - death_from), 1);
+    if (starts.size() - start_from == 1 && deaths.size() - death_from == 1) begin
+      check({what, ": row_start_y"}, 64'(starts[start_from][10:0]), 64'(dropped));
+      check({what, ": row_dead_seq"}, 64'(deaths[death_from]), 64'(starts[start_from][14:11]));
+    end
+  endtask
+
+  // Check that one provisional frame start was given up, and when
+  task automatic expect_abandon(input int camera, input int count_before, input int sof_at, input string what);
+    check({what, ": one frame_abandon"}, 64'(abandon_count[camera] - count_before), 1);
+    check({what, ": frame_abandon once the wait ran out"}, 64'(abandon_cycle[camera] - sof_at > SOF_WAIT), 1);
+    check({what, ": frame_abandon soon after the wait ran out"}, 64'(abandon_cycle[camera] - sof_at <= SOF_WAIT + 4),
+          1);
+  endtask
+
   // Coefficient sets that differ in every field
   function automatic coeff_t make_set(input logic [7:0] seed);
     coeff_t set;
@@ -353,6 +411,9 @@ module sequencer_tb;
   int eye_count;
   int start_mark;
   int death_mark;
+  int abandon_mark [2];
+  int first_sof;
+  int seq;
 
   initial begin
     coeff_t set_a;
@@ -646,6 +707,158 @@ module sequencer_tb;
     wait_cycles(3);
     check("row 0 of the next frame claimed after a short frame end", 64'(claimed), 2'b01);
     gather_row_now(12, 0, 0, "row 0 after a short frame end");
+
+    $display("sequencer: camera R's sof in the 512th cycle after camera L's keeps the frame");
+    start_mark = starts.size();
+    death_mark = deaths.size();
+    abandon_mark = abandon_count;
+    hist_ready = 2'b00;
+    wait_cycles(100);
+    sol(0, 0, 1'b1);
+    #1;
+    check("frame_start at a provisional sof", 64'(frame_start), 1);
+    next_cycle();
+    first_sof = sof_cycle[0];
+    sof_after(1, SOF_WAIT);
+    #1;
+    check("no frame_start for the sof in the 512th cycle", 64'(frame_start), 0);
+    next_cycle();
+    check("camera R's sof 512 cycles after camera L's", 64'(sof_cycle[1] - first_sof), SOF_WAIT);
+    wait_cycles(DEATH_DELAY);
+    check("one row_start for row 0 of a kept frame", 64'(starts.size() - start_mark), 1);
+    seq = (starts.size() > start_mark) ? int'(starts[start_mark][14:11]) : 0;
+    check("no frame_abandon on camera L for a kept frame", 64'(abandon_count[0] - abandon_mark[0]), 0);
+    check("no frame_abandon on camera R for a kept frame", 64'(abandon_count[1] - abandon_mark[1]), 0);
+    check("no row_dead in a kept frame", 64'(deaths.size() - death_mark), 0);
+    wait_cycles(1500);
+    land_both(0, 0, 0, "row 0 of a kept frame");
+    gather_row_now(seq, 0, 0, "row 0 of a kept frame");
+
+    $display("sequencer: camera R's sof in the 513th cycle is too late for camera L's frame");
+    eye_count = eyes.size();
+    start_mark = starts.size();
+    death_mark = deaths.size();
+    abandon_mark = abandon_count;
+    wait_cycles(100);
+    sol(0, 0, 1'b1);
+    next_cycle();
+    first_sof = sof_cycle[0];
+    sof_after(1, SOF_WAIT + 1);
+    #1;
+    check("frame_start for a sof after the wait ran out", 64'(frame_start), 1);
+    next_cycle();
+    check("camera R's sof 513 cycles after camera L's", 64'(sof_cycle[1] - first_sof), SOF_WAIT + 1);
+    expect_abandon(0, abandon_mark[0], first_sof, "camera L's frame without a partner");
+    wait_cycles(DEATH_DELAY);
+    check("a row_start for row 0 on each camera", 64'(starts.size() - start_mark), 2);
+    check("row_dead for camera L's abandoned row 0", 64'(deaths.size() - death_mark), 1);
+    if (starts.size() - start_mark == 2 && deaths.size() - death_mark == 1) begin
+      check("row_dead_seq of camera L's abandoned row 0", 64'(deaths[death_mark]), 64'(starts[start_mark][14:11]));
+    end
+
+    // Camera L ignores beats until its next sof, so camera R's frame runs out in turn
+    $display("sequencer: camera R's frame without a partner is abandoned too");
+    death_mark = deaths.size();
+    wait_cycles(SOF_WAIT + DEATH_DELAY);
+    expect_abandon(1, abandon_mark[1], sof_cycle[1], "camera R's frame without a partner");
+    check("camera L's frame abandoned once", 64'(abandon_count[0] - abandon_mark[0]), 1);
+    check("row_dead for camera R's abandoned row 0", 64'(deaths.size() - death_mark), 1);
+    if (starts.size() - start_mark == 2 && deaths.size() - death_mark == 1) begin
+      check("row_dead_seq of camera R's abandoned row 0", 64'(deaths[death_mark]), 64'(starts[start_mark + 1][14:11]));
+    end
+    check("nothing claimed from abandoned frames", 64'(claimed), 0);
+    check("no eye row from abandoned frames", 64'(eyes.size()), 64'(eye_count));
+
+    // Short rows 32 cycles apart, each failed a cycle after the next sol, and the last one
+    // starting in the 512th cycle, just before the frame is abandoned
+    $display("sequencer: camera L's sof alone never gets a partner");
+    start_mark = starts.size();
+    death_mark = deaths.size();
+    abandon_mark = abandon_count;
+    wait_cycles(300);
+    sol(0, 0, 1'b1);
+    #1;
+    check("frame_start at a lone sof", 64'(frame_start), 1);
+    next_cycle();
+    first_sof = sof_cycle[0];
+    for (int row = 1; row <= SOF_WAIT / 32; row++) begin
+      while (cycle < first_sof + 32 * row) begin
+        next_cycle();
+      end
+      sol(0, row);
+      next_cycle();
+      failed_row(0, row - 1);
+      next_cycle();
+    end
+    check("last sol of the lone frame in the 512th cycle", 64'(sol_cycle[0] - first_sof), SOF_WAIT);
+    wait_cycles(SOF_WAIT / 32 + DEATH_DELAY);
+    expect_abandon(0, abandon_mark[0], first_sof, "camera L's lone frame");
+    check("no frame_abandon on camera R for camera L's lone frame", 64'(abandon_count[1] - abandon_mark[1]), 0);
+    check("a row_start for every row of the lone frame", 64'(starts.size() - start_mark), SOF_WAIT / 32 + 1);
+    check("a row_dead for every row of the lone frame", 64'(deaths.size() - death_mark), SOF_WAIT / 32 + 1);
+    if (starts.size() - start_mark == SOF_WAIT / 32 + 1 && deaths.size() - death_mark == SOF_WAIT / 32 + 1) begin
+      check("row_dead_seq of the row that started last", 64'(deaths[deaths.size() - 1]),
+            64'(starts[starts.size() - 1][14:11]));
+    end
+    check("nothing claimed from the lone frame", 64'(claimed), 0);
+
+    $display("sequencer: next frame starts cleanly, camera R leading");
+    start_mark = starts.size();
+    death_mark = deaths.size();
+    abandon_mark = abandon_count;
+    eye_count = eyes.size();
+    wait_cycles(2000);
+    sol(1, 0, 1'b1);
+    #1;
+    check("frame_start at camera R's sof after an abandoned frame", 64'(frame_start), 1);
+    next_cycle();
+    first_sof = sof_cycle[1];
+    sof_after(0, 300);
+    #1;
+    check("no frame_start at camera L's matching sof", 64'(frame_start), 0);
+    next_cycle();
+    wait_cycles(DEATH_DELAY);
+    check("one row_start for row 0 of the clean frame", 64'(starts.size() - start_mark), 1);
+    seq = (starts.size() > start_mark) ? int'(starts[start_mark][14:11]) : 0;
+    wait_cycles(2000);
+    land_both(1, 0, 0, "row 0 of the clean frame");
+    wait_cycles(SOF_WAIT);
+    check("no frame_abandon on camera L in the clean frame", 64'(abandon_count[0] - abandon_mark[0]), 0);
+    check("no frame_abandon on camera R in the clean frame", 64'(abandon_count[1] - abandon_mark[1]), 0);
+    check("no row_dead in the clean frame", 64'(deaths.size() - death_mark), 0);
+    gather_row_now(seq, 0, 0, "row 0 of the clean frame");
+
+    $display("sequencer: rows 1 and 2 of the clean frame");
+    for (int row = 1; row <= 2; row++) begin
+      sol(0, row);
+      next_cycle();
+      wait_cycles(200);
+      sol(1, row);
+      next_cycle();
+      wait_cycles(2000);
+      land_both(0, row, row % 2, $sformatf("row %0d of the clean frame", row));
+    end
+
+    $display("sequencer: camera R drops row 3 while row 1 holds its pair");
+    gather_with_drop((seq + 1) % 16, 1, 1, 1, 3, "row 3 dropped by camera R only");
+
+    $display("sequencer: camera L drops row 4 while row 2 holds its pair");
+    gather_with_drop((seq + 2) % 16, 2, 0, 0, 4, "row 4 dropped by camera L only");
+
+    $display("sequencer: row 5 keeps its place after the dropped rows");
+    start_mark = starts.size();
+    sol(1, 5);
+    next_cycle();
+    wait_cycles(100);
+    sol(0, 5);
+    next_cycle();
+    wait_cycles(2000);
+    land_both(1, 5, 1, "row 5");
+    check("one row_start for row 5", 64'(starts.size() - start_mark), 1);
+    if (starts.size() - start_mark == 1) begin
+      check("row_start_seq of row 5", 64'(starts[start_mark][14:11]), 64'((seq + 5) % 16));
+    end
+    gather_row_now((seq + 5) % 16, 5, 1, "row 5 after the dropped rows");
 
     wait_cycles(20);
     check("schedule errors", 64'(schedule_errors), 0);
