@@ -74,12 +74,13 @@ signoff: $(FINAL_GDS) views
 	if [ $$status -eq 0 ]; then echo "make signoff: every step passed"; else echo "make signoff: some step failed, see above"; fi; \
 	exit $$status
 
+# SIGNOFF_ARGS=--record writes the run's figures into runs/signoff.csv
 signoff-command:
-	cd $(ROOT) && signoff run signoff/vse.toml --out $(SIGNOFF_OUT)
+	cd $(ROOT) && signoff run signoff/vse.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 signoff-own:
 	@status=0; \
-	for check in scan-shift reset-sim clock-report layout-check final-latency final-stage-balance; do \
+	for check in scan-shift reset-sim clock-report layout-check hold-cells final-latency final-stage-balance; do \
 	  echo "== $$check"; \
 	  if $(MAKE) --no-print-directory $$check; then echo "== $$check: PASS"; else echo "== $$check: FAIL"; status=1; fi; \
 	done; \

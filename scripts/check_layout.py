@@ -80,6 +80,7 @@ def route_shapes(item, units, widths, vias, special):
     layer = None
     width = 0.0
     point = None
+    virtual = False
     started = False
     while index < len(tokens):
         token = tokens[index]
@@ -99,10 +100,12 @@ def route_shapes(item, units, widths, vias, special):
             if index < len(tokens) and tokens[index] in ROUTE_START:
                 continue
             index += 2
-        elif token in ("MASK", "TAPER", "TAPERRULE", "STYLE", "SHAPE"):
+        elif token == "TAPER":
+            continue
+        elif token in ("MASK", "TAPERRULE", "STYLE", "SHAPE"):
             index += 1
         elif token == "VIRTUAL":
-            point = None
+            virtual = True
         elif token == "RECT" and tokens[index] == "(":
             values = tokens[index + 1:index + 5]
             index += 6
@@ -115,10 +118,11 @@ def route_shapes(item, units, widths, vias, special):
             index = end + 1
             x = point[0] if values[0] == "*" and point else int(values[0]) / units
             y = point[1] if values[1] == "*" and point else int(values[1]) / units
-            if point and layer == RESERVED_LAYER:
+            if point and layer == RESERVED_LAYER and not virtual:
                 half = width / 2.0
                 yield (min(point[0], x) - half, min(point[1], y) - half, max(point[0], x) + half, max(point[1], y) + half)
             point = (x, y)
+            virtual = False
         elif token == ";":
             break
         elif point and token not in ORIENTS:
@@ -141,6 +145,7 @@ def main():
     parser.add_argument("--config", required=True, help="flow/config.mk")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                           "platforms", "asap7"))
+    parser.add_argument("--bands", help="band list (LAYER x0 y0 x1 y1 a line), for a DEF written without its blockages")
     args = parser.parse_args()
 
     # Read the inputs
@@ -177,6 +182,16 @@ def main():
         match = re.search(r"LAYER %s\b.*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)" % RESERVED_LAYER, item, re.S)
         if match:
             bands.append([int(value) / units for value in match.groups()])
+    if args.bands:
+        try:
+            for line in open(args.bands):
+                words = line.split()
+                if len(words) == 5 and words[0] == RESERVED_LAYER:
+                    bands.append([float(value) for value in words[1:]])
+        except (OSError, ValueError) as error:
+            print("layout check: cannot read the bands: %s" % error)
+            print("layout check: FAIL")
+            return 1
     print("layout check: %d %s bands: %s" % (len(bands), RESERVED_LAYER,
                                             ", ".join("%.3f to %.3f um" % (band[0], band[2]) for band in bands)))
     report.check("m7 bands present", len(bands) > 0, "%d routing blockages on %s" % (len(bands), RESERVED_LAYER))

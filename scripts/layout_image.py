@@ -1,5 +1,5 @@
 # Layout picture
-# Usage: klayout -zz -r scripts/layout_image.py -rd layout=LAYOUT.def -rd image=OUT.png
+# Usage: klayout -zz -r scripts/layout_image.py -rd layout=LAYOUT.def -rd image=OUT.png [-rd wires=M6,M7]
 import os
 import pya
 
@@ -53,6 +53,19 @@ layers = [picture.layer(index + 1, 0) for index in range(len(groups) + 1)]
 outline_layer = layers[-1]
 canvas.shapes(outline_layer).insert(top.bbox())
 
+# Copy the routed wires of the named layers, drawn faintly under the cells
+wire_colours = {"M6": "#9ecae1", "M7": "#fdae6b"}
+wire_layers = {}
+wanted = [name for name in globals().get("wires", "").split(",") if name]
+for index in placed.layer_indexes():
+    info = placed.get_info(index)
+    base = info.name.split(".")[0] if info.name else ""
+    if base in wanted and info.name in (base, base + ".NET", base + ".SPNET", base + ".VIA"):
+        target = wire_layers.setdefault(base, picture.layer(100 + wanted.index(base), 0))
+        canvas.shapes(target).insert(top.begin_shapes_rec(index))
+for base in wanted:
+    print(f"layout_image: wires on {base}: {'drawn' if base in wire_layers else 'none found'}")
+
 
 def group_of(name, is_macro):
     if is_macro:
@@ -88,6 +101,8 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.add_missing_layers()
 colours = {picture.get_info(layer).layer: colour for (_, _, colour), layer in zip(groups, layers)}
+for base, layer in wire_layers.items():
+    colours[picture.get_info(layer).layer] = wire_colours.get(base, "#bbbbbb")
 node = view.begin_layers()
 while not node.at_end():
     properties = node.current().dup()
