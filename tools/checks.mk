@@ -68,5 +68,13 @@ clock-report-slow clock-report-fast:
 	  && grep -q '^clock report: PASS$$' $(CLOCK_DIR)/$(@:clock-report-%=%).log
 
 # Routed layout against the M7 bands, utilization and SLVT share
-layout-check: $(FINAL_DEF)
-	python3 $(ROOT)/scripts/check_layout.py --def $(FINAL_DEF) --config $(ROOT)/flow/config.mk --platform $(PLATFORM_DIR)
+layout-check: $(FINAL_DEF) views
+	python3 $(ROOT)/scripts/check_layout.py --def $(FINAL_DEF) --config $(ROOT)/flow/config.mk --platform $(PLATFORM_DIR) --bands $(VIEWS_WORK)/m7_bands.txt
+
+# Hold cells in total and in front of macro inputs, after the clock tree
+# and in the final layout
+hold-cells: $(CTS_DB) $(FINAL_DB)
+	@for db in $(CTS_DB) $(FINAL_DB); do \
+	  echo "Hold cells in $$(basename $$db)"; \
+	  HOLD_DB=$$db $(LAYPNR) -exit -no_splash $(ROOT)/scripts/hold_cells.tcl 2>&1 | grep '^FIGURE' || exit 1; \
+	done
