@@ -198,8 +198,12 @@ test or check.
 
 
 Every bench run named above passes in the bench's runs on the RTL, with one
-lane. The stage-balance script and the floorplan check have run on the
-placed design (record ``runs/02_placement.rst``). The covers that need a
-clock tree or routing have not run yet: the stage balance of the signed-off
-layout (DR-8), the hold report at FF (DR-9) and the global-route overflow on
-the crossings (DR-10).
+lane. The stage-balance script and the floorplan check ran on the placed
+design (record ``runs/02_placement.rst``) and on the routed layout, and the
+hold report at FF, the global-route overflow and the LEF check ran with the
+first full pass (record ``runs/04_first_full_pass.rst``). With the macros'
+clock pins on their own buffers, fed two tree levels above the leaf buffers
+of their launching registers, 431 hold cells stood at macro inputs after
+the clock tree (DR-9). Global routing left no gcell edge short of tracks
+(DR-10). On the routed design the worst stage had +21.8 ps and the spread
+was 93.2 ps, inside the 141 ps limit (DR-8).

@@ -756,3 +756,29 @@ The ``clk`` tree is rooted at the south edge. The macros' clock pins are
 moved onto the register tree after it is built, on taps about 25 ps ahead of
 the registers that launch into them, because a macro input needs 50 ps of
 hold (55 ps derated) at FF.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``eed936e``, with ``LANES`` = 1. At the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Latency from the warped-disparity read to the output register
+     - 9 cycles, the same for every pixel
+   * - Cells at synthesis
+     - 58,699, of which 15,033 are flip-flops
+   * - Die
+     - 351.162 um by 176.31 um
+   * - Core
+     - 346.842 um by 171.99 um
+   * - Starting utilization
+     - 52% at the first synthesis with one lane, macros included, which set
+       the core width (see Floorplan). The frozen netlist fills 52.0% of
+       the core (30,999.6 um2 of cells and macros).
+
+From the freeze on, every change of the RTL needs a reason from a report, a
+review or a failing test, given in its commit message.

@@ -1,11 +1,13 @@
 Runs
 ====
 
-Each run that decided something has a record beside this table. Timing is
-setup at SS (0.63 V, 100 C) with the scan flip-flops, the clock gates, 5%
-derates, 28 ps of uncertainty and ideal clocks, as the flow reports it after
-detailed placement. Hold, overflow and DRC are not measured before the clock
-tree and routing, so those columns are empty.
+Each run that decided something has a record beside this table. For runs
+01 to 06, timing is setup at SS (0.63 V, 100 C) with the scan flip-flops,
+the clock gates, 5% derates, 28 ps of uncertainty and ideal clocks, as the
+flow reports it after detailed placement, and hold, overflow and DRC are not
+measured. From run 07 on, the figures are the sign-off command's on the
+routed layout: setup at SS and hold at FF in ``func``, the global-route
+overflow and the DRC deck's count.
 
 .. list-table::
    :header-rows: 1
@@ -87,8 +89,58 @@ tree and routing, so those columns are empty.
      -
      - 63,392
      - 55.4%
+   * - 07
+     - ``2a1719e``
+     - 1
+     - routed, sign-off stopped early
+     - +16.5 (flow)
+     - 0.0
+     - +10.2 (flow)
+     - 0
+     - not run
+     - 65,933
+     - 55.9%
+   * - 08
+     - ``eed936e``
+     - 1
+     - whole sign-off, FAIL on IR drop
+     - +28.7
+     - 0.0
+     - +8.7
+     - not kept
+     - 0
+     - 66,179
+     - 55.9%
+   * - 09
+     - ``eed936e``
+     - 1
+     - routed with the new grid, IR drop 1.39%
+     - +25.1 (flow)
+     - 0.0
+     - +10.1 (flow)
+     - 0
+     - not run
+     -
+     -
+   * - 10
+     - ``eed936e``
+     - 1
+     - whole sign-off, OPEN on the throughput goal only
+     - +29.9
+     - 0.0
+     - +7.3
+     - 0
+     - 0
+     - 66,085
+     - 55.9%
 
-Cells after placement include the taps and the buffers that placement adds.
+Cells after placement include the taps and the buffers that placement adds,
+and from run 07 on the clock tree, hold cells and repair buffers as well.
+Overflow counts gcell edges short of tracks after global routing. Runs 07
+and 09 had none, with 5 and 11 edges over the router's adjusted capacity
+that still had free tracks. The global-route log of run 08 was overwritten
+by run 09. Figures marked "flow" are the flow's own extraction after the
+ECO stage, where no sign-off run timed the layout.
 Records: ``01_cell_count.rst`` (run 01), ``02_placement.rst`` (runs 02 to
-06) and ``03_bench_and_mutants.rst`` (the testbench and mutant runs of the
-sign-off command).
+06), ``03_bench_and_mutants.rst`` (the testbench and mutant runs of the
+sign-off command) and ``04_first_full_pass.rst`` (runs 07 to 10).
