@@ -749,8 +749,9 @@ top's camera and display buses, so signals cross a column on M6. The block's
 LEF leaves these bands free of M7 obstructions and obstructs M7 everywhere
 else, so that the top's router can use the bands and only them. West and
 east edge pins are on M6 and south edge pins on M5. Signals use M1 to M7.
-Power uses M1 and M2 rails, M5 and M6 straps and an M8 and M9 mesh with the
-supply pins on M9, and stays out of the reserved M7 bands.
+Power uses M1 and M2 rails, M5 and M6 straps, M7 straps in the logic
+channels and beside the two outer bands, and an M8 and M9 mesh with the
+supply pins on M9. It stays out of the reserved M7 bands.
 
 The ``clk`` tree is rooted at the south edge. The macros' clock pins are
 moved onto the register tree after it is built, on taps about 25 ps ahead of
