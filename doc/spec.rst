@@ -366,12 +366,14 @@ Throughput
 ~~~~~~~~~~
 
 Both eyes of one camera row take about 2,080 cycles with two lanes and about
-4,140 with one. The requirements' bound of 40% of an unblanked camera row of
-5,751 cycles, 2,300 cycles from the first beat of the left eye to the last
-beat of the right eye, holds for two lanes only. With one lane the bound is
-restated as 4,400 cycles (77%), which still keeps pace with a camera row of
-5,120 cycles at 90 Hz. The block works with any row period down to the gather
-time plus the skew, about 2,600 cycles with two lanes and 4,700 with one.
+4,140 with one. The bound from the first beat of the left eye to the last
+beat of the right eye depends on the lane count. With one lane, the
+configuration of this block, it is 4,400 cycles: one eye row every 2,048
+cycles, both within 4,400, so that a camera row of 5,120 cycles at 90 Hz
+with 512 cycles of camera skew is kept up with. With two lanes it is 2,300
+cycles, 40% of an unblanked camera row of 5,751 cycles. The block works with
+any row period down to the gather time plus the skew, about 2,600 cycles
+with two lanes and 4,700 with one.
 
 Row sequencing
 --------------

@@ -82,7 +82,14 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 
-# Both eyes of one camera row within 40% of an unblanked camera row time (5,751 cycles at 1.06 GHz)
+# Both eyes of one camera row with one gather lane: one eye row every 2,048
+# cycles, both within 4,400 cycles, so that a 5,120-cycle camera row with
+# 512 cycles of camera skew is kept up with
 [[goal]]
 figure = "bench_row_cycles"
-max = 2300
+max = 4400
+
+# Outline frozen at RTL freeze: die 351.162 x 176.31 um
+[[goal]]
+figure = "die_area_um2"
+max = 61913.4
