@@ -58,7 +58,7 @@ export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TIE_SEPARATION = 0
-export POST_GLOBAL_PLACE_TCL = $(VSE_ROOT)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(VSE_ROOT)/flow/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(VSE_ROOT)/flow/place_report.tcl
 
 # Corners

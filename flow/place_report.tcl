@@ -14,3 +14,8 @@ report_checks -path_delay max -format end -group_path_count 1000000 \
   -endpoint_path_count 1 -digits 1 > $::env(REPORTS_DIR)/3_place_endpoints.rpt
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
+
+# Write the slack of the cloned registers
+set ::env(CLONE_RECORD) $::env(REPORTS_DIR)/3_clones.txt
+set ::env(CLONE_SLACK) $::env(REPORTS_DIR)/3_clone_slack.txt
+source $::env(VSE_ROOT)/scripts/clone_slack.tcl

@@ -139,6 +139,7 @@ def main():
     parser.add_argument("--config", required=True, help="flow/config.mk")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                           "platforms", "asap7"))
+    parser.add_argument("--clones", required=True, help="clone record of the placement step")
     args = parser.parse_args()
 
     # Read the inputs
@@ -150,6 +151,9 @@ def main():
         core = [float(value) for value in config["CORE_AREA"].split()]
         halo_x = float(config["MACRO_ROWS_HALO_X"])
         halo_y = float(config["MACRO_ROWS_HALO_Y"])
+        print("Reading %s" % args.clones)
+        with open(args.clones) as record:
+            cloned = [line.split() for line in record if line.strip() and not line.startswith("#")]
     except (OSError, AttributeError, ValueError, KeyError) as error:
         print("FAIL  cannot read the inputs: %s" % error)
         return 2
@@ -307,6 +311,18 @@ def main():
                      len(lengths), CHAINS, unchained,
                      (", lengths %d to %d" % (min(lengths), max(lengths))) if lengths else "",
                      (", broken: " + "; ".join(broken[:4])) if broken else ""))
+
+    # Count the register copies and find each in a chain beside its original
+    plain = {name.replace("\\", ""): name for name in scan_flops}
+    copies = {name for name in plain if re.search(r"_clone[0-9]+$", name)}
+    recorded = set()
+    for fields in cloned:
+        recorded.update(re.findall(r"\S+_clone[0-9]+", " ".join(fields).replace("{", " ").replace("}", " ")))
+    orphans = [name for name in copies if re.sub(r"_clone[0-9]+$", "", name) not in plain]
+    outside = [name for name in copies if plain[name] not in chained]
+    report.check("register copies", copies == recorded and not orphans and not outside,
+                 "%d copies of %d registers placed, %d in the record, %d without their original, %d outside a chain" % (
+                     len(copies), len(cloned), len(recorded), len(orphans), len(outside)))
 
     print("%d checks failed" % report.failed if report.failed else "All checks passed")
     return 1 if report.failed else 0
