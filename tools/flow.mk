@@ -56,13 +56,25 @@ SYNCHRONIZERS := $(SYNTH_DIR)/synchronizers.txt
 # Layout through detailed placement
 # Each step of the stock flow runs on its own, and only once the files it
 # reads have changed in content.
+# Registers that the crossing entries name, which register cloning leaves
+# alone; the file changes only when those names do
+CROSSING_REGISTERS := $(BUILD)/crossing_registers.txt
+$(CROSSING_REGISTERS): $(ROOT)/signoff/vse.toml FORCE
+	@mkdir -p $(@D)
+	@python3 -c 'import sys, tomllib; entries = tomllib.load(open(sys.argv[1], "rb")).get("crossing", []); \
+	  print("\n".join(sorted({name for entry in entries for key in ("from", "to") for name in entry.get(key, [])})))' \
+	  $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Crossing registers changed"; fi
+
 ORFS_WORK := $(BUILD)
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/vse/base
 ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/vse/base
 ORFS := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/config.mk FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(ORFS_WORK) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) 'DONT_USE_CELLS=$(DONT_USE)' \
-  VSE_ROOT=$(ROOT) VSE_NETLIST=$(NETLIST) VSE_SYNCHRONIZERS=$(SYNCHRONIZERS)
+  VSE_ROOT=$(ROOT) VSE_NETLIST=$(NETLIST) VSE_SYNCHRONIZERS=$(SYNCHRONIZERS) \
+  VSE_CROSSING_REGISTERS=$(CROSSING_REGISTERS)
+
 
 1_synth_READS := $(NETLIST) $(SYNCHRONIZERS) $(SDC_FILES)
 2_1_floorplan_READS := 1_synth $(addprefix $(ROOT)/flow/,dont_use.tcl columns.tcl floorplan.tcl io_pins.tcl scan_swap.tcl)
@@ -71,9 +83,9 @@ ORFS := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 2_4_floorplan_pdn_READS := 2_3_floorplan_tapcell $(addprefix $(ROOT)/flow/,columns.tcl pdn.tcl pdn_check.tcl)
 3_1_place_gp_skip_io_READS := 2_4_floorplan_pdn
 3_2_place_iop_READS := 3_1_place_gp_skip_io
-3_3_place_gp_READS := 3_2_place_iop $(ROOT)/flow/scan_stitch.tcl
+3_3_place_gp_READS := 3_2_place_iop $(addprefix $(ROOT)/flow/,global_place_post.tcl clone_registers.tcl scan_stitch.tcl) $(CROSSING_REGISTERS)
 3_4_place_resized_READS := 3_3_place_gp
-3_5_place_dp_READS := 3_4_place_resized $(ROOT)/flow/place_report.tcl
+3_5_place_dp_READS := 3_4_place_resized $(ROOT)/flow/place_report.tcl $(ROOT)/scripts/clone_slack.tcl
 4_1_cts_READS := 3_5_place_dp $(addprefix $(ROOT)/flow/,cts_pre.tcl cts_post.tcl scan_hold.tcl) $(SDC_FILES)
 5_1_grt_READS := 4_1_cts
 5_2_route_READS := 5_1_grt
@@ -138,22 +150,29 @@ PLACED_DB := $(ORFS_RESULTS)/3_5_place_dp.odb
 PLACED_DEF := $(ORFS_RESULTS)/3_place.def
 PLACED_NETLIST := $(ORFS_RESULTS)/3_place.v
 PLACED_ENDPOINTS := $(ORFS_REPORTS)/3_place_endpoints.rpt
-$(PLACED_DEF) $(PLACED_NETLIST) $(PLACED_ENDPOINTS): $(PLACED_DB)
+PLACED_CLONES := $(ORFS_REPORTS)/3_clones.txt
+$(PLACED_DEF) $(PLACED_NETLIST) $(PLACED_ENDPOINTS) $(PLACED_CLONES): $(PLACED_DB)
 
 # Equivalence of the placed netlist with the RTL
 # The scan outputs leave the reference and the netlist copy, scan_en is
 # held at 0, and both clocks are listed. The checker refuses links and
 # inputs in its working folder, so it runs in the real folder with its
 # inputs one level below.
+# The checker finds no relation for a register and its copies (INCONCLUSIVE
+# in modes settled, replace and reset), so each copy is merged into its
+# original first. scripts/merge_clones.py merges only a copy whose cell and
+# D, CLK and SE sources are its original's, which then holds the
+# original's state from the first clock edge on.
 EQUIVALENCE_PASS := $(BUILD)/equivalence/pass
 EQ_DIR = $(realpath $(BUILD))/equivalence
-$(EQUIVALENCE_PASS): $(PLACED_NETLIST) $(RTL_FILES)
+$(EQUIVALENCE_PASS): $(PLACED_NETLIST) $(RTL_FILES) $(ROOT)/scripts/merge_clones.py
 	@mkdir -p $(BUILD)/equivalence/in
 	@echo "Writing the reference from the RTL"
 	$(GATESYN) ref --top vse -G LANES=$(LANES) $(addprefix --lib ,$(SS_LIBS) $(MACRO_LIBS)) \
 	  --remove-port scan_out -o $(EQ_DIR)/in/ref.v $(RTL_FILES)
+	python3 $(ROOT)/scripts/merge_clones.py --netlist $(PLACED_NETLIST) --out $(EQ_DIR)/merged.v
 	perl -0777 -pe 's{^(module vse \(.*?\);)}{ my $$h = $$1; $$h =~ s/\s*\bscan_out\b,?//; $$h =~ s/,(\s*\);)$$/$$1/; $$h }mse;' \
-	  -e 's/^(\s*)output (\[15:0\] )?scan_out;/$$1wire $$2scan_out;/m' $(PLACED_NETLIST) > $(EQ_DIR)/in/net.v
+	  -e 's/^(\s*)output (\[15:0\] )?scan_out;/$$1wire $$2scan_out;/m' $(EQ_DIR)/merged.v > $(EQ_DIR)/in/net.v
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
@@ -171,7 +190,7 @@ $(EQUIVALENCE_PASS): $(PLACED_NETLIST) $(RTL_FILES)
 	  echo "budget_wall_s: 900"; \
 	  echo "report_json: report.json"; \
 	  echo "log_file: eqcheck.log"; } > $(EQ_DIR)/job.yaml
-	@echo "Proving the placed netlist equal to the RTL"
+	@echo "Proving the placed netlist, with its register copies merged, equal to the RTL"
 	rm -f $@
 	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml
 	touch $@
