@@ -13,7 +13,11 @@ if {[info exists ::env(ECO_SPEF_DIR)] && [file exists $::env(ECO_SPEF_DIR)/SS.sp
   read_spef -corner fast $::env(ECO_SPEF_DIR)/FF.spef
   set parasitics "sign-off's SPEF from $::env(ECO_SPEF_DIR)"
 } else {
+  # Extract the routed wires with the platform's rules
+  # The timer keeps its estimates until the extraction is read back as SPEF.
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+  read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
   set parasitics "the platform's extraction rules"
 }
 puts "ECO: timing with $parasitics"
@@ -24,13 +28,15 @@ set hold [sta::worst_slack -min]
 puts [format "ECO: before, worst setup slack %.1f ps, worst hold slack %.1f ps" $setup $hold]
 
 # Repair only what fails
+# Hold is repaired to the flow's hold margin, which covers the flow
+# extraction's optimism against sign-off on the paths into the macros.
 # Fillers come out so that new and resized cells can be placed, the
 # changed nets are routed again on top of the standing wires, and the
 # fillers go back.
-if {$setup < 0.0 || $hold < 0.0} {
+if {$setup < 0.0 || $hold < $::env(HOLD_SLACK_MARGIN)} {
   remove_fillers
   global_route -start_incremental
-  repair_timing -setup_margin 0 -hold_margin 2 -repair_tns 100
+  repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
@@ -38,6 +44,8 @@ if {$setup < 0.0 || $hold < 0.0} {
   filler_placement $::env(FILL_CELLS)
   check_placement
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+  read_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
   puts [format "ECO: after, worst setup slack %.1f ps, worst hold slack %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 } else {
   puts "ECO: nothing to repair"
