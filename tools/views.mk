@@ -12,12 +12,23 @@ VIEWS_DEF := $(VIEWS_RESULTS)/$(VIEWS_STEM).def
 VIEWS_CLOCK_TREE := $(if $(filter 1_% 2_% 3_%,$(VIEWS_STEM)),0,1)
 
 # Libraries and SPEF candidates of each corner
-# The row buffers have a typical view only, which serves both corners.
+# The row buffers have a typical view only, which serves both corners. The
+# routed block takes sign-off's extraction of each corner, an earlier
+# database the flow's own where it wrote one.
 FF_LIBS := $(subst _SS_nldm_,_FF_nldm_,$(SS_LIBS))
 VIEWS_LIBS_ss := $(SS_LIBS) $(MACRO_LIBS)
 VIEWS_LIBS_ff := $(FF_LIBS) $(MACRO_LIBS)
+ifeq ($(VIEWS_STEM),6_final)
+VIEWS_SPEF_ss := $(FINAL_SPEF_SLOW)
+VIEWS_SPEF_ff := $(FINAL_SPEF_FAST)
+VIEWS_SPEF_NEEDED_ss := $(FINAL_SPEF_SLOW)
+VIEWS_SPEF_NEEDED_ff := $(FINAL_SPEF_FAST)
+else
 VIEWS_SPEF_ss := $(VIEWS_RESULTS)/$(VIEWS_STEM)_slow.spef $(VIEWS_RESULTS)/$(VIEWS_STEM).spef
 VIEWS_SPEF_ff := $(VIEWS_RESULTS)/$(VIEWS_STEM)_fast.spef $(VIEWS_RESULTS)/$(VIEWS_STEM).spef
+VIEWS_SPEF_NEEDED_ss := $(wildcard $(VIEWS_SPEF_ss))
+VIEWS_SPEF_NEEDED_ff := $(wildcard $(VIEWS_SPEF_ff))
+endif
 
 VIEWS_MODES := vse_func vse_shift vse_common
 VIEWS_FILES := $(addprefix $(VIEWS)/,vse.lef vse_ss.lib vse_ff.lib vse.v vse.gds $(addsuffix .sdc,$(VIEWS_MODES)))
@@ -62,7 +73,7 @@ $(VIEWS_WORK)/constraints/%.sdc: $(ROOT)/constraints/%.sdc
 
 # Timing model of each corner, each in a session of its own
 define views-corner
-$(VIEWS)/vse_$(1).lib: $(VIEWS_DB) $(wildcard $(VIEWS_SPEF_$(1))) $(ROOT)/flow/timing_model.tcl \
+$(VIEWS)/vse_$(1).lib: $(VIEWS_DB) $(VIEWS_SPEF_NEEDED_$(1)) $(ROOT)/flow/timing_model.tcl \
   $(VIEWS_WORK)/constraints/vse_func.sdc $(VIEWS_WORK)/constraints/vse_common.sdc
 	@echo "Writing the $(1) timing model of $(VIEWS_DB)"
 	@mkdir -p $(VIEWS)
@@ -83,10 +94,10 @@ $(VIEWS)/%.sdc: $(ROOT)/constraints/%.sdc
 	cp $< $@
 
 # SPEF of each corner where the flow wrote one, and the list of files
-$(VIEWS)/vse_views.txt: $(VIEWS_FILES) $(VIEWS_DB) $(wildcard $(VIEWS_SPEF_ss) $(VIEWS_SPEF_ff))
+$(VIEWS)/vse_views.txt: $(VIEWS_FILES) $(VIEWS_DB) $(VIEWS_SPEF_NEEDED_ss) $(VIEWS_SPEF_NEEDED_ff)
 	@rm -f $(VIEWS)/*.spef
 	@set -e; \
-	slow=$(VIEWS_RESULTS)/$(VIEWS_STEM)_slow.spef; fast=$(VIEWS_RESULTS)/$(VIEWS_STEM)_fast.spef; \
+	slow=$(firstword $(VIEWS_SPEF_ss)); fast=$(firstword $(VIEWS_SPEF_ff)); \
 	if [ -f $$slow ] && [ -f $$fast ]; then \
 	  cp $$slow $(VIEWS)/vse_ss.spef; cp $$fast $(VIEWS)/vse_ff.spef; echo "SPEF of both corners copied"; \
 	elif [ -f $(VIEWS_RESULTS)/$(VIEWS_STEM).spef ]; then \
