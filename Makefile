@@ -12,12 +12,24 @@ FUNC_SDC := $(ROOT)/constraints/vse_func.sdc
 SDC_FILES := $(FUNC_SDC) $(ROOT)/constraints/vse_common.sdc
 
 include $(ROOT)/tools/flow.mk
-include $(ROOT)/tools/views.mk
 
-# The project's own sign-off checks read sign-off's extraction of each corner
+# Sign-off's extraction of each corner
+# It comes from a run of its own, ahead of the views and the project's own
+# checks, which all read it. The whole run extracts the same wires again.
 SIGNOFF_OUT := $(ROOT)/build/signoff/vse
-FINAL_SPEF_SLOW := $(SIGNOFF_OUT)/parasitics/SS.spef
-FINAL_SPEF_FAST := $(SIGNOFF_OUT)/parasitics/FF.spef
+PARASITICS_OUT := $(ROOT)/build/signoff/parasitics
+FINAL_SPEF_SLOW := $(PARASITICS_OUT)/parasitics/SS.spef
+FINAL_SPEF_FAST := $(PARASITICS_OUT)/parasitics/FF.spef
+
+# Left out with CHECK_ONLY=1, where a check may read another SPEF in place
+# of these and must not remake it
+ifndef CHECK_ONLY
+$(FINAL_SPEF_SLOW) $(FINAL_SPEF_FAST) &: $(FINAL_DEF) $(FINAL_GDS)
+	cd $(ROOT) && signoff run signoff/vse.toml --only parasitics -D flow=$(BUILD) --out $(PARASITICS_OUT)
+	test -f $(FINAL_SPEF_SLOW) && test -f $(FINAL_SPEF_FAST)
+endif
+
+include $(ROOT)/tools/views.mk
 include $(ROOT)/tools/checks.mk
 
 .PHONY: synth floorplan place cts grt route eco final early signoff signoff-command signoff-own check-floorplan stage-balance equivalence count ci test
@@ -39,13 +51,21 @@ eco: $(ECO_DB)
 final: $(FINAL_DB)
 
 early: $(PLACED_DEF)
-	cd $(ROOT) && signoff run signoff/vse.toml --early $(PLACED_DEF) --out $(BUILD)/signoff-early
+	cd $(ROOT) && signoff run signoff/vse.toml --early $(PLACED_DEF) -D flow=$(BUILD) --out $(BUILD)/signoff-early
 
-check-floorplan: $(PLACED_DEF)
-	python3 $(ROOT)/scripts/check_floorplan.py --def $(PLACED_DEF) --config $(ROOT)/flow/config.mk
+check-floorplan: $(call built,$(PLACED_DEF) $(PLACED_CLONES))
+	python3 $(ROOT)/scripts/check_floorplan.py --def $(PLACED_DEF) --config $(ROOT)/flow/config.mk --clones $(PLACED_CLONES)
 
 stage-balance: $(PLACED_ENDPOINTS)
 	tclsh $(ROOT)/scripts/stage_balance.tcl $(PLACED_ENDPOINTS)
+
+# Timing models of both corners read back against the ports and their budgets
+.PHONY: liberty-check
+liberty-check: $(call built,$(VIEWS)/vse_ss.lib $(VIEWS)/vse_ff.lib $(VIEWS)/vse.lef $(VIEWS)/vse.v)
+	python3 $(ROOT)/scripts/check_liberty.py --lef $(VIEWS)/vse.lef --verilog $(VIEWS)/vse.v \
+	  $(VIEWS)/vse_ss.lib $(VIEWS)/vse_ff.lib
+
+views: liberty-check
 
 equivalence: $(EQUIVALENCE_PASS)
 
@@ -76,7 +96,7 @@ signoff: $(FINAL_GDS) views
 
 # SIGNOFF_ARGS=--record writes the run's figures into runs/signoff.csv
 signoff-command:
-	cd $(ROOT) && signoff run signoff/vse.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
+	cd $(ROOT) && signoff run signoff/vse.toml -D flow=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 signoff-own:
 	@status=0; \
@@ -90,6 +110,37 @@ signoff-own:
 final-latency:
 	bash $(ROOT)/tests/latency/run.sh
 
-# Stage balance on the routed design with its extracted wires
-final-stage-balance: $(FINAL_DB)
-	tclsh $(ROOT)/scripts/stage_balance.tcl $(ORFS_REPORTS)/6_final_endpoints.rpt
+# Stage balance on the routed design, timed at SS in the func mode with
+# sign-off's extraction
+# OpenSTA times it, not the router, whose timer read some cells' arcs up to
+# 17 ps slower than sign-off and moved the port budgets by 33 ps. OpenSTA
+# gave sign-off's slack on every endpoint.
+STA ?= sta
+STAGE_DIR = $(CHECKS_BUILD)/stage
+final-stage-balance: $(call built,$(FINAL_NETLIST) $(FINAL_SPEF_SLOW))
+	@mkdir -p $(STAGE_DIR)
+	@echo "Timing the routed design at SS, which takes about two minutes"
+	cd $(ROOT) && ENDPOINTS_LIBS='$(SS_LIBS) $(MACRO_LIBS)' ENDPOINTS_NETLIST=$(abspath $(FINAL_NETLIST)) \
+	  ENDPOINTS_SPEF=$(abspath $(FINAL_SPEF_SLOW)) ENDPOINTS_SDC=$(FUNC_SDC) \
+	  ENDPOINTS_REPORT=$(STAGE_DIR)/endpoints_ss.rpt \
+	  $(STA) -no_splash -threads $(CHECK_THREADS) -exit scripts/routed_endpoints.tcl > $(STAGE_DIR)/sta.log 2>&1 \
+	  || { grep -E '^endpoints:|rror' $(STAGE_DIR)/sta.log; exit 1; }
+	@grep -E '^endpoints:|^worst slack' $(STAGE_DIR)/sta.log
+	tclsh $(ROOT)/scripts/stage_balance.tcl $(STAGE_DIR)/endpoints_ss.rpt
+
+# Table of the register copies: fanout, slack placed and routed at SS with
+# sign-off's extraction, and the chain of each copy
+CLONE_DIR = $(CHECKS_BUILD)/clones
+clone-table: $(call built,$(FINAL_NETLIST) $(FINAL_SPEF_SLOW) $(PLACED_CLONES))
+	@mkdir -p $(CLONE_DIR)
+	cd $(ROOT) && ENDPOINTS_LIBS='$(SS_LIBS) $(MACRO_LIBS)' ENDPOINTS_NETLIST=$(abspath $(FINAL_NETLIST)) \
+	  ENDPOINTS_SPEF=$(abspath $(FINAL_SPEF_SLOW)) ENDPOINTS_SDC=$(FUNC_SDC) \
+	  ENDPOINTS_REPORT=$(CLONE_DIR)/endpoints_ss.rpt ENDPOINTS_CLONE_RECORD=$(PLACED_CLONES) \
+	  ENDPOINTS_CLONE_SLACK=$(CLONE_DIR)/routed_slack.txt \
+	  $(STA) -no_splash -threads $(CHECK_THREADS) -exit scripts/routed_endpoints.tcl > $(CLONE_DIR)/sta.log 2>&1 \
+	  || { grep -E '^endpoints:|^Clone|rror' $(CLONE_DIR)/sta.log; exit 1; }
+	python3 $(ROOT)/scripts/clone_table.py --record $(PLACED_CLONES) --placed $(ORFS_REPORTS)/3_clone_slack.txt \
+	  --routed $(CLONE_DIR)/routed_slack.txt $(if $(CLONE_BEFORE),--before $(CLONE_BEFORE)) \
+	  --netlist $(FINAL_NETLIST) > $(CLONE_DIR)/clone_table.rst
+	@echo "Clone table written to $(CLONE_DIR)/clone_table.rst"
+

@@ -28,6 +28,7 @@ for unit in cam_front cam_gather merge history ctrl; do
   step "unit $unit" bash tests/unit/run_$unit.sh
 done
 step latency bash tests/latency/run.sh
+step "claim guard proof" bash tests/formal/run.sh
 step function signoff run signoff/vse.toml --only ${FUNCTION_CHECKS:-lock,design,bench,coverage,mutants} --out build/signoff/function
 step flow make ci
 
