@@ -2,10 +2,14 @@ include = "signoff/vse.limits.toml"
 design = "design.json"
 patience = 3
 
+# The layout's build folder, which a run can name with -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/vse/base/1_2_yosys.v"
-def = "build/flow/results/asap7/vse/base/6_final.def"
-gds = "build/flow/results/asap7/vse/base/6_final.gds"
+synth = "$flow/results/asap7/vse/base/1_2_yosys.v"
+def = "$flow/results/asap7/vse/base/6_final.def"
+gds = "$flow/results/asap7/vse/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -60,3 +64,69 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
+
+# Faults planted for the project's own checks
+# Each command runs its check with CHECK_ONLY=1 on the files already built.
+# The flow's stamps hold the project's own path, so without it make would
+# run the whole layout again in the copy. Of a sign-off run's folder the
+# copy holds only the report, so the checks that time the routed design read
+# the flow's extraction (6_final.spef) in place of sign-off's.
+[[fault]]
+patch = "tests/faults/scan_enable_tied_low.patch"
+build = "python3 tests/faults/scan_enable_tied_low.py"
+command = "make CHECK_ONLY=1 scan-shift"
+says = "scan shift: 15 of 16 chains pass, FAIL"
+needs = ["build/flow/results/asap7/vse/base/6_final.v"]
+
+[[fault]]
+patch = "tests/faults/eye_right_reset.patch"
+command = "make CHECK_ONLY=1 reset-sim"
+says = "reset: eye_right is x"
+needs = ["build/flow/results/asap7/vse/base/6_final.v"]
+
+[[fault]]
+patch = "tests/faults/extra_output_stage.patch"
+command = "make CHECK_ONLY=1 final-latency"
+says = "latency 10 cycles with 1 lane(s), not 9"
+
+[[fault]]
+patch = "tests/faults/m7_wire_in_band.patch"
+build = "python3 tests/faults/m7_wire_in_band.py"
+command = "make CHECK_ONLY=1 layout-check"
+says = "FAIL  m7 signal outside bands"
+needs = ["build/flow/results/asap7/vse/base/6_final.def", "build/flow/views-work/m7_bands.txt"]
+
+[[fault]]
+patch = "tests/faults/lef_band_obstructed.patch"
+command = "make CHECK_ONLY=1 lef-check"
+says = "FAIL LEF check"
+needs = ["build/flow/views-work/vse_raw.lef", "build/flow/views-work/m7_bands.txt",
+         "build/flow/results/asap7/vse/base/6_final.def"]
+
+[[fault]]
+patch = "tests/faults/macro_unmirrored.patch"
+build = "python3 tests/faults/macro_unmirrored.py"
+command = "make CHECK_ONLY=1 check-floorplan"
+says = "FAIL  orientation u_disp_r_b"
+needs = ["build/flow/results/asap7/vse/base/3_place.def", "build/flow/reports/asap7/vse/base/3_clones.txt"]
+
+[[fault]]
+patch = "tests/faults/macro_clock_open.patch"
+build = "python3 tests/faults/macro_clock_open.py"
+command = "make CHECK_ONLY=1 FINAL_SPEF_SLOW=build/flow/results/asap7/vse/base/6_final.spef FINAL_SPEF_FAST=build/flow/results/asap7/vse/base/6_final.spef clock-report"
+says = "clock report: u_hist_b.u_ram has no clock arrival or no launching register"
+needs = ["build/flow/results/asap7/vse/base/6_final.def", "build/flow/results/asap7/vse/base/6_final.spef"]
+
+[[fault]]
+patch = "tests/faults/stage7_renamed.patch"
+build = "python3 tests/faults/stage7_renamed.py"
+command = "make CHECK_ONLY=1 FINAL_SPEF_SLOW=build/flow/results/asap7/vse/base/6_final.spef final-stage-balance"
+says = "stage balance: FAIL, stage 7 of the chain has no endpoint"
+needs = ["build/flow/results/asap7/vse/base/6_final.v", "build/flow/results/asap7/vse/base/6_final.spef"]
+
+[[fault]]
+patch = "tests/faults/clone_left_out.patch"
+build = "python3 tests/faults/clone_left_out.py"
+command = "make CHECK_ONLY=1 check-floorplan"
+says = "FAIL  register copies"
+needs = ["build/flow/results/asap7/vse/base/3_place.def", "build/flow/reports/asap7/vse/base/3_clones.txt"]
