@@ -25,7 +25,7 @@ FINAL_SPEF_FAST := $(PARASITICS_OUT)/parasitics/FF.spef
 # of these and must not remake it
 ifndef CHECK_ONLY
 $(FINAL_SPEF_SLOW) $(FINAL_SPEF_FAST) &: $(FINAL_DEF) $(FINAL_GDS)
-	cd $(ROOT) && signoff run signoff/vse.toml --only parasitics -D flow=$(BUILD) --out $(PARASITICS_OUT)
+	cd $(ROOT) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff run signoff/vse.toml --only parasitics -D flow=$(BUILD) --out $(PARASITICS_OUT)
 	test -f $(FINAL_SPEF_SLOW) && test -f $(FINAL_SPEF_FAST)
 endif
 
@@ -95,8 +95,10 @@ signoff: $(FINAL_GDS) views
 	exit $$status
 
 # SIGNOFF_ARGS=--record writes the run's figures into runs/signoff.csv
+# The run starts without this make's variables, which would otherwise reach
+# the make commands of the planted faults and point them at this build.
 signoff-command:
-	cd $(ROOT) && signoff run signoff/vse.toml -D flow=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
+	cd $(ROOT) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff run signoff/vse.toml -D flow=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 signoff-own:
 	@status=0; \
@@ -130,6 +132,9 @@ final-stage-balance: $(call built,$(FINAL_NETLIST) $(FINAL_SPEF_SLOW))
 
 # Table of the register copies: fanout, slack placed and routed at SS with
 # sign-off's extraction, and the chain of each copy
+# CLONE_BEFORE and CLONE_PLACED_BEFORE name the same registers' slack on a
+# layout without copies, routed and placed, from scripts/clone_slack.tcl
+# with CLONE_ORIGINALS_ONLY set.
 CLONE_DIR = $(CHECKS_BUILD)/clones
 clone-table: $(call built,$(FINAL_NETLIST) $(FINAL_SPEF_SLOW) $(PLACED_CLONES))
 	@mkdir -p $(CLONE_DIR)
@@ -140,7 +145,7 @@ clone-table: $(call built,$(FINAL_NETLIST) $(FINAL_SPEF_SLOW) $(PLACED_CLONES))
 	  $(STA) -no_splash -threads $(CHECK_THREADS) -exit scripts/routed_endpoints.tcl > $(CLONE_DIR)/sta.log 2>&1 \
 	  || { grep -E '^endpoints:|^Clone|rror' $(CLONE_DIR)/sta.log; exit 1; }
 	python3 $(ROOT)/scripts/clone_table.py --record $(PLACED_CLONES) --placed $(ORFS_REPORTS)/3_clone_slack.txt \
-	  --routed $(CLONE_DIR)/routed_slack.txt $(if $(CLONE_BEFORE),--before $(CLONE_BEFORE)) \
+	  --routed $(CLONE_DIR)/routed_slack.txt $(if $(CLONE_BEFORE),--before $(CLONE_BEFORE)) $(if $(CLONE_PLACED_BEFORE),--placed-before $(CLONE_PLACED_BEFORE)) \
 	  --netlist $(FINAL_NETLIST) > $(CLONE_DIR)/clone_table.rst
 	@echo "Clone table written to $(CLONE_DIR)/clone_table.rst"
 

@@ -40,6 +40,7 @@ def main():
     parser.add_argument("--placed", required=True, help="slack of each copy after detailed placement")
     parser.add_argument("--routed", help="slack of each copy on the routed design at sign-off")
     parser.add_argument("--before", help="slack of the same registers on a routed design without copies")
+    parser.add_argument("--placed-before", help="slack of the same registers on a placed design without copies")
     parser.add_argument("--netlist", required=True, help="final netlist, for the chain of each copy")
     args = parser.parse_args()
 
@@ -48,6 +49,7 @@ def main():
     placed = read_slack(args.placed)
     routed = read_slack(args.routed) if args.routed else {}
     before = read_slack(args.before) if args.before else {}
+    placed_before = read_slack(args.placed_before) if args.placed_before else {}
 
     print("clone table: tracing the chains of %s" % args.netlist, file=sys.stderr)
     netlist = Netlist(args.netlist)
@@ -65,26 +67,25 @@ def main():
         print("clone table: %d copies are in no chain, first %s" % (len(missing), missing[0]), file=sys.stderr)
         return 1
 
-    columns = ["Register", "Fanout", "Placed slack", "Routed slack", "Copy", "Loads", "Fanout after",
-               "Placed slack after", "Routed slack after", "Chain"]
+    columns = ["Register", "Fanout", "Copies", "Fanout of each", "Placed before", "Placed after",
+               "Routed before", "Routed after", "Chains"]
     rows = []
     copies = 0
     for name, fanout, slack, members in registers:
-        for index, (copy, loads, leaves) in enumerate(members):
-            suffix = copy[len(name):] or "(original)"
-            chain, position = chain_of[copy]
-            rows.append([name if index == 0 else "", str(fanout) if index == 0 else "",
-                         "%.1f" % slack if index == 0 else "",
-                         ("%.1f" % before[name] if name in before else "") if index == 0 else "",
-                         suffix, str(loads), str(leaves), "%.1f" % placed[copy],
-                         "%.1f" % routed[copy] if copy in routed else "", "%d (%d)" % (chain, position)])
-            copies += index > 0
+        names = [member[0] for member in members]
+        worst = lambda table: "%.1f" % min(table[copy] for copy in names) if all(copy in table for copy in names) else ""
+        rows.append([name, str(fanout), str(len(members)),
+                     " / ".join(str(member[2]) for member in members),
+                     "%.1f" % placed_before[name] if name in placed_before else "", worst(placed),
+                     "%.1f" % before[name] if name in before else "", worst(routed),
+                     " / ".join(str(chain_of[copy][0]) for copy in names)])
+        copies += len(members) - 1
 
     print(".. list-table::")
     print("   :header-rows: 1")
     print("")
     for row in [columns] + rows:
-        print("   * - " + (row[0].replace("$", "\\$") if row[0] else ""))
+        print("   * - " + row[0])
         for cell in row[1:]:
             print("     - " + cell)
     print("clone table: %d registers, %d copies" % (len(registers), copies), file=sys.stderr)
