@@ -59,6 +59,19 @@ from = ["u_ring.status_flags", "u_ring.status_frame_count"]
 to = ["u_ring.u_node.flags_copy", "u_ring.u_node.frame_count_copy"]
 reason = "the compute domain holds the captured flags and frame count until the acknowledge returns"
 
+# Hand-off views committed with the block, rebuilt by make views
+[[rebuilt]]
+committed = "views/vse.lef"
+built = "$flow/views/vse.lef"
+
+[[rebuilt]]
+committed = "views/vse_ss.lib"
+built = "$flow/views/vse_ss.lib"
+
+[[rebuilt]]
+committed = "views/vse_ff.lib"
+built = "$flow/views/vse_ff.lib"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
