@@ -142,6 +142,14 @@ def main():
     eco = dict(re.findall(r"-(setup|hold)_margin (\S+)", repair.group(0) if repair else ""))
     if set(eco) != {"setup", "hold"}:
         sys.exit(f"correlation: FAIL, {arguments.eco} has no repair_timing with both margins")
+
+    # Take a margin that the ECO reads from the flow's settings from there
+    for key, value in eco.items():
+        setting = re.fullmatch(r"\$::env\((\w+)\)", value)
+        if setting:
+            if setting.group(1) not in settings:
+                sys.exit(f"correlation: FAIL, the ECO's {key} margin names {setting.group(1)}, which the settings lack")
+            eco[key] = settings[setting.group(1)]
     text, verdicts = io.StringIO(), []
     for side, flow_path, estimate_path, signoff_path, flow_macros, signoff_macros, near, margins in (
             ("max", arguments.flow_setup, arguments.estimate_setup, arguments.signoff_setup, arguments.flow_setup_macros,
