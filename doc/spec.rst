@@ -760,6 +760,15 @@ moved onto the register tree after it is built, on taps about 25 ps ahead of
 the registers that launch into them, because a macro input needs 50 ps of
 hold (55 ps derated) at FF.
 
+Registers that fan out over the block are cloned in the layout from placed
+timing, never in the RTL. After global placement, a scan register whose
+output reaches 32 loads or more through buffers and inverters, and whose
+worst setup slack lies within 141 ps of the design's worst, gets one copy
+for every 32 loads, two to four in all. Each copy takes the loads nearest
+it, stands at their centroid, shares its original's D, clock and scan
+enable nets, and joins a scan chain. Registers that a crossing entry of the
+sign-off configuration names are never cloned.
+
 RTL freeze
 ----------
 

@@ -133,6 +133,74 @@ overflow and the DRC deck's count.
      - 0
      - 66,085
      - 55.9%
+   * - 11
+     - ``eed936e``
+     - 1
+     - run 10's layout rebuilt (flow of ``5a8ace4``), sign-off's slack
+       and electrical checks
+     - +29.9
+     - 0.0
+     - +7.3
+     - 0
+     - not run
+     - 66,085
+     - 55.9%
+   * - 12
+     - ``eed936e``
+     - 1
+     - 52 register copies, FAIL on a port without a buffer (``scan_en``)
+     - +22.4
+     - 0.0
+     - +7.6
+     - 0
+     - not run
+     -
+     -
+   * - 13
+     - ``eed936e``
+     - 1
+     - register copies on their originals' scan enable
+     - +17.0
+     - 0.0
+     - +9.7
+     - 0
+     - not run
+     -
+     -
+   * - 14
+     - ``eed936e``
+     - 1
+     - the ECO timed with the extracted wires, nothing to repair
+     - +34.1
+     - 0.0
+     - +8.9
+     - 0
+     - not run
+     - 65,757
+     - 55.9%
+   * - 15
+     - ``eed936e``
+     - 1
+     - whole sign-off of run 14's layout, FAIL on the faults and the record
+     - +34.1
+     - 0.0
+     - +8.9
+     - 0
+     - 0
+     - 65,757
+     - 55.9%
+   * - 16
+     - ``eed936e``
+     - 1
+     - whole sign-off from a clean checkout of ``1fcced4``, SIGNOFF PASS and
+       every own check passed
+     - +34.1
+     - 0.0
+     - +8.9
+     - 0
+     - 0
+     - 65,757
+     - 55.9%
 
 Cells after placement include the taps and the buffers that placement adds,
 and from run 07 on the clock tree, hold cells and repair buffers as well.
@@ -140,7 +208,11 @@ Overflow counts gcell edges short of tracks after global routing. Runs 07
 and 09 had none, with 5 and 11 edges over the router's adjusted capacity
 that still had free tracks. The global-route log of run 08 was overwritten
 by run 09. Figures marked "flow" are the flow's own extraction after the
-ECO stage, where no sign-off run timed the layout.
+ECO stage, where no sign-off run timed the layout. Runs 11 to 14 were
+timed by sign-off's slack and electrical checks alone.
+
 Records: ``01_cell_count.rst`` (run 01), ``02_placement.rst`` (runs 02 to
 06), ``03_bench_and_mutants.rst`` (the testbench and mutant runs of the
-sign-off command) and ``04_first_full_pass.rst`` (runs 07 to 10).
+sign-off command), ``04_first_full_pass.rst`` (runs 07 to 10),
+``05_register_cloning.rst`` (runs 11 to 14) and ``06_closure.rst`` (runs
+15 to 17).

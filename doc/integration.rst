@@ -1,0 +1,470 @@
+Goosefish-VSE integration
+=========================
+
+``vse`` is one flat ASAP7 block of 351.162 by 176.31 um with ten SRAM
+macros, which you place at the SoC top as a hard macro. The two cameras
+enter on the west edge, the history fabric and the eye output sit on the
+east edge, and the clocks, resets, register ring and scan ports are on the
+south edge. The compute clock ``clk`` runs at 943 ps and the register ring
+on its own clock ``ring_clk``. The ports and registers are described in the
+interface document and the processing in the specification.
+
+The figures in this guide come from run 16, the whole sign-off run of
+release 1.0 from a clean checkout, unless another run is named
+(``runs/index.rst`` lists the runs).
+
+Views
+-----
+
+``make views`` writes the hand-off views of the routed block to
+``build/flow/views``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - You use it for
+   * - ``vse.lef``
+     - Abstract of macro ``vse`` (class ``BLOCK``): size, signal pins, the
+       M9 supply pins, and obstructions over the whole block on M1 to M9,
+       except M7, which is open over the five reserved bands and
+       obstructed elsewhere
+     - floorplan and routing of the top
+   * - ``vse_ss.lib``, ``vse_ff.lib``
+     - Timing models of cell ``vse`` in ``func`` at SS (0.63 V, 100 C) and
+       FF, libraries ``vse_ss`` and ``vse_ff``, with clock tree insertion
+       on ``clk`` and ``ring_clk``
+     - timing of the top
+   * - ``vse.v``
+     - Gate-level netlist without fill, decap and tap cells
+     - gate-level simulation, LVS and timing of the top with the SPEF
+   * - ``vse_ss.spef``, ``vse_ff.spef``
+     - Sign-off's extraction of each corner
+     - flat timing of the block inside the top
+   * - ``vse_func.sdc``, ``vse_shift.sdc``, ``vse_common.sdc``
+     - Constraints of the two modes and the part they share
+     - timing the block flat, and the port budgets it was closed to
+   * - ``vse.gds``
+     - Merged GDS of the block
+     - GDS merge, DRC and LVS of the top
+   * - ``vse_views.txt``
+     - The database the views come from, the parasitics each timing model
+       read, and the SHA-256 sum of every file
+     - checking that your copy is one consistent set
+
+The timing models and the SPEF files carry sign-off's extraction of each
+corner, which the ``Parasitics`` lines of ``vse_views.txt`` name. The kit
+has one set of RC rules, so both SPEF files hold the same wires. Each
+timing model was written in a session with only its own corner's libraries
+loaded, and from constraints without the driving cells, so its arcs count
+no driver of yours. The LEF and both timing models are also committed
+under ``views/``, and every sign-off run checks that the committed copies
+equal the ones it rebuilds.
+
+``make views`` checks the LEF against the band list before it hands the
+LEF off. It then reads both timing models back against the LEF, the
+netlist and the port budgets below (``make liberty-check``), and fails if a
+port has lost its arcs, ``clk`` has no insertion or a budget is missed.
+
+The mode files source ``vse_common.sdc`` as ``constraints/vse_common.sdc``,
+and they take ``at_mean_arrival`` from the sign-off installation's
+``sdc.tcl``. Read them from the project's root, or give both paths in your
+own copy.
+
+Pins
+----
+
+The signal pins sit on the die edge, west and east on M6 and south on M5.
+Each edge lists its pins in the order of ``flow/io_pins.tcl``, with buses
+in bit order from bit 0. The coordinates are pin centres in um, read from
+the LEF in ``views/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge, layer
+     - Pins, in order
+     - From
+     - To
+   * - West, M6, north to south, about 2.0 um apart
+     - ``cam_l_valid``, ``cam_l_sof``, ``cam_l_sol``, ``cam_l_conf``,
+       ``cam_l_disp``, ``cam_l_rgb`` (43 pins)
+     - y 173.136
+     - y 89.168
+   * -
+     - ``cam_r_valid``, ``cam_r_sof``, ``cam_r_sol``, ``cam_r_conf``,
+       ``cam_r_disp``, ``cam_r_rgb`` (43 pins)
+     - y 87.184
+     - y 3.152
+   * - East, M6, north to south, about 1.05 um apart
+     - ``hist_req_valid``, ``hist_req_ready``, ``hist_req_eye``,
+       ``hist_req_row`` (14 pins)
+     - y 173.648
+     - y 159.888
+   * -
+     - ``hist_valid``, ``hist_sol``, ``hist_eye``, ``hist_row``,
+       ``hist_data`` (74 pins)
+     - y 158.864
+     - y 81.808
+   * -
+     - ``eye_valid``, ``eye_right``, ``eye_sol``, ``eye_sof``,
+       ``eye_row``, ``eye_data`` (75 pins)
+     - y 80.784
+     - y 2.704
+   * - South, M5, west to east, about 1.0 um apart, in the centre channel
+     - ``clk``, ``rst_n``, ``scan_en``, ``ring_clk``, ``ring_rst_n``,
+       ``ring_in_valid``, ``ring_in_data``, ``ring_out_valid``,
+       ``ring_out_data``, ``scan_in[15]``, ``scan_out[15]`` (25 pins)
+     - x 116.844
+     - x 140.844
+   * - South, M5, west to east, spread over the logic channels
+     - ``scan_in[k]`` then ``scan_out[k]`` for chains 0 to 14 (30 pins),
+       clear of the centre group
+     - x 41.964
+     - x 309.228
+
+The M6 pins are 0.07 by 0.032 um and the M5 pins 0.024 by 0.084 um. The
+buses are ``cam_*_conf`` [1:0], ``cam_*_disp`` [7:0], ``cam_*_rgb``
+[29:0], ``hist_req_row``, ``hist_row`` and ``eye_row`` [10:0],
+``hist_data`` and ``eye_data`` [59:0], ``ring_in_data`` and
+``ring_out_data`` [7:0], and ``scan_in`` and ``scan_out`` [15:0].
+
+Reserved M7 bands
+-----------------
+
+M7 is reserved for the top's camera and display buses over a third of the
+core's width. The reserve is split among the five macro columns in
+proportion to their widths, and each band is centred on its column and runs
+the full height of the die (y 0 to 176.31 um). No wire of the block lies in
+a band (layout check of run 16), and the LEF leaves the bands free of M7
+obstructions, so your router can cross the block on M7 there and nowhere
+else. The bands are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - x from (um)
+     - x to (um)
+     - Width (um)
+   * - color L
+     - 4.354
+     - 33.216
+     - 28.862
+   * - disparity L
+     - 91.296
+     - 105.809
+     - 14.513
+   * - disparity R
+     - 151.842
+     - 166.355
+     - 14.513
+   * - color R
+     - 224.435
+     - 253.297
+     - 28.862
+   * - history
+     - 317.946
+     - 346.808
+     - 28.862
+
+The same list is written to ``build/flow/views-work/m7_bands.txt`` by
+``make views``.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are pins on M9 only. Each net has 16 vertical straps
+1.6 um wide at a pitch of 21.6 um, running from y 2.151 to 174.159 um.
+The ``VDD`` straps start at x 9.36 um and the ``VSS`` straps at x 6.76 um,
+so each ``VSS`` strap lies 1.0 um west of its ``VDD`` strap. Drop your
+grid onto these straps. M8 and M9 are obstructed over the rest of the
+block.
+
+Inside the block the grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um
+pitch, M7 straps at a 5.4 um pitch in the logic channels and in the strips
+beside the two outer bands, and an M8 and M9 mesh at 21.6 um. No M7 strap
+lies in a reserved band.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Insertion at SS
+     - Insertion at FF
+   * - ``clk``
+     - 943 ps
+     - 10 ns
+     - 252.0 to 300.7 ps
+     - 147.9 to 181.2 ps
+   * - ``ring_clk``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+     - 124.3 to 129.4 ps
+     - 71.7 to 78.2 ps
+
+The insertion is the spread of the register arrivals in the clock report
+of run 16, with sign-off's extraction, the 5% late derate and the BUFx4
+that the constraints put in front of each clock pin. The ten macros are
+clocked 245.0 to 265.5 ps after ``clk`` at SS. The timing models give the
+tree from the pin without derate (``min_clock_tree_path`` and
+``max_clock_tree_path``), which a clock tree tool at the top reads as the
+block's insertion. Read at a 20 ps clock transition, they give 224.0 to
+283.3 ps at SS and 126.7 to 172.1 ps at FF for ``clk``, and 95.7 to
+104.3 ps and 59.7 to 67.6 ps for ``ring_clk``.
+
+The block has two modes:
+
+* ``func``: hold ``scan_en`` at 0, run ``clk`` at 943 ps and ``ring_clk``
+  at 10 ns from any source.
+* ``shift``: hold ``scan_en`` at 1 and run both clocks at 10 ns. Every
+  scan flip-flop then takes its scan input, and the clock gates stay open
+  because ``scan_en`` drives their test enable.
+
+In ``func`` treat ``scan_en`` as a constant at the top. The block bounds
+its paths by a 6 ns maximum delay, and the setup arc from ``scan_en`` to
+``clk`` in the model is longer than a period.
+
+Both resets are low active. Each asserts asynchronously and is released
+through a two-flop synchronizer on its own clock, so you can drive it from
+any domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - While low
+     - Released
+     - In the first cycle after the release
+   * - ``rst_n``
+     - ``eye_valid`` and ``hist_req_valid`` are low from the cycle it
+       falls, and no camera, history or request transfer is accepted or
+       made. The ring keeps running.
+     - at the second rising edge of ``clk`` that samples it high
+     - a camera beat is ignored unless it carries ``sof``, a beat with
+       ``hist_sol`` is stray, every coefficient set holds its reset value
+       (history off) until the next commit, and the flags and frame count
+       are 0
+   * - ``ring_rst_n``
+     - ``ring_out_valid`` is low from the cycle it falls. The compute
+       domain keeps running with its sets.
+     - at the second rising edge of ``ring_clk`` that samples it high
+     - a ring byte is dropped, because the node waits for an idle cycle
+       before it takes a packet. The shadow set keeps its contents.
+
+A commit in flight when either reset falls is applied whole or not at all,
+and after a compute reset it completes once the reset ends.
+
+Register ring
+-------------
+
+The block is one node of a daisy-chained ring on ``ring_clk``. Connect
+``ring_in_valid`` and ``ring_in_data`` to the previous node's outputs and
+``ring_out_valid`` and ``ring_out_data`` to the next node's inputs. A
+packet is a burst of bytes whose header carries a command and a hop count,
+and a packet with hop count 0 is for this node. The packet format and the
+forwarding rules are given in the specification, section Register ring, and
+the register map and the sequence for committing a new coefficient set in
+the interface document, section Registers.
+
+Port budgets
+------------
+
+The block was closed to the budgets below. Each budget is the part of the
+cycle that your side of the interface takes, counted from the mean clock
+arrival at the block's registers, so balance the registers of your side to
+that arrival. The rest of the period, less 28 ps of setup uncertainty, is
+left inside the block. Every budget has a minimum of 0 ps, so a signal may
+change at the mean clock arrival. The budgets assume that a BUFx4 of the
+LVT library drives every input and that every output drives 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Your budget
+     - Left inside, less uncertainty
+     - Slack at SS
+     - Slack at FF
+   * - ``cam_*``
+     - input 470 ps
+     - 445 ps
+     - 161.4 ps (``cam_r_sof``)
+     - 302.6 ps
+   * - ``hist_valid``, ``hist_sol``, ``hist_eye``, ``hist_row``,
+       ``hist_data``, ``hist_req_ready``
+     - input 380 ps
+     - 535 ps
+     - 57.3 ps (``hist_req_ready``)
+     - 294.8 ps
+   * - ``hist_req_valid``, ``hist_req_eye``, ``hist_req_row``
+     - output 380 ps
+     - 535 ps
+     - 204.9 ps (``hist_req_valid``)
+     - 339.5 ps
+   * - ``eye_*``
+     - output 425 ps
+     - 490 ps
+     - 183.2 ps (``eye_valid``)
+     - 308.9 ps
+   * - ``ring_in_*``
+     - input 4.0 ns of 10 ns
+     - 5,972 ps
+     - 5,836.2 ps
+     - 5,897.9 ps
+   * - ``ring_out_*``
+     - output 4.0 ns of 10 ns
+     - 5,972 ps
+     - 5,648.4 ps
+     - 5,814.5 ps
+   * - ``scan_*`` in ``shift``
+     - 4.0 ns of 10 ns
+     - 5,972 ps
+     -
+     -
+
+The slack is that of ``make liberty-check`` on the timing models of run 16.
+The check adds the late end of the model's insertion to an input's setup
+arc, and subtracts the early end from an output's clock-to-output arc, at a
+20 ps transition and a 10 fF load. The worst port of each group is named.
+
+Run 16 timed the block flat with sign-off's extraction at SS, TT and FF in
+both modes. Setup had +34.1 ps at SS and hold +8.9 ps at FF in ``func``,
+with no negative slack in any mode or corner.
+
+``rst_n`` and ``ring_rst_n`` have setup arcs and no hold arcs in the
+models, because the constraints bound them by one compute period to their
+synchronizers and cut their hold. ``scan_en`` and ``scan_in`` have setup
+arcs only, because their hold is timed in ``shift``, which the models do
+not describe.
+
+Static IR drop
+--------------
+
+The static drop inside the block, from its M9 pins to the cells, was
+measured by sign-off's IR check in run 16. The limit of 3% holds for each rail from the supply to the
+cells, and the drop in your grid and package adds to the block's, so the
+remainder is yours:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Block's drop
+     - Worst place
+     - Left for the levels above
+   * - ``VDD``
+     - 1.35% (9.46 mV)
+     - ``u_hist_a.u_ram``
+     - 1.65% (about 11.5 mV)
+   * - ``VSS``
+     - 1.39% (9.72 mV)
+     - ``u_hist_a.u_ram``
+     - 1.61% (about 11.3 mV)
+
+The worst drop is at the history macros on the east edge.
+
+Latency and stage balance
+-------------------------
+
+An output beat leaves the output register 9 cycles after its pixel's
+disparities were read from the warped disparity row, the same for every
+pixel (run 16, ``tests/latency/run.sh``). The delay from a camera row to
+its eye rows is not fixed, because a row is gathered only once both cameras
+have landed it. Both eyes of one camera row take 4,120 cycles on the bench
+workload (run 16).
+
+The eight stages of that chain are balanced to within 141 ps (15% of the
+period) of the worst stage. At setup on SS with sign-off's extraction
+(run 16, ``make final-stage-balance``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Endpoints
+     - Worst slack (ps)
+     - Above the worst stage (ps)
+   * - 1
+     - 61
+     - 55.3
+     - 21.2
+   * - 2
+     - 564
+     - 130.8
+     - 96.7
+   * - 3
+     - 252
+     - 34.1
+     - 0.0
+   * - 4
+     - 80
+     - 66.5
+     - 32.4
+   * - 5
+     - 133
+     - 35.1
+     - 1.0
+   * - 6
+     - 101
+     - 85.5
+     - 51.4
+   * - 7
+     - 64
+     - 36.2
+     - 2.1
+   * - 8
+     - 76
+     - 120.3
+     - 86.2
+
+Scan
+----
+
+The block has 16 scan chains with 15,073 scan flip-flops, the 52 register
+copies of the layout included. Chain ``k``
+runs from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 are clocked by
+``clk`` and chain 15 by ``ring_clk``, and ``scan_en`` enables all of them.
+The synchronizers are kept out of the chains. On an inverted chain,
+``scan_out[k]`` gives the complement of the bit shifted in. The lengths and
+polarities of the netlist of run 16 are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length
+     - Polarity
+   * - 0, 1, 3, 4, 6, 7, 9, 10, 12 and 13
+     - ``clk``
+     - 991
+     - inverted
+   * - 2, 5, 8, 11 and 14
+     - ``clk``
+     - 992
+     - true
+   * - 15
+     - ``ring_clk``
+     - 203
+     - inverted
+
+All 16 chains shift through in the gate-level simulation of run 16. That
+simulation has no delays, so the shift timing rests on sign-off's
+``shift`` mode alone.
+
+Estimates
+---------
+
+The row buffers have typical-only timing views, which serve both corners
+with a 10% derate. Every path through a macro, in the block and in its
+timing models, is therefore an estimate. The macros' power is the
+specification's estimate (4 mW a 256 x 256 macro and 2.5 mW a 256 x 128
+macro), so the power of 93.8 mW at TT on the workload (run 16) and the
+static IR drop are estimates too.
