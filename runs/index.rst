@@ -201,6 +201,17 @@ overflow and the DRC deck's count.
      - 0
      - 65,757
      - 55.9%
+   * - 17
+     - ``eed936e``
+     - 1
+     - ``signoff run --release`` on run 16's commit and build, SIGNOFF PASS
+     - +34.1
+     - 0.0
+     - +8.9
+     - 0
+     - 0
+     - 65,757
+     - 55.9%
 
 Cells after placement include the taps and the buffers that placement adds,
 and from run 07 on the clock tree, hold cells and repair buffers as well.
