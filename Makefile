@@ -32,7 +32,7 @@ endif
 include $(ROOT)/tools/views.mk
 include $(ROOT)/tools/checks.mk
 
-.PHONY: synth floorplan place cts grt route eco final early signoff signoff-command signoff-own check-floorplan stage-balance equivalence count ci test
+.PHONY: synth floorplan place cts grt route eco final early signoff signoff-command signoff-own check-floorplan stage-balance equivalence clone-check count ci test
 
 synth: $(NETLIST)
 
@@ -68,6 +68,12 @@ liberty-check: $(call built,$(VIEWS)/vse_ss.lib $(VIEWS)/vse_ff.lib $(VIEWS)/vse
 views: liberty-check
 
 equivalence: $(EQUIVALENCE_PASS)
+
+# Register copies held to their originals, the check ahead of the
+# equivalence proof
+clone-check: $(call built,$(PLACED_NETLIST))
+	@mkdir -p $(CHECKS_BUILD)/clones
+	python3 $(ROOT)/scripts/merge_clones.py --netlist $(PLACED_NETLIST) --out $(CHECKS_BUILD)/clones/merged.v
 
 # Print the cell counts of both lane settings
 count: $(call synth-dir,1)/vse.v $(call synth-dir,2)/vse.v

@@ -143,3 +143,23 @@ build = "python3 tests/faults/clone_left_out.py"
 command = "make CHECK_ONLY=1 check-floorplan"
 says = "FAIL  register copies"
 needs = ["build/flow/results/asap7/vse/base/3_place.def", "build/flow/reports/asap7/vse/base/3_clones.txt"]
+
+[[fault]]
+patch = "tests/faults/liberty_arc_dropped.patch"
+build = "python3 tests/faults/liberty_arc_dropped.py"
+command = "make CHECK_ONLY=1 liberty-check"
+says = "hist_valid has no setup arc to clk"
+needs = ["build/flow/views/vse_ss.lib", "build/flow/views/vse_ff.lib", "build/flow/views/vse.lef",
+         "build/flow/views/vse.v"]
+
+[[fault]]
+patch = "tests/faults/clone_input_moved.patch"
+build = "python3 tests/faults/clone_input_moved.py"
+command = "make CHECK_ONLY=1 clone-check"
+says = "merge clones: FAIL"
+needs = ["build/flow/results/asap7/vse/base/3_place.v"]
+
+[[fault]]
+patch = "tests/faults/row_ends_early.patch"
+command = "bash tests/formal/run.sh"
+says = "formal: FAIL"
