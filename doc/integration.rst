@@ -9,8 +9,9 @@ south edge. The compute clock ``clk`` runs at 943 ps and the register ring
 on its own clock ``ring_clk``. The ports and registers are described in the
 interface document and the processing in the specification.
 
-The figures in this guide come from run 16, the whole sign-off run of
-release 1.0 from a clean checkout, unless another run is named
+The figures in this guide come from run 16, a whole sign-off run from a
+clean checkout, whose layout runs 18 and 19 signed off as release 1.0,
+unless another run is named
 (``runs/index.rst`` lists the runs).
 
 Views

@@ -2,7 +2,7 @@ Closure and release 1.0
 =======================
 
 The layout of release 1.0 is the cloned layout of run 14, rebuilt from a
-clean checkout. This record covers the whole sign-off runs 15 to 17, the
+clean checkout. This record covers the whole sign-off runs 15 to 19, the
 stage balance with sign-off's extraction, the correlation of the flow's
 slack with sign-off's, the timing exceptions and the worst paths. The
 register cloning and runs 11 to 14 are in ``05_register_cloning.rst``.
@@ -83,6 +83,51 @@ and build::
 It ran from a second clone of ``1fcced4`` beside the locked limits, with
 its build folder linked to run 16's, so it also compared the lock and the
 record.
+
+Three own checks still had no planted fault: the read-back of the timing
+models, the copy check ahead of equivalence and the claim guard proof.
+Commit ``7b10551`` adds one for each: a model without the arcs of
+``hist_valid`` (``make liberty-check``: "hist_valid has no setup arc to
+clk"), a register copy with its D pin tied to 0 (``make clone-check``:
+"merge clones: FAIL") and camera rows that end after 512 pixels (the proof:
+"formal: FAIL"). A faults-only run on run 16's build caught 12 of 12. Run
+18 then ran ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of
+that commit beside the locked limits, and run 19 ``signoff run
+signoff/vse.toml --release`` on the same commit and build. Both rebuilt or
+read the same layout as run 16, with the same figures::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      3 of 3 items passed, 1 s
+   PASS  slack        42 of 42 items passed, 380 s
+   PASS  equiv        6 of 6 items passed, 721 s
+   PASS  drc          3 of 3 items passed, 1154 s
+   PASS  ir           2 of 2 items passed, 1178 s
+   PASS  rtl          7 of 7 items passed, 1310 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       12 of 12 items passed, 303 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS vse: 30 passed; not applicable: frozen, antenna, levels, record
+   == scan-shift: PASS
+   == reset-sim: PASS
+   == clock-report: PASS
+   == layout-check: PASS
+   == hold-cells: PASS
+   == final-latency: PASS
+   == final-stage-balance: PASS
+   make signoff: every step passed
+
+Run 19::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      3 of 3 items passed, 1 s
+   PASS  slack        42 of 42 items passed, 421 s
+   PASS  equiv        6 of 6 items passed, 623 s
+   PASS  drc          3 of 3 items passed, 1116 s
+   PASS  rtl          7 of 7 items passed, 1231 s
+   PASS  ir           2 of 2 items passed, 1292 s
+   PASS  faults       12 of 12 items passed, 265 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS vse: 31 passed; not applicable: frozen, antenna, levels
 
 .. list-table::
    :header-rows: 1
@@ -552,10 +597,6 @@ Not run or open
 ---------------
 
 * The scan shift simulation has no delays.
-* The timing-model read-back (``make liberty-check``), the copy check ahead
-  of equivalence (``scripts/merge_clones.py``) and the claim guard proof
-  have no planted fault in the sign-off configuration. Each was seen to
-  fail on a bad input by hand.
 * Paths through the macros, the power and the IR drop rest on the macros'
   typical-only views and estimated power.
 * The mutant that removes the sequencer's claim guard still survives the

@@ -212,6 +212,29 @@ overflow and the DRC deck's count.
      - 0
      - 65,757
      - 55.9%
+   * - 18
+     - ``eed936e``
+     - 1
+     - whole sign-off from a clean checkout of ``7b10551``, release 1.0,
+       SIGNOFF PASS and every own check passed
+     - +34.1
+     - 0.0
+     - +8.9
+     - 0
+     - 0
+     - 65,757
+     - 55.9%
+   * - 19
+     - ``eed936e``
+     - 1
+     - ``signoff run --release`` on run 18's commit and build, SIGNOFF PASS
+     - +34.1
+     - 0.0
+     - +8.9
+     - 0
+     - 0
+     - 65,757
+     - 55.9%
 
 Cells after placement include the taps and the buffers that placement adds,
 and from run 07 on the clock tree, hold cells and repair buffers as well.
@@ -226,4 +249,4 @@ Records: ``01_cell_count.rst`` (run 01), ``02_placement.rst`` (runs 02 to
 06), ``03_bench_and_mutants.rst`` (the testbench and mutant runs of the
 sign-off command), ``04_first_full_pass.rst`` (runs 07 to 10),
 ``05_register_cloning.rst`` (runs 11 to 14) and ``06_closure.rst`` (runs
-15 to 17).
+15 to 19).
