@@ -1,23 +1,57 @@
 # Goosefish-VSE build
 
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
-BUILD ?= $(ROOT)/build/flow
 LANES ?= 1
+
+# Grade of the block
+# Release 1.0 runs clk at 943 ps. GRADE=1150 builds and signs off the
+# 1.15 GHz grade at 870 ps from the same RTL, outline and pins, with its
+# own flow settings, build folder and sign-off configuration. STAGE_BAND is
+# 15% of the period, the stage-balance limit and the register cloning band
+# (141 ps for release 1.0, as it was built).
+GRADE ?=
+ifeq ($(GRADE),)
+GRADE_NAME := vse
+CLK_PERIOD := 943
+STAGE_BAND := 141.0
+FLOW_CONFIG := $(ROOT)/flow/config.mk
+else ifeq ($(GRADE),1150)
+GRADE_NAME := vse_1150
+CLK_PERIOD := 870
+STAGE_BAND := 130.5
+FLOW_CONFIG := $(ROOT)/flow/config_1150.mk
+else
+$(error GRADE is empty for release 1.0 or 1150 for the 1.15 GHz grade, not '$(GRADE)')
+endif
+BUILD ?= $(ROOT)/build/$(subst vse,flow,$(GRADE_NAME))
+SIGNOFF_CONFIG := signoff/$(GRADE_NAME).toml
+
+# The grade's sign-off holds its pins and outline to release 1.0's routed
+# layout, which is built first where it is missing
+ifeq ($(GRADE),1150)
+RELEASE_LAYOUT := release-layout
+.PHONY: release-layout
+release-layout:
+	$(MAKE) --no-print-directory -C $(ROOT) GRADE= BUILD=$(ROOT)/build/flow final
+endif
+
+# The constraints take the period of clk from this variable
+export VSE_CLK_PERIOD := $(CLK_PERIOD)
 
 # Take the sources from design.json, so that synthesis reads what sign-off reads
 ifndef RTL_FILES
 RTL_FILES := $(addprefix $(ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ROOT)/design.json))
 endif
 FUNC_SDC := $(ROOT)/constraints/vse_func.sdc
-SDC_FILES := $(FUNC_SDC) $(ROOT)/constraints/vse_common.sdc
+SDC_FILES := $(FUNC_SDC) $(ROOT)/constraints/vse_common.sdc $(ROOT)/constraints/vse_period.sdc
 
 include $(ROOT)/tools/flow.mk
 
 # Sign-off's extraction of each corner
 # It comes from a run of its own, ahead of the views and the project's own
 # checks, which all read it. The whole run extracts the same wires again.
-SIGNOFF_OUT := $(ROOT)/build/signoff/vse
-PARASITICS_OUT := $(ROOT)/build/signoff/parasitics
+SIGNOFF_OUT := $(ROOT)/build/signoff/$(GRADE_NAME)
+PARASITICS_OUT := $(ROOT)/build/signoff/$(subst vse,parasitics,$(GRADE_NAME))
 FINAL_SPEF_SLOW := $(PARASITICS_OUT)/parasitics/SS.spef
 FINAL_SPEF_FAST := $(PARASITICS_OUT)/parasitics/FF.spef
 
@@ -25,14 +59,14 @@ FINAL_SPEF_FAST := $(PARASITICS_OUT)/parasitics/FF.spef
 # of these and must not remake it
 ifndef CHECK_ONLY
 $(FINAL_SPEF_SLOW) $(FINAL_SPEF_FAST) &: $(FINAL_DEF) $(FINAL_GDS)
-	cd $(ROOT) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff run signoff/vse.toml --only parasitics -D flow=$(BUILD) --out $(PARASITICS_OUT)
+	cd $(ROOT) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff run $(SIGNOFF_CONFIG) --only parasitics -D flow=$(BUILD) --out $(PARASITICS_OUT)
 	test -f $(FINAL_SPEF_SLOW) && test -f $(FINAL_SPEF_FAST)
 endif
 
 include $(ROOT)/tools/views.mk
 include $(ROOT)/tools/checks.mk
 
-.PHONY: synth floorplan place cts grt route eco final early signoff signoff-command signoff-own check-floorplan stage-balance equivalence clone-check count ci test
+.PHONY: synth floorplan place cts grt route eco final early signoff signoff-command signoff-own check-floorplan stage-balance equivalence clone-check count ci ci-grade test
 
 synth: $(NETLIST)
 
@@ -51,18 +85,18 @@ eco: $(ECO_DB)
 final: $(FINAL_DB)
 
 early: $(PLACED_DEF)
-	cd $(ROOT) && signoff run signoff/vse.toml --early $(PLACED_DEF) -D flow=$(BUILD) --out $(BUILD)/signoff-early
+	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -D flow=$(BUILD) --out $(BUILD)/signoff-early
 
 check-floorplan: $(call built,$(PLACED_DEF) $(PLACED_CLONES))
 	python3 $(ROOT)/scripts/check_floorplan.py --def $(PLACED_DEF) --config $(ROOT)/flow/config.mk --clones $(PLACED_CLONES)
 
 stage-balance: $(PLACED_ENDPOINTS)
-	tclsh $(ROOT)/scripts/stage_balance.tcl $(PLACED_ENDPOINTS)
+	tclsh $(ROOT)/scripts/stage_balance.tcl $(PLACED_ENDPOINTS) $(STAGE_BAND)
 
 # Timing models of both corners read back against the ports and their budgets
 .PHONY: liberty-check
 liberty-check: $(call built,$(VIEWS)/vse_ss.lib $(VIEWS)/vse_ff.lib $(VIEWS)/vse.lef $(VIEWS)/vse.v)
-	python3 $(ROOT)/scripts/check_liberty.py --lef $(VIEWS)/vse.lef --verilog $(VIEWS)/vse.v \
+	python3 $(ROOT)/scripts/check_liberty.py --period $(CLK_PERIOD) --lef $(VIEWS)/vse.lef --verilog $(VIEWS)/vse.v \
 	  $(VIEWS)/vse_ss.lib $(VIEWS)/vse_ff.lib
 
 views: liberty-check
@@ -85,6 +119,13 @@ count: $(call synth-dir,1)/vse.v $(call synth-dir,2)/vse.v
 # Everything that CI runs on a landing
 ci: place equivalence check-floorplan early
 
+# What CI runs of the 1.15 GHz grade: its placed design with the floorplan
+# check and the early sign-off, which holds its constraints to the grade's
+# limits, and the lock and design checks of its configuration
+ci-grade:
+	$(MAKE) --no-print-directory GRADE=1150 place check-floorplan early
+	cd $(ROOT) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff run signoff/vse_1150.toml --only lock,design --out $(ROOT)/build/signoff/function_1150
+
 # The test command of CI: model, unit tests, sign-off function checks and the flow
 test:
 	bash scripts/test.sh
@@ -103,12 +144,12 @@ signoff: $(FINAL_GDS) views
 # SIGNOFF_ARGS=--record writes the run's figures into runs/signoff.csv
 # The run starts without this make's variables, which would otherwise reach
 # the make commands of the planted faults and point them at this build.
-signoff-command:
-	cd $(ROOT) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff run signoff/vse.toml -D flow=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
+signoff-command: $(RELEASE_LAYOUT)
+	cd $(ROOT) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff run $(SIGNOFF_CONFIG) -D flow=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 signoff-own:
 	@status=0; \
-	for check in scan-shift reset-sim clock-report layout-check hold-cells final-latency final-stage-balance; do \
+	for check in scan-shift reset-sim clock-report layout-check hold-cells final-latency final-stage-balance lef-check liberty-check; do \
 	  echo "== $$check"; \
 	  if $(MAKE) --no-print-directory $$check; then echo "== $$check: PASS"; else echo "== $$check: FAIL"; status=1; fi; \
 	done; \
@@ -134,7 +175,7 @@ final-stage-balance: $(call built,$(FINAL_NETLIST) $(FINAL_SPEF_SLOW))
 	  $(STA) -no_splash -threads $(CHECK_THREADS) -exit scripts/routed_endpoints.tcl > $(STAGE_DIR)/sta.log 2>&1 \
 	  || { grep -E '^endpoints:|rror' $(STAGE_DIR)/sta.log; exit 1; }
 	@grep -E '^endpoints:|^worst slack' $(STAGE_DIR)/sta.log
-	tclsh $(ROOT)/scripts/stage_balance.tcl $(STAGE_DIR)/endpoints_ss.rpt
+	tclsh $(ROOT)/scripts/stage_balance.tcl $(STAGE_DIR)/endpoints_ss.rpt $(STAGE_BAND)
 
 # Table of the register copies: fanout, slack placed and routed at SS with
 # sign-off's extraction, and the chain of each copy

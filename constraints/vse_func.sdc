@@ -1,7 +1,9 @@
 # Functional mode
 
+source constraints/vse_period.sdc
+
 # Clocks
-create_clock -name clk -period 943 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]

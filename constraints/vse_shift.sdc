@@ -1,5 +1,7 @@
 # Scan shift mode
 
+source constraints/vse_period.sdc
+
 # Clocks
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]

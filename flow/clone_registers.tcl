@@ -5,11 +5,14 @@ set block [ord::get_db_block]
 # Candidate thresholds
 # A register is cloned when its output reaches at least 32 loads through
 # buffers and inverters and its worst slack at placement lies within
-# 141 ps (15% of the period, the stage-balance band) of the worst slack of
-# the design. Each copy takes about 32 of those loads, and at most four
-# copies are made.
+# the stage-balance band (15% of the period: 141 ps at 943 ps, 130.5 ps at
+# 870 ps, from VSE_CLONE_BAND) of the worst slack of the design. Each copy
+# takes about 32 of those loads, and at most four copies are made.
 set min_fanout 32
-set slack_band 141.0
+if {![info exists ::env(VSE_CLONE_BAND)] || ![string is double -strict $::env(VSE_CLONE_BAND)]} {
+  error "clone_registers.tcl: VSE_CLONE_BAND must give the slack band in ps"
+}
+set slack_band $::env(VSE_CLONE_BAND)
 set loads_per_copy 32
 set max_copies 4
 

@@ -5,7 +5,7 @@ import argparse
 import re
 import sys
 
-CLOCKS = {"clk": 943.0, "ring_clk": 10000.0}
+CLOCKS = {"clk": None, "ring_clk": 10000.0}
 SETUP_UNCERTAINTY = 28.0
 
 # Port groups: pattern, direction, clocks, budget outside the block in ps
@@ -474,11 +474,16 @@ def main():
     parser.add_argument("--lef", required=True, help="block abstract")
     parser.add_argument("--verilog", required=True, help="block netlist")
     parser.add_argument("--cell", default="vse")
+    parser.add_argument("--period", type=float, required=True, help="period of clk in ps")
     parser.add_argument("--slew", type=float, default=20.0,
                         help="transition at the clock and data pins in ps, a little above the 9 to 17 ps "
                              "that the constraints' BUFx4 drivers give (default 20)")
     parser.add_argument("--load", type=float, default=10.0, help="output load in fF, as in the constraints (default 10)")
     args = parser.parse_args()
+    if not 500.0 <= args.period <= 10000.0:
+        parser.error("--period must be the period of clk in ps")
+    CLOCKS["clk"] = args.period
+    print("liberty check: clk at %.0f ps" % args.period)
 
     # Read the views
     report = Report()

@@ -49,6 +49,14 @@ if {[catch {
     puts "endpoints: worst $count paths of clk written to $::env(ENDPOINTS_PATHS)"
   }
 
+  # Write every failing path of clk in full
+  if {[info exists ::env(ENDPOINTS_FAILING)]} {
+    report_checks -path_delay $delay -path_group clk -slack_max 0 -group_path_count 1000000 \
+      -endpoint_path_count 1 -format full_clock_expanded -fields {input_pin slew cap fanout} \
+      -digits 1 > $::env(ENDPOINTS_FAILING)
+    puts "endpoints: failing paths of clk written to $::env(ENDPOINTS_FAILING)"
+  }
+
   # Print the worst slack of both sides
   # Write the slack of the register copies and their originals
   if {[info exists ::env(ENDPOINTS_CLONE_RECORD)]} {

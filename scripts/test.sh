@@ -23,6 +23,22 @@ step() {
   fi
 }
 
+# Start the grade's landing checks beside the steps that need few cores
+mkdir -p build
+grade_log=build/ci_grade.log
+make ci-grade > "$grade_log" 2>&1 &
+grade_job=$!
+echo "=== grade: make ci-grade started, log in $grade_log"
+
+# Wait for the grade's checks and show how they ended
+grade() {
+  local status=0
+  wait "$grade_job" || status=$?
+  grep -E '^(Running layout step|SIGNOFF|PASS |FAIL )' "$grade_log"
+  tail -25 "$grade_log"
+  return $status
+}
+
 step model bash tests/model/run.sh
 for unit in cam_front cam_gather merge history ctrl; do
   step "unit $unit" bash tests/unit/run_$unit.sh
@@ -30,6 +46,7 @@ done
 step latency bash tests/latency/run.sh
 step "claim guard proof" bash tests/formal/run.sh
 step function signoff run signoff/vse.toml --only ${FUNCTION_CHECKS:-lock,design,bench,coverage,mutants} --out build/signoff/function
+step "grade flow" grade
 step flow make ci
 
 [ $failed -eq 0 ] || echo "failed steps: ${failures[*]}"

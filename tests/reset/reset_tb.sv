@@ -1,9 +1,11 @@
 // Reset testbench
 `timescale 1ns/1ps
 
-module reset_tb;
+module reset_tb #(
+  parameter real PERIOD_NS = 0.943
+);
 
-  localparam realtime PERIOD = 0.943ns;
+  localparam realtime PERIOD = PERIOD_NS * 1ns;
   localparam realtime RING_PERIOD = 10ns;
   localparam int REPORTED = 10;
 

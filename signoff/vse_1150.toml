@@ -1,0 +1,93 @@
+# The 1.15 GHz grade of the block: release 1.0's RTL, outline and pins with
+# clk at 870 ps
+include = "signoff/vse_1150.limits.toml"
+design = "designs/vse_1150.json"
+patience = 3
+
+# The grade's build folder, which a run can name with -D flow=FOLDER, and
+# release 1.0's, whose routed layout the grade keeps the pins and outline of
+[vars]
+flow = "build/flow_1150"
+release = "build/flow"
+
+[files]
+synth = "$flow/results/asap7/vse/base/1_2_yosys.v"
+def = "$flow/results/asap7/vse/base/6_final.def"
+gds = "$flow/results/asap7/vse/base/6_final.gds"
+
+# The same constraints as release 1.0's, with the period of clk passed in
+[[mode]]
+name = "func"
+sdc = ["constraints/vse_func.sdc"]
+vars = { VSE_CLK_PERIOD = "870" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vse_shift.sdc"]
+vars = { VSE_CLK_PERIOD = "870" }
+
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "fakeram_256x128"
+
+# The compute reset enters the reset synchronizer of the clk domain
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous compute reset, released through a two-flop synchronizer"
+
+# The ring reset enters the reset synchronizer of the ring_clk domain
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous ring reset, released through a two-flop synchronizer"
+
+# The commit and status handshakes cross each way through two-flop synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.commit_ack", "u_ring.status_request", "u_ring.u_node.commit_request", "u_ring.u_node.status_ack"]
+reason = "request and acknowledge levels of the four-phase commit and status handshakes"
+
+# The shadow set is copied in the cycle that the synchronized commit request is seen
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_node.shadow"]
+to = ["u_ring.pending"]
+reason = "the shadow set holds still from the commit until the acknowledge returns, because writes are refused while the handshake is busy"
+
+# The status copies are taken when the synchronized status request is seen
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.status_flags", "u_ring.status_frame_count"]
+to = ["u_ring.u_node.flags_copy", "u_ring.u_node.frame_count_copy"]
+reason = "the compute domain holds the captured flags and frame count until the acknowledge returns"
+
+# Pin compatibility with release 1.0: the pins' shapes, their order along
+# each edge, and the die and core outline of its routed layout
+[frozen]
+start = "$release/results/asap7/vse/base/6_final.def"
+keep = ["pins", "pin_order", "outline"]
+
+# Hand-off views committed with the grade, rebuilt by make views GRADE=1150
+# The grade's abstract is release 1.0's, so its LEF is held to that file.
+[[rebuilt]]
+committed = "views/vse.lef"
+built = "$flow/views/vse.lef"
+
+[[rebuilt]]
+committed = "views/vse_1150_ss.lib"
+built = "$flow/views/vse_ss.lib"
+
+[[rebuilt]]
+committed = "views/vse_1150_ff.lib"
+built = "$flow/views/vse_ff.lib"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement"
