@@ -44,6 +44,7 @@ scan-shift: $(call built,$(SCAN_NETLIST))
 
 # Four-state reset simulation of the netlist and of the RTL
 RESET_DIR = $(CHECKS_BUILD)/reset
+RESET_PERIOD_NS = $(shell awk 'BEGIN {printf "%.3f", $(CLK_PERIOD) / 1000}')
 reset-sim: $(call built,$(SCAN_NETLIST)) $(RTL_FILES)
 	@mkdir -p $(RESET_DIR)
 	python3 $(ROOT)/scripts/gate_models.py --netlist $(SCAN_NETLIST) --models $(ROOT)/tests/models --out $(RESET_DIR)
@@ -51,10 +52,10 @@ reset-sim: $(call built,$(SCAN_NETLIST)) $(RTL_FILES)
 	@printf '%s\n' $(RTL_FILES) $(wildcard $(ROOT)/tests/models/*.sv) $(ROOT)/tests/reset/reset_tb.sv > $(RESET_DIR)/rtl.f
 	@echo "Reset simulation of the netlist"
 	{ $(POPPY) sim -nospecify --timescale 1ns/1ps --threads $(CHECK_THREADS) -f $(RESET_DIR)/netlist.f \
-	    --top reset_tb; echo "poppy exit $$?"; } 2>&1 | tee $(RESET_DIR)/netlist.log
+	    --top reset_tb -G PERIOD_NS=$(RESET_PERIOD_NS); echo "poppy exit $$?"; } 2>&1 | tee $(RESET_DIR)/netlist.log
 	@echo "Reset simulation of the RTL"
 	{ $(POPPY) sim --timescale 1ns/1ps --threads $(CHECK_THREADS) -f $(RESET_DIR)/rtl.f \
-	    --top reset_tb; echo "poppy exit $$?"; } 2>&1 | tee $(RESET_DIR)/rtl.log
+	    --top reset_tb -G PERIOD_NS=$(RESET_PERIOD_NS); echo "poppy exit $$?"; } 2>&1 | tee $(RESET_DIR)/rtl.log
 	@for run in netlist rtl; do \
 	  grep -q '^poppy exit 0$$' $(RESET_DIR)/$$run.log && grep -q '^reset: PASS$$' $(RESET_DIR)/$$run.log \
 	    || { echo "reset-sim: the $$run run failed"; exit 1; }; \
@@ -191,6 +192,6 @@ worst-paths: $(call built,$(FINAL_NETLIST) $(FINAL_SPEF_SLOW) $(FINAL_SPEF_FAST)
 	  $(STA) -no_splash -threads 2 -exit scripts/routed_endpoints.tcl > $(PATHS_DIR)/sta_fast.log 2>&1 & fast=$$!; \
 	status=0; wait $$slow || status=1; wait $$fast || status=1; \
 	grep -h -E '^endpoints:' $(PATHS_DIR)/sta_slow.log $(PATHS_DIR)/sta_fast.log; exit $$status
-	python3 $(ROOT)/scripts/worst_paths.py --period $$(awk '/^create_clock -name clk / {print $$5}' $(FUNC_SDC)) \
+	python3 $(ROOT)/scripts/worst_paths.py --period $(CLK_PERIOD) \
 	  $(PATHS_DIR)/setup_paths.rpt $(PATHS_DIR)/hold_paths.rpt > $(PATHS_DIR)/worst_paths.txt; \
 	  status=$$?; cat $(PATHS_DIR)/worst_paths.txt; exit $$status

@@ -37,7 +37,7 @@ synth-dir = $(BUILD)/synth/lanes$(1)
 
 define synth-rules
 $(call synth-dir,$(1))/inputs.sha: $(RTL_FILES) $(ROOT)/tools/synth.tcl $(SDC_FILES) FORCE
-	$$(call write-stamp,LANES=$(1) $(DONT_USE) $(GATESYN) $(shell $(GATESYN) --version))
+	$$(call write-stamp,LANES=$(1) VSE_CLK_PERIOD=$(CLK_PERIOD) $(DONT_USE) $(GATESYN) $(shell $(GATESYN) --version))
 
 $(call synth-dir,$(1))/vse.v: $(call synth-dir,$(1))/inputs.sha
 	@echo "Synthesizing vse with LANES=$(1)"
@@ -59,7 +59,7 @@ SYNCHRONIZERS := $(SYNTH_DIR)/synchronizers.txt
 # Registers that the crossing entries name, which register cloning leaves
 # alone; the file changes only when those names do
 CROSSING_REGISTERS := $(BUILD)/crossing_registers.txt
-$(CROSSING_REGISTERS): $(ROOT)/signoff/vse.toml FORCE
+$(CROSSING_REGISTERS): $(ROOT)/$(SIGNOFF_CONFIG) FORCE
 	@mkdir -p $(@D)
 	@python3 -c 'import sys, tomllib; entries = tomllib.load(open(sys.argv[1], "rb")).get("crossing", []); \
 	  print("\n".join(sorted({name for entry in entries for key in ("from", "to") for name in entry.get(key, [])})))' \
@@ -70,10 +70,10 @@ ORFS_WORK := $(BUILD)
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/vse/base
 ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/vse/base
 ORFS := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(ROOT)/flow/config.mk FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(ORFS_WORK) \
+  DESIGN_CONFIG=$(FLOW_CONFIG) FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(ORFS_WORK) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) 'DONT_USE_CELLS=$(DONT_USE)' \
   VSE_ROOT=$(ROOT) VSE_NETLIST=$(NETLIST) VSE_SYNCHRONIZERS=$(SYNCHRONIZERS) \
-  VSE_CROSSING_REGISTERS=$(CROSSING_REGISTERS)
+  VSE_CROSSING_REGISTERS=$(CROSSING_REGISTERS) VSE_CLONE_BAND=$(STAGE_BAND)
 
 
 1_synth_READS := $(NETLIST) $(SYNCHRONIZERS) $(SDC_FILES)
@@ -98,8 +98,8 @@ ORFS := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # A bare step name among the inputs stands for that step's database
 define layout-rules
-$(ORFS_RESULTS)/$(1).sha: $(foreach input,$($(1)_READS),$(if $(findstring /,$(input)),$(input),$(ORFS_RESULTS)/$(input).odb)) $(ROOT)/flow/config.mk FORCE
-	$$(call write-stamp,$(LAYPNR) $(shell $(LAYPNR) -version) THREADS=$(THREADS) $(DONT_USE))
+$(ORFS_RESULTS)/$(1).sha: $(foreach input,$($(1)_READS),$(if $(findstring /,$(input)),$(input),$(ORFS_RESULTS)/$(input).odb)) $(sort $(ROOT)/flow/config.mk $(FLOW_CONFIG)) FORCE
+	$$(call write-stamp,$(LAYPNR) $(shell $(LAYPNR) -version) THREADS=$(THREADS) $(DONT_USE) VSE_CLK_PERIOD=$(CLK_PERIOD) VSE_CLONE_BAND=$(STAGE_BAND))
 
 $(ORFS_RESULTS)/$(1).odb: $(ORFS_RESULTS)/$(1).sha
 	@echo "Running layout step $(1)"
@@ -121,8 +121,8 @@ FINAL_DEF := $(ORFS_RESULTS)/6_final.def
 FINAL_NETLIST := $(ORFS_RESULTS)/6_final.v
 FINAL_GDS := $(ORFS_RESULTS)/6_final.gds
 
-$(ORFS_RESULTS)/5_4_eco.sha: $(FILLED_DB) $(ROOT)/flow/eco.tcl $(ROOT)/flow/config.mk FORCE
-	$(call write-stamp,$(LAYPNR) $(shell $(LAYPNR) -version) THREADS=$(THREADS) ECO_SPEF_DIR=$(ECO_SPEF_DIR))
+$(ORFS_RESULTS)/5_4_eco.sha: $(FILLED_DB) $(ROOT)/flow/eco.tcl $(sort $(ROOT)/flow/config.mk $(FLOW_CONFIG)) FORCE
+	$(call write-stamp,$(LAYPNR) $(shell $(LAYPNR) -version) THREADS=$(THREADS) ECO_SPEF_DIR=$(ECO_SPEF_DIR) VSE_CLK_PERIOD=$(CLK_PERIOD))
 
 $(ECO_DB): $(ORFS_RESULTS)/5_4_eco.sha
 	@echo "Running layout step 5_4_eco"
@@ -132,8 +132,8 @@ $(ECO_DB): $(ORFS_RESULTS)/5_4_eco.sha
 	cp $@ $(ORFS_RESULTS)/5_route.odb
 	cp $(ORFS_RESULTS)/5_4_eco.sdc $(ORFS_RESULTS)/5_route.sdc
 
-$(ORFS_RESULTS)/6_final.sha: $(ECO_DB) $(ROOT)/flow/final_pre.tcl $(ROOT)/flow/config.mk FORCE
-	$(call write-stamp,$(LAYPNR) $(shell $(LAYPNR) -version) THREADS=$(THREADS))
+$(ORFS_RESULTS)/6_final.sha: $(ECO_DB) $(ROOT)/flow/final_pre.tcl $(sort $(ROOT)/flow/config.mk $(FLOW_CONFIG)) FORCE
+	$(call write-stamp,$(LAYPNR) $(shell $(LAYPNR) -version) THREADS=$(THREADS) VSE_CLK_PERIOD=$(CLK_PERIOD))
 
 $(FINAL_DB): $(ORFS_RESULTS)/6_final.sha
 	@echo "Running layout steps 6_report and gds"

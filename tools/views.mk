@@ -30,7 +30,7 @@ VIEWS_SPEF_NEEDED_ss := $(wildcard $(VIEWS_SPEF_ss))
 VIEWS_SPEF_NEEDED_ff := $(wildcard $(VIEWS_SPEF_ff))
 endif
 
-VIEWS_MODES := vse_func vse_shift vse_common
+VIEWS_MODES := vse_func vse_shift vse_common vse_period
 VIEWS_FILES := $(addprefix $(VIEWS)/,vse.lef vse_ss.lib vse_ff.lib vse.v vse.gds $(addsuffix .sdc,$(VIEWS_MODES)))
 
 # The layout sessions run in the work folder, where the constraints'
@@ -77,7 +77,8 @@ $(VIEWS_WORK)/constraints/%.sdc: $(ROOT)/constraints/%.sdc
 # Timing model of each corner, each in a session of its own
 define views-corner
 $(VIEWS)/vse_$(1).lib: $(VIEWS_DB) $(VIEWS_SPEF_NEEDED_$(1)) $(ROOT)/flow/timing_model.tcl \
-  $(VIEWS_WORK)/constraints/vse_func.sdc $(VIEWS_WORK)/constraints/vse_common.sdc
+  $(VIEWS_WORK)/constraints/vse_func.sdc $(VIEWS_WORK)/constraints/vse_common.sdc \
+  $(VIEWS_WORK)/constraints/vse_period.sdc
 	@echo "Writing the $(1) timing model of $(VIEWS_DB)"
 	@mkdir -p $(VIEWS)
 	$(VIEWS_ENV) VIEWS_CORNER=$(1) VIEWS_LIBS='$(VIEWS_LIBS_$(1))' VIEWS_SPEF='$(VIEWS_SPEF_$(1))' \
