@@ -30,7 +30,7 @@ VIEWS_SPEF_NEEDED_ss := $(wildcard $(VIEWS_SPEF_ss))
 VIEWS_SPEF_NEEDED_ff := $(wildcard $(VIEWS_SPEF_ff))
 endif
 
-VIEWS_MODES := vse_func vse_shift vse_common vse_period
+VIEWS_MODES := vse_func_ss vse_func_ff vse_shift_ss vse_shift_ff
 VIEWS_FILES := $(addprefix $(VIEWS)/,vse.lef vse_ss.lib vse_ff.lib vse.v vse.gds $(addsuffix .sdc,$(VIEWS_MODES)))
 
 # The layout sessions run in the work folder, where the constraints'
@@ -91,10 +91,6 @@ endef
 $(foreach corner,ss ff,$(eval $(call views-corner,$(corner))))
 
 $(VIEWS)/vse.gds: $(VIEWS_RESULTS)/$(VIEWS_STEM).gds
-	@mkdir -p $(VIEWS)
-	cp $< $@
-
-$(VIEWS)/%.sdc: $(ROOT)/constraints/%.sdc
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
