@@ -42,6 +42,7 @@ export VSE_CLK_PERIOD := $(CLK_PERIOD)
 ifndef RTL_FILES
 RTL_FILES := $(addprefix $(ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ROOT)/design.json))
 endif
+STA ?= sta
 FUNC_SDC := $(ROOT)/constraints/vse_func.sdc
 SDC_FILES := $(FUNC_SDC) $(ROOT)/constraints/vse_common.sdc $(ROOT)/constraints/vse_period.sdc
 
@@ -63,8 +64,88 @@ $(FINAL_SPEF_SLOW) $(FINAL_SPEF_FAST) &: $(FINAL_DEF) $(FINAL_GDS)
 	test -f $(FINAL_SPEF_SLOW) && test -f $(FINAL_SPEF_FAST)
 endif
 
+# The hand-off constraints come first among the views, four sessions at a
+# time (see below)
+views: handoff-sdc
+
 include $(ROOT)/tools/views.mk
 include $(ROOT)/tools/checks.mk
+
+# Standalone hand-off constraints
+# The mode files take the port budgets from the mean clock arrival through
+# the sign-off installation's sdc.tcl. The hand-off files of each mode and
+# corner hold the same constraints with every port delay resolved to a
+# number, and OpenSTA must give each port the same slack from them alone.
+
+# Libraries, parasitics and names of each corner
+HANDOFF_FF_LIBS := $(filter-out %_250407.lib.gz,$(subst _SS_nldm_,_FF_nldm_,$(SS_LIBS)))
+HANDOFF_LIBS_ss := $(SS_LIBS) $(MACRO_LIBS)
+HANDOFF_LIBS_ff := $(HANDOFF_FF_LIBS) $(MACRO_LIBS)
+HANDOFF_SPEF_ss := $(FINAL_SPEF_SLOW)
+HANDOFF_SPEF_ff := $(FINAL_SPEF_FAST)
+HANDOFF_CORNER_ss := SS
+HANDOFF_CORNER_ff := FF
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := ss ff
+
+# Include this file after tools/checks.mk, whose CHECKS_BUILD and built the
+# rules below expand as they are read.
+HANDOFF_DIR := $(CHECKS_BUILD)/handoff
+HANDOFF_THREADS ?= 2
+
+# Rebuild every file when the constraints, the period or the scripts change
+$(HANDOFF_DIR)/inputs.sha: $(addprefix $(ROOT)/constraints/,vse_func.sdc vse_shift.sdc vse_common.sdc vse_period.sdc) \
+  /opt/signoff/sdc.tcl $(addprefix $(ROOT)/scripts/,handoff_sdc.tcl port_slack.tcl) FORCE
+	$(call write-stamp,VSE_CLK_PERIOD=$(CLK_PERIOD))
+
+# Time the ports of one mode and corner, from the source constraints (1) or a standalone file (0)
+define port-slack
+	@mkdir -p $(HANDOFF_DIR)
+	@rm -f $@
+	@echo "Timing the ports of $(1) at $(HANDOFF_CORNER_$(2)) with $(3)"
+	@cd $(ROOT) && PORT_SLACK_LIBS='$(HANDOFF_LIBS_$(2))' PORT_SLACK_NETLIST=$(abspath $(FINAL_NETLIST)) \
+	  PORT_SLACK_SPEF=$(abspath $(HANDOFF_SPEF_$(2))) PORT_SLACK_SDC=$(3) PORT_SLACK_SOURCE=$(4) PORT_SLACK_TABLE=$@ \
+	  $(STA) -no_splash -threads $(HANDOFF_THREADS) -exit scripts/port_slack.tcl \
+	  > $(basename $@).log 2>&1 || { grep -v '^Warning' $(basename $@).log | tail -20; exit 1; }
+	@test -s $@ || { echo "No port slack in $@"; exit 1; }
+endef
+
+# Write one standalone file and time its ports and those of its source
+define handoff-rules
+$(VIEWS)/vse_$(1)_$(2).sdc: $(HANDOFF_DIR)/inputs.sha $(call built,$(FINAL_NETLIST) $(HANDOFF_SPEF_$(2)))
+	@mkdir -p $(VIEWS) $(HANDOFF_DIR)
+	@rm -f $$@
+	@echo "Writing the standalone constraints of $(1) at $(HANDOFF_CORNER_$(2))"
+	@cd $(ROOT) && HANDOFF_MODE=$(1) HANDOFF_CORNER=$(HANDOFF_CORNER_$(2)) HANDOFF_LIBS='$(HANDOFF_LIBS_$(2))' \
+	  HANDOFF_NETLIST=$(abspath $(FINAL_NETLIST)) HANDOFF_SPEF=$(abspath $(HANDOFF_SPEF_$(2))) \
+	  HANDOFF_SDC=constraints/vse_$(1).sdc HANDOFF_OUT=$$@ \
+	  $(STA) -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff_sdc.tcl \
+	  > $(HANDOFF_DIR)/$(1)_$(2).log 2>&1 || { grep -v '^Warning' $(HANDOFF_DIR)/$(1)_$(2).log | tail -20; exit 1; }
+	@test -s $$@ || { echo "No constraints in $$@"; exit 1; }
+	@grep '^handoff sdc' $(HANDOFF_DIR)/$(1)_$(2).log
+
+$(HANDOFF_DIR)/$(1)_$(2).source.slack: $(HANDOFF_DIR)/inputs.sha $(call built,$(FINAL_NETLIST) $(HANDOFF_SPEF_$(2)))
+	$$(call port-slack,$(1),$(2),constraints/vse_$(1).sdc,1)
+
+$(HANDOFF_DIR)/$(1)_$(2).standalone.slack: $(VIEWS)/vse_$(1)_$(2).sdc $(call built,$(FINAL_NETLIST) $(HANDOFF_SPEF_$(2)))
+	$$(call port-slack,$(1),$(2),$(VIEWS)/vse_$(1)_$(2).sdc,0)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff-rules,$(mode),$(corner)))))
+
+HANDOFF_CASES := $(foreach mode,$(HANDOFF_MODES),$(addprefix $(mode)_,$(HANDOFF_CORNERS)))
+handoff-label = $(word 1,$(subst _, ,$(1))) $(HANDOFF_CORNER_$(word 2,$(subst _, ,$(1))))
+
+# Compare the port slack of every mode and corner
+# The twelve sessions run four at a time, within eight threads.
+HANDOFF_TARGETS := $(foreach case,$(HANDOFF_CASES),$(VIEWS)/vse_$(case).sdc $(HANDOFF_DIR)/$(case).source.slack $(HANDOFF_DIR)/$(case).standalone.slack)
+.PHONY: handoff-sdc handoff-sdc-files
+handoff-sdc-files: $(HANDOFF_TARGETS)
+
+handoff-sdc:
+	@$(MAKE) --no-print-directory -j4 handoff-sdc-files
+	python3 $(ROOT)/scripts/handoff_compare.py \
+	  $(foreach case,$(HANDOFF_CASES),--case '$(call handoff-label,$(case))' $(HANDOFF_DIR)/$(case).source.slack $(HANDOFF_DIR)/$(case).standalone.slack)
+
 
 .PHONY: synth floorplan place cts grt route eco final early signoff signoff-command signoff-own check-floorplan stage-balance equivalence clone-check count ci ci-grade test
 
@@ -164,7 +245,6 @@ final-latency:
 # OpenSTA times it, not the router, whose timer read some cells' arcs up to
 # 17 ps slower than sign-off and moved the port budgets by 33 ps. OpenSTA
 # gave sign-off's slack on every endpoint.
-STA ?= sta
 STAGE_DIR = $(CHECKS_BUILD)/stage
 final-stage-balance: $(call built,$(FINAL_NETLIST) $(FINAL_SPEF_SLOW))
 	@mkdir -p $(STAGE_DIR)

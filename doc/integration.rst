@@ -43,8 +43,11 @@ Views
    * - ``vse_ss.spef``, ``vse_ff.spef``
      - Sign-off's extraction of each corner
      - flat timing of the block inside the top
-   * - ``vse_func.sdc``, ``vse_shift.sdc``, ``vse_common.sdc``
-     - Constraints of the two modes and the part they share
+   * - ``vse_func_ss.sdc``, ``vse_func_ff.sdc``, ``vse_shift_ss.sdc``,
+       ``vse_shift_ff.sdc``
+     - Constraints of each mode at each corner, each file complete on its
+       own, with the port delays resolved to numbers against the built
+       clock tree
      - timing the block flat, and the port budgets it was closed to
    * - ``vse.gds``
      - Merged GDS of the block
@@ -68,10 +71,20 @@ LEF off. It then reads both timing models back against the LEF, the
 netlist and the port budgets below (``make liberty-check``), and fails if a
 port has lost its arcs, ``clk`` has no insertion or a budget is missed.
 
-The mode files source ``vse_common.sdc`` as ``constraints/vse_common.sdc``,
-and they take ``at_mean_arrival`` from the sign-off installation's
-``sdc.tcl``. Read them from the project's root, or give both paths in your
-own copy.
+The project's own mode files count the port budgets from the mean clock
+arrival at the registers, through a procedure of the sign-off installation,
+which you may not have. The hand-off constraints hold the same constraints
+with each port delay counted from the clock source instead. The tree's
+arrival at the register that the source constraints take as reference is
+added to each input delay and subtracted from each output delay, late for
+``-max`` values and early for ``-min`` values, so each file holds for its
+own corner only, with propagated clocks. The header of each file names the
+reference register and its arrivals. The files derate the row buffers by
+their library cells (``fakeram7_256x256`` and ``fakeram_256x128``), so read
+the kit's two macro libraries with them. ``make views`` times every port of
+the routed block in OpenSTA with the source constraints and then with each
+hand-off file alone, and fails if a port's setup or hold slack differs by
+more than 0.05 ps (``make handoff-sdc``).
 
 Pins
 ----
@@ -459,6 +472,91 @@ polarities of the netlist of run 16 are:
 All 16 chains shift through in the gate-level simulation of run 16. That
 simulation has no delays, so the shift timing rests on sign-off's
 ``shift`` mode alone.
+
+The 1.15 GHz grade
+------------------
+
+The 1.15 GHz grade is the same block with ``clk`` at 870 ps, for a slot
+that release 1.0 fills at 943 ps. Build its views with ``make views
+GRADE=1150``, which writes the same files as above to
+``build/flow_1150/views``. The grade has its own layout, built from the same
+RTL with the period of 870 ps from synthesis on, so its netlist, SPEF, GDS
+and timing models are its own. Its timing models are committed as
+``views/vse_1150_ss.lib`` and ``views/vse_1150_ff.lib``. They name the same
+libraries (``vse_ss``, ``vse_ff``) and cell (``vse``) as release 1.0's, so
+read one grade's models at a time.
+
+Nothing that your floorplan sees has changed. The grade's LEF equals
+``views/vse.lef`` byte for byte, and its sign-off compares its routed
+layout with release 1.0's and finds no change in the pins' shapes, their
+order along each edge, or the die and core outline. The pins, the five M7
+bands, the M9 supply pins and the strap pitch above therefore hold as they
+are, and so do the modes, resets, ring, scan ports and port budgets outside
+the block.
+
+What differs is timing, power and drop. The figures are from run 20, the
+grade's first whole sign-off run, whose layout runs 22 and 23 signed off
+as release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - 1.15 GHz grade
+   * - ``clk`` in ``func``
+     - 943 ps
+     - 870 ps
+   * - ``clk`` insertion at the registers, SS
+     - 252.0 to 300.7 ps
+     - 253.4 to 289.1 ps
+   * - ``clk`` insertion at the registers, FF
+     - 147.9 to 181.2 ps
+     - 149.8 to 182.4 ps
+   * - ``clk`` insertion in the timing models, SS and FF
+     - 224.0 to 283.3 ps and 126.7 to 172.1 ps
+     - 213.6 to 271.9 ps and 127.3 to 173.1 ps
+   * - Macros' clock at SS
+     - 245.0 to 265.5 ps
+     - 234.7 to 271.8 ps
+   * - Camera inputs, slack at SS (left inside)
+     - 161.4 ps (445 ps)
+     - 73.4 ps, ``cam_r_rgb[2]`` (372 ps)
+   * - History inputs, slack at SS (left inside)
+     - 57.3 ps (535 ps)
+     - 51.1 ps, ``hist_req_ready`` (462 ps)
+   * - History requests, slack at SS (left inside)
+     - 204.9 ps (535 ps)
+     - 169.4 ps, ``hist_req_valid`` (462 ps)
+   * - Eye outputs, slack at SS (left inside)
+     - 183.2 ps (490 ps)
+     - 146.0 ps, ``eye_valid`` (417 ps)
+   * - Setup at SS and hold at FF, flat, ``func``
+     - +34.1 ps and +8.9 ps
+     - +27.8 ps and +12.7 ps
+   * - Power at TT on the workload
+     - 93.8 mW
+     - 99.4 mW
+   * - Static drop, ``VDD`` and ``VSS``
+     - 1.35% and 1.39%
+     - 1.40% (9.8 mV) and 1.44% (10.1 mV), at ``u_hist_a.u_ram``
+   * - Stage balance at SS (limit)
+     - spread 96.7 ps (141 ps)
+     - spread 85.1 ps (130.5 ps), worst stage 3 at +27.8 ps
+   * - Cells placed and routed, SLVT share
+     - 65,757, 2.8%
+     - 66,995, 3.8%
+   * - Scan chains
+     - 15,073 flip-flops, longest 992
+     - 15,055 flip-flops, longest 991
+
+The port slack is that of ``make GRADE=1150 liberty-check``. The drop
+leaves 1.60% of ``VDD`` and 1.56% of ``VSS`` for the levels above, a little
+less than release 1.0 leaves, because the grade draws more power. The
+latency is 9 cycles as in release 1.0, and the grade's stage table and
+chain lengths are in ``runs/07_grade_1150.rst``. Balance the registers of
+your side to the grade's mean clock arrival, which the hand-off constraints
+of the grade name in their headers.
 
 Estimates
 ---------

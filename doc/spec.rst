@@ -696,6 +696,44 @@ and the eye outputs 518 ps, so these too are registered at the port.
 The stage-balance limit is 15% of the period, 141 ps: every chain stage's
 worst setup slack must lie within 141 ps of the worst stage's.
 
+The 1.15 GHz grade
+~~~~~~~~~~~~~~~~~~
+
+The 1.15 GHz grade is the same block with ``clk`` at 870 ps, pin-compatible
+with release 1.0. It has the same RTL, outline, pins, M7 bands and supply
+pins, and every requirement above holds with these changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - 1.15 GHz grade
+   * - ``clk`` period in ``func``
+     - 943 ps
+     - 870 ps
+   * - Camera inputs, inside the block (470 ps outside)
+     - 445 ps
+     - 372 ps
+   * - History stream and row request, inside (380 ps outside)
+     - 535 ps
+     - 462 ps
+   * - Eye outputs, inside (425 ps outside)
+     - 490 ps
+     - 417 ps
+   * - Stage-balance limit and cloning band (15% of the period)
+     - 141 ps
+     - 130.5 ps
+   * - Reset and crossing bound (one compute period)
+     - 943 ps
+     - 870 ps
+
+The inside budget is the period less the outside budget and the 28 ps of
+setup uncertainty. The port delays come from the SoC's wires and keep their
+values in ps. Uncertainty, derates, the ring, scan shift at 100 MHz, the
+SLVT cap of 32%, the 3% drop a rail and the die area are those of release
+1.0. Power rises with the clock, so the drop is judged again.
+
 Floorplan
 ---------
 
@@ -763,7 +801,8 @@ hold (55 ps derated) at FF.
 Registers that fan out over the block are cloned in the layout from placed
 timing, never in the RTL. After global placement, a scan register whose
 output reaches 32 loads or more through buffers and inverters, and whose
-worst setup slack lies within 141 ps of the design's worst, gets one copy
+worst setup slack lies within the stage-balance limit of the design's
+worst (141 ps, or 130.5 ps in the 1.15 GHz grade), gets one copy
 for every 32 loads, two to four in all. Each copy takes the loads nearest
 it, stands at their centroid, shares its original's D, clock and scan
 enable nets, and joins a scan chain. Registers that a crossing entry of the

@@ -235,6 +235,54 @@ overflow and the DRC deck's count.
      - 0
      - 65,757
      - 55.9%
+   * - 20
+     - ``eed936e``
+     - 1
+     - 1.15 GHz grade at 870 ps, whole layout and sign-off run on the
+       working tree; only ``record`` failed (no rows yet)
+     - +27.8
+     - 0.0
+     - +12.7
+     - 0
+     - 0
+     - 66,995
+     - 56.1%
+   * - 21
+     - ``eed936e``
+     - 1
+     - release 1.0's ``make signoff`` from a clean checkout of
+       ``RELEASE11``
+     - +34.1
+     - 0.0
+     - +8.9
+     - 0
+     - 0
+     - 65,757
+     - 55.9%
+   * - 22
+     - ``eed936e``
+     - 1
+     - the grade's ``make signoff GRADE=1150`` with ``--record`` from the
+       same checkout, release 1.1
+     - +27.8
+     - 0.0
+     - +12.7
+     - 0
+     - 0
+     - 66,995
+     - 56.1%
+   * - 23
+     - ``eed936e``
+     - 1
+     - ``signoff run signoff/vse_1150.toml --release`` on run 22's commit
+       and build
+     - +27.8
+     - 0.0
+     - +12.7
+     - 0
+     - 0
+     - 66,995
+     - 56.1%
 
 Cells after placement include the taps and the buffers that placement adds,
 and from run 07 on the clock tree, hold cells and repair buffers as well.
@@ -248,5 +296,6 @@ timed by sign-off's slack and electrical checks alone.
 Records: ``01_cell_count.rst`` (run 01), ``02_placement.rst`` (runs 02 to
 06), ``03_bench_and_mutants.rst`` (the testbench and mutant runs of the
 sign-off command), ``04_first_full_pass.rst`` (runs 07 to 10),
-``05_register_cloning.rst`` (runs 11 to 14) and ``06_closure.rst`` (runs
-15 to 19).
+``05_register_cloning.rst`` (runs 11 to 14), ``06_closure.rst`` (runs
+15 to 19) and ``07_grade_1150.rst`` (the 1.15 GHz grade, runs 20 to 23).
+Runs 20, 22 and 23 time the grade at 870 ps.

@@ -91,3 +91,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
+
+# Faults planted for the grade's own checks
+# The grade runs release 1.0's own checks through the same make targets,
+# with its period, budgets, stage band and build folder from GRADE=1150.
+# The faults in release 1.0's configuration cover those scripts, so the
+# grade plants only one that its period alone makes a failure.
+[[fault]]
+patch = "tests/faults/port_budget_1150.patch"
+build = "python3 tests/faults/port_budget_1150.py"
+command = "make GRADE=1150 CHECK_ONLY=1 liberty-check"
+says = "FAIL  vse_ss history inputs budget: hist_req_ready uses"
+needs = ["build/flow_1150/views/vse_ss.lib", "build/flow_1150/views/vse_ff.lib", "build/flow_1150/views/vse.lef",
+         "build/flow_1150/views/vse.v"]
