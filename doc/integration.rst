@@ -565,5 +565,5 @@ The row buffers have typical-only timing views, which serve both corners
 with a 10% derate. Every path through a macro, in the block and in its
 timing models, is therefore an estimate. The macros' power is the
 specification's estimate (4 mW a 256 x 256 macro and 2.5 mW a 256 x 128
-macro), so the power of 93.8 mW at TT on the workload (run 16) and the
-static IR drop are estimates too.
+macro), so the power of 93.8 mW at TT on the workload (run 16), the
+grade's 99.4 mW (run 20) and the static IR drop of both are estimates too.

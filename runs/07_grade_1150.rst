@@ -101,9 +101,10 @@ Logic depth
    of 32%. The fix is to build the grade at 870 ps from synthesis on, so that
    every repair of the flow (after placement, after the tree and after
    global route) sees the real period and picks SLVT on the critical cones.
-   Synthesis at high effort was tried as well: the synthesis tool rated it
-   0.8% worse than medium by its own estimate and kept medium, so the grade
-   synthesizes at medium effort as release 1.0 does. Judged at placement
+   Synthesis at high effort was tried on the synthesis step alone: the
+   synthesis tool rated it 0.8% worse than medium by its own estimate and
+   kept the medium build, so the grade synthesizes at medium effort as
+   release 1.0 does. Judged at placement
    and global route of run 20.
 
 Clock skew
@@ -144,6 +145,13 @@ global route the repair found no setup violation (+16.8 ps) and padded 215
 hold endpoints with 860 buffers to +10.2 ps, with no overflow left. The
 router then ran, and the ECO found +23.8 ps of setup and +6.2 ps of hold on
 the flow's extraction, and padded hold to +13.5 ps.
+
+.. image:: vse_1150_routed.png
+   :width: 600
+
+The picture shows run 20's routed layout (``scripts/layout_image.py`` on
+its DEF, M6 and M7 drawn): the same five macro columns and M7 bands as
+release 1.0, with the grade's own cells and wires in the channels.
 
 Sign-off's extraction of the routed design, timed at 870 ps in OpenSTA
 (``make GRADE=1150 final-stage-balance``)::
@@ -199,11 +207,13 @@ gives 410.9 ps of the 462 ps left inside (477.7 ps in release 1.0's
 model). The hold buffers are a margin that a later change can win back.
 No useful skew was needed, and none was added: the ports' registers lie
 within 16.8 ps of the mean clock arrival at SS, against a limit of
-43.5 ps. Hold took more cells than in release 1.0, most at the
-macro inputs, where one macro is clocked 2.0 ps after its launching
-registers at SS (release 1.0: ahead of all of them). The three alternative
-fixes that the plan held in reserve (useful skew, placement of the port
-registers, a different cloning band) were not needed, so none was tried.
+43.5 ps. Hold took 639 more cells than in release 1.0, 455 of them at the
+macro inputs. The macros' clock taps came out later than planned: at SS
+``u_color_r_a.u_ram`` is clocked 2.0 ps after the mean of its 275
+launching registers and ``u_color_r_b.u_ram`` 2.2 ps before it, where every
+macro of release 1.0 was clocked at least 11.8 ps ahead. The other levers
+of the plan (useful skew, the placement of the port registers) were not
+needed, so neither was tried.
 
 Run 20 then ran ``make GRADE=1150 signoff`` on the working tree. Every
 check of the sign-off command passed but ``record``, because
@@ -332,3 +342,89 @@ compared as unconstrained on both sides. The comparison failed as it should
 on a standalone file with one camera input's ``-max`` delay raised by
 2 ps. On release 1.0's layout (run 18's build) every port agreed within
 0.0005 ps as well.
+
+Runs 21 to 24
+-------------
+
+Runs 21 to 24 ran in one clean clone of commit ``849f057``, beside the
+locked files, with an empty build folder. Each layout was rebuilt from
+synthesis at eight threads. Release 1.0's layout gave run 18's figures, and
+the grade's gave run 20's: the same cell counts, slack in every mode and
+corner, power and drop, the grade's hand-off comparison printed run 20's
+port slack to the last digit, and both configurations' ``rebuilt`` checks
+found the timing models and LEF equal to the committed ones.
+
+Run 21 ran release 1.0's ``make signoff``. The sign-off command passed with
+run 18's figures (setup +34.1 ps at SS, hold +8.9 ps at FF, 65,757 cells,
+93.8 mW, 1.39% drop), every planted fault was caught and the record held::
+
+   PASS  faults       12 of 12 items passed, 328 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS vse: 31 passed; not applicable: frozen, antenna, levels
+
+Eight of its nine own checks passed. The scan shift check failed without
+running: the grade's ``make signoff`` (run 22) had been started in the same
+clone while run 21's own checks ran, its ``release-layout`` step checked
+the stamps of release 1.0's layout at the same moment, and the two makes
+removed each other's temporary stamp files::
+
+   mv: cannot stat '.../2_1_floorplan.sha.new': No such file or directory
+   make[2]: *** [tools/flow.mk:108: .../3_2_place_iop.sha] Error 1
+   == scan-shift: FAIL
+   make signoff: some step failed, see above
+
+No stage was rebuilt (every database kept its time of writing). Run 24 ran
+release 1.0's own checks again, ``make signoff-own``, in the same build
+with no other make in the clone: all nine passed, the scan shift among
+them::
+
+   scan shift: 16 of 16 chains PASS
+   == scan-shift: PASS
+   == final-stage-balance: PASS
+   == lef-check: PASS
+   == liberty-check: PASS
+
+Release 1.0's sign-off command (run 21) and all nine of its own checks
+(runs 21 and 24) therefore pass on this commit and build.
+
+A first start of the grade's sign-off, begun while run 21's sign-off
+command ran, ran out of memory: with the two runs filling the machine's
+47 GB, the kernel stopped its sign-off process, and the run was abandoned. Run
+22 then ran the grade's ``make signoff GRADE=1150 SIGNOFF_ARGS=--record``
+in the same clone, with its sign-off command alone on the machine. Its
+layout gave run 20's figures, the frozen check held the pins, their order
+and the outline to release 1.0's layout, and ``--record`` wrote the grade's
+rows into ``runs/signoff.csv``::
+
+   PASS  rebuilt      3 of 3 items passed, 2 s
+   PASS  frozen       3 of 3 items passed, 629 s
+   PASS  slack        42 of 42 items passed, 696 s
+   PASS  lvs          7 of 7 items passed, 1088 s
+   PASS  power        4 of 4 items passed, 1462 s
+   PASS  ir           2 of 2 items passed, 1774 s
+   PASS  drc          3 of 3 items passed, 1829 s
+   PASS  faults       1 of 1 items passed, 3 s
+   SIGNOFF PASS vse_1150: 31 passed; not applicable: antenna, levels, record
+   make signoff: every step passed
+
+Every one of its nine own checks passed, among them::
+
+   PASS  slvt share               2514 of 66995 cells, 3.8% (at most 32%)
+   Worst stage slack 27.8 ps, spread 85.1 ps, limit 130.5 ps above the worst
+   PASS  vse_ss camera inputs budget: cam_r_rgb[2] uses 298.6 of 372.0 ps, slack 73.4 ps
+   PASS  vse_ss history inputs budget: hist_req_ready uses 410.9 of 462.0 ps, slack 51.1 ps
+   handoff sdc: PASS
+
+``record`` is not applicable in a run that writes the configuration's first
+rows. Run 23 then ran ``signoff run signoff/vse_1150.toml --release -D
+flow=build/flow_1150`` on the same commit and build, with those rows in the
+working tree: it passed every check, the record among them, with
+``release`` true in its report::
+
+   PASS  frozen       3 of 3 items passed, 583 s
+   PASS  faults       1 of 1 items passed, 4 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS vse_1150: 32 passed; not applicable: antenna, levels
+
+Runs 22 and 23 make commit ``849f057`` release 1.1. The grade's rows in
+``runs/signoff.csv`` are the ones that run 22 wrote.

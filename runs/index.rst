@@ -251,7 +251,8 @@ overflow and the DRC deck's count.
      - ``eed936e``
      - 1
      - release 1.0's ``make signoff`` from a clean checkout of
-       ``RELEASE11``
+       ``849f057``, SIGNOFF PASS; scan shift stopped on a stamp clash
+       with run 22's make, the other own checks passed
      - +34.1
      - 0.0
      - +8.9
@@ -283,6 +284,18 @@ overflow and the DRC deck's count.
      - 0
      - 66,995
      - 56.1%
+   * - 24
+     - ``eed936e``
+     - 1
+     - release 1.0's own checks (``make signoff-own``) again on run 21's
+       build, all nine passed
+     - +34.1
+     - 0.0
+     - +8.9
+     - 0
+     - 0
+     - 65,757
+     - 55.9%
 
 Cells after placement include the taps and the buffers that placement adds,
 and from run 07 on the clock tree, hold cells and repair buffers as well.
@@ -297,5 +310,5 @@ Records: ``01_cell_count.rst`` (run 01), ``02_placement.rst`` (runs 02 to
 06), ``03_bench_and_mutants.rst`` (the testbench and mutant runs of the
 sign-off command), ``04_first_full_pass.rst`` (runs 07 to 10),
 ``05_register_cloning.rst`` (runs 11 to 14), ``06_closure.rst`` (runs
-15 to 19) and ``07_grade_1150.rst`` (the 1.15 GHz grade, runs 20 to 23).
+15 to 19) and ``07_grade_1150.rst`` (the 1.15 GHz grade, runs 20 to 24).
 Runs 20, 22 and 23 time the grade at 870 ps.
