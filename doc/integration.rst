@@ -287,6 +287,13 @@ forwarding rules are given in the specification, section Register ring, and
 the register map and the sequence for committing a new coefficient set in
 the interface document, section Registers.
 
+From release 1.2 on, ``CONTROL`` (0x0B) holds ``history_weight`` in [2:1]
+beside ``history_enable`` in [0], and ``CONTROL`` [15:3] must be written as
+0. A driver written for release 1.0, which ignored [15:1], must write 0 into
+[2:1] to keep release 1.0's temporal blend: a write of 0x00FF, say, now
+selects the blend without history (``w`` = 0). The field reads back with
+the rest of ``CONTROL``.
+
 Port budgets
 ------------
 

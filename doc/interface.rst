@@ -309,7 +309,8 @@ only after writing it. Unused bits read as 0 and are ignored on write.
    * - 0x0B
      - ``CONTROL``
      - RW
-     - [0] ``history_enable``
+     - [0] ``history_enable``, [2:1] ``history_weight`` (release 1.2);
+       [15:3] must be written as 0
    * - 0x10
      - ``STATUS``
      - RO
@@ -330,8 +331,39 @@ only after writing it. Unused bits read as 0 and are ignored on write.
 renews every few ring cycles, so they lag the compute domain by up to about
 10 ring cycles. They read 0 after a ring reset until the first copy arrives.
 
+``CONTROL`` [2:1], ``history_weight``, selects the weight ``w`` of
+history in the temporal blend ``out = rnd4((16 - w) * P + w * h)`` from
+release 1.2 on. The field reads back at 0x0B with ``history_enable``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``history_weight``
+     - ``w``
+     - Blend of a pixel that is not a hole, with history on
+   * - 0
+     - 4
+     - ``rnd4(12 * P + 4 * h)``, the blend of releases 1.0 and 1.1
+   * - 1
+     - 8
+     - ``rnd4(8 * P + 8 * h)``
+   * - 2
+     - 2
+     - ``rnd4(14 * P + 2 * h)``
+   * - 3
+     - 0
+     - ``P``, no temporal blend
+
+A hole outputs ``h`` at every weight, and with history off the field has no
+effect. ``CONTROL`` [15:3] must be written as 0. Release 1.0 ignored
+``CONTROL`` [15:1], so a driver that wrote ones there (0x00FF, say) got
+``w`` = 4; from release 1.2 on the same write selects ``w`` = 0, the blend
+without history. Such a driver must clear the bits above [0] unless it
+means to select a weight.
+
 A coefficient set is used as described under "Coefficient sets" in the
-specification. The sequence for a new frame's coefficients is: write the
+specification. The gather takes ``history_weight`` with the thresholds when
+the gather of row 0 starts, so a frame is blended with one weight. The sequence for a new frame's coefficients is: write the
 registers, send a commit, and wait until ``STATUS`` [9] reads 0 before the
 next write.
 

@@ -67,6 +67,10 @@ Coefficients
    * - ``history_enable``
      - 1 bit
      - use history for holes and the temporal blend
+   * - ``history_weight``
+     - unsigned 2 bits, 0..3
+     - weight ``w`` of history in the temporal blend, from the table in
+       Temporal blend (release 1.2)
 
 The requirements limit ``|g|`` to below 1 and ``|K|`` to below 1/4. The
 block accepts the whole format, so ``g = -128`` and ``K = -32`` behave as
@@ -88,8 +92,10 @@ there each set follows the rows that use it:
   that cycle.
 * The history requester takes ``V[e]`` and ``history_enable`` from the frame
   set at the first ``sol`` of each row, and keeps them with the row.
-* The gather takes ``g``, ``K``, ``H`` and both thresholds from the frame
-  set when the gather of row 0 starts, and keeps them for the whole frame.
+* The gather takes ``g``, ``K``, ``H``, both thresholds and
+  ``history_weight`` from the frame set when the gather of row 0 starts,
+  and keeps them for the whole frame, so every pixel of a frame is blended
+  with one weight even while the next frame's set is loading.
   Whether an eye row uses history follows from its history row alone.
 
 A row near the end of a frame is therefore warped, gathered and reprojected
@@ -346,10 +352,42 @@ hole, and the output is
 
 ::
 
-   out = rnd4(12 * P + 4 * h)
+   out = rnd4((16 - w) * P + w * h)
 
-so a hole outputs ``h`` exactly. With history off, a pixel that is not a
-hole outputs ``P`` and a hole outputs 0.
+where the weight ``w`` of history follows from the frame's
+``history_weight`` field (``CONTROL`` [2:1], release 1.2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``history_weight``
+     - ``w``
+     - Output of a pixel that is not a hole
+   * - 0
+     - 4
+     - ``rnd4(12 * P + 4 * h)``, the blend of releases 1.0 and 1.1
+   * - 1
+     - 8
+     - ``rnd4(8 * P + 8 * h)``
+   * - 2
+     - 2
+     - ``rnd4(14 * P + 2 * h)``
+   * - 3
+     - 0
+     - ``P``: no temporal blend
+
+The sum is convex, so it needs no saturation, and a hole outputs ``h``
+exactly, since ``P`` = ``h`` there, whatever the weight. With history off, a
+pixel that is not a hole outputs ``P`` and a hole outputs 0, and the field
+has no effect. Value 0 keeps release 1.0's blend, so a driver that writes 0
+into ``CONTROL`` [15:1], as release 1.0's interface asks, sees no change.
+
+The weight changes only between frames, so the blend holds it as one-hot
+registers beside the adders, one copy for each color, loaded with the
+gather's set when the gather of row 0 starts. The candidate sums of the four
+weights are formed in parallel (``w`` = 0 is ``P`` itself and ``w`` = 8 a
+two-input sum), and one level of selection follows the adders, so the blend
+stays in stage 8 and the latency stays 9 cycles.
 
 Output
 ------
@@ -833,3 +871,15 @@ The RTL is frozen at commit ``eed936e``, with ``LANES`` = 1. At the freeze:
 
 From the freeze on, every change of the RTL needs a reason from a report, a
 review or a failing test, given in its commit message.
+
+Release 1.2 changes the RTL after the freeze, once: the history weight
+(``CONTROL`` [2:1], see Temporal blend). The plan's section "Release 1.2: a
+selectable history weight, by a functional ECO" in the Goosefish-VSE
+architecture adds it as a function of the coefficient set. The change adds
+the field to the shadow, pending, frame and gather sets, the one-hot copies
+beside the blend, the blend's candidate sums and selection, and the field in
+the read data of ``CONTROL``. Field value 0 gives release 1.0's outputs, the
+latency stays 9 cycles, and the ports, outline and pins do not change. The
+change goes into the routed layouts of releases 1.0 and 1.1 by a functional
+ECO that keeps every unchanged cell in place (see the README and the run
+record of the history weight ECO).

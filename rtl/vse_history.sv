@@ -214,6 +214,7 @@ module vse_history
       .eye_start        (eye_start),
       .start_scale      (start_scale),
       .start_offset     (start_offset),
+      .start_weight     (gather_set.history_weight),
       .lane_x           (lane_x),
       .history_on       (history_on),
       .stage2_hist_disp (stage2_hist_disp[lane]),

@@ -9,6 +9,7 @@ module vse_history_lane #(
   input  logic        eye_start,
   input  logic [5:0]  start_scale,
   input  logic [11:0] start_offset,
+  input  logic [1:0]  start_weight,
   input  logic [10:0] lane_x,
   input  logic        history_on,
   input  logic [7:0]  stage2_hist_disp,
@@ -208,14 +209,36 @@ module vse_history_lane #(
     end
   end
 
+  // Hold the frame's history weight one-hot, one copy for each color
+  // The weight changes only between frames, so stage 8 selects among sums
+  // formed in parallel and decodes nothing.
+  logic [3:0] weight_select [3];
+
+  always_ff @(posedge lane_clk) begin
+    if (eye_start) begin
+      for (int channel = 0; channel < 3; channel++) begin
+        weight_select[channel] <= 4'b0001 << start_weight;
+      end
+    end
+  end
+
   // Blend with the history value (stage 8)
-  logic [14:0] blend [3];
+  // The selects of field values 0 to 3 stand for w = 4, 8, 2 and 0.
+  logic [14:0] blend_4 [3];
+  logic [14:0] blend_2 [3];
+  logic [10:0] blend_8 [3];
 
   always_comb begin
     for (int channel = 0; channel < 3; channel++) begin
-      blend[channel] = {2'b00, stage7_now[channel], 3'b000} + {3'b000, stage7_now[channel], 2'b00}
-                     + {3'b000, stage7_past[channel], 2'b00} + 15'd8;
-      result[10*channel +: 10] = blend[channel][13:4];
+      blend_4[channel] = {2'b00, stage7_now[channel], 3'b000} + {3'b000, stage7_now[channel], 2'b00}
+                       + {3'b000, stage7_past[channel], 2'b00} + 15'd8;
+      blend_2[channel] = {1'b0, stage7_now[channel], 4'b0000} - {4'b0000, stage7_now[channel], 1'b0}
+                       + {4'b0000, stage7_past[channel], 1'b0} + 15'd8;
+      blend_8[channel] = {1'b0, stage7_now[channel]} + {1'b0, stage7_past[channel]} + 11'd1;
+      result[10*channel +: 10] = ({10{weight_select[channel][0]}} & blend_4[channel][13:4])
+                               | ({10{weight_select[channel][1]}} & blend_8[channel][10:1])
+                               | ({10{weight_select[channel][2]}} & blend_2[channel][13:4])
+                               | ({10{weight_select[channel][3]}} & stage7_now[channel]);
     end
   end
 

@@ -6,7 +6,9 @@ package vse_pkg;
   localparam int LOOK_AHEAD = 16;
 
   // Coefficient set
+  // The history weight leads the set, so that every older field keeps its bit positions.
   typedef struct packed {
+    logic [1:0]  history_weight;
     logic [7:0]  gain_ll;
     logic [7:0]  gain_lr;
     logic [7:0]  gain_rl;

@@ -186,7 +186,7 @@ module vse_ring_node
         ADDR_V_L:       shadow.hist_row_offset_l <= write_data[11:0];
         ADDR_V_R:       shadow.hist_row_offset_r <= write_data[11:0];
         ADDR_THRESHOLD: {shadow.edge_threshold, shadow.merge_threshold} <= write_data;
-        ADDR_CONTROL:   shadow.history_enable <= write_data[0];
+        ADDR_CONTROL:   {shadow.history_weight, shadow.history_enable} <= write_data[2:0];
         default:        ;
       endcase
     end
@@ -247,7 +247,7 @@ module vse_ring_node
       ADDR_V_L:         read_data = {4'd0, shadow.hist_row_offset_l};
       ADDR_V_R:         read_data = {4'd0, shadow.hist_row_offset_r};
       ADDR_THRESHOLD:   read_data = {shadow.edge_threshold, shadow.merge_threshold};
-      ADDR_CONTROL:     read_data = {15'd0, shadow.history_enable};
+      ADDR_CONTROL:     read_data = {13'd0, shadow.history_weight, shadow.history_enable};
       ADDR_STATUS:      read_data = {6'd0, busy, commit_refused, flags_copy};
       ADDR_FRAME_COUNT: read_data = frame_count_copy;
       ADDR_RING_ERRORS: read_data = {8'd0, length_errors};
