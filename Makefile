@@ -25,15 +25,93 @@ $(error GRADE is empty for release 1.0 or 1150 for the 1.15 GHz grade, not '$(GR
 endif
 BUILD ?= $(ROOT)/build/$(subst vse,flow,$(GRADE_NAME))
 SIGNOFF_CONFIG := signoff/$(GRADE_NAME).toml
+.DEFAULT_GOAL := final
 
-# The grade's sign-off holds its pins and outline to release 1.0's routed
-# layout, which is built first where it is missing
-ifeq ($(GRADE),1150)
-RELEASE_LAYOUT := release-layout
-.PHONY: release-layout
-release-layout:
-	$(MAKE) --no-print-directory -C $(ROOT) GRADE= BUILD=$(ROOT)/build/flow final
+# One make at a time in a build folder
+# Two makes in one folder would remove each other's stamp files, so the
+# first make holds a lock on the folder for its whole run, and its own
+# recursive makes pass through. A second make stops with a message.
+ifeq ($(filter $(abspath $(BUILD)),$(VSE_LOCKED)),)
+LOCK_GOALS := $(or $(MAKECMDGOALS),$(.DEFAULT_GOAL))
+.PHONY: $(LOCK_GOALS)
+$(firstword $(LOCK_GOALS)):
+	@mkdir -p $(BUILD)
+	@flock -n -E 75 $(BUILD)/.make.lock env VSE_LOCKED='$(strip $(VSE_LOCKED) $(abspath $(BUILD)))' \
+	  $(MAKE) --no-print-directory $(MAKECMDGOALS); status=$$?; \
+	  if [ $$status -eq 75 ]; then echo "make: another make is running in $(BUILD); wait for it to end, or give this one its own BUILD"; fi; \
+	  exit $$status
+$(wordlist 2,$(words $(LOCK_GOALS)),$(LOCK_GOALS)):
+	@:
+else
+
+# ECO bases
+# Release 1.2 puts its change into each release's routed layout by a
+# functional ECO. Each base is rebuilt from its release commit: the
+# commit's files are taken from the repository's history into
+# build/base/NAME/src, and that commit's own flow builds the routed layout
+# in build/base/NAME/flow at its fixed thread count. Sign-off's extraction
+# of each corner, with the base's setup and hold slack, follows in
+# build/base/NAME/signoff, from the release's own configuration.
+BASE_COMMIT_vse := 7b10551
+BASE_COMMIT_vse_1150 := 849f057
+BASE_COMMIT := $(BASE_COMMIT_$(GRADE_NAME))
+BASE_DIR := $(ROOT)/build/base/$(GRADE_NAME)
+BASE_SRC := $(BASE_DIR)/src
+BASE_FLOW := $(BASE_DIR)/flow
+BASE_RESULTS := $(BASE_FLOW)/results/asap7/vse/base
+BASE_DB := $(BASE_RESULTS)/6_final.odb
+BASE_DEF := $(BASE_RESULTS)/6_final.def
+BASE_NETLIST := $(BASE_RESULTS)/6_final.v
+BASE_SYNTH := $(BASE_RESULTS)/1_2_yosys.v
+BASE_SIGNOFF := $(BASE_DIR)/signoff
+BASE_SPEF_SLOW := $(BASE_SIGNOFF)/parasitics/SS.spef
+BASE_SPEF_FAST := $(BASE_SIGNOFF)/parasitics/FF.spef
+# The release's make and sign-off runs start without this make's variables
+BASE_ENV := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u VSE_CLK_PERIOD -u VSE_LOCKED
+
+# The files of the release commit, taken again only when the commit differs
+$(BASE_SRC)/.commit: FORCE
+	@if [ "$$(cat $@ 2>/dev/null)" != "$$(git -C $(ROOT) rev-parse $(BASE_COMMIT))" ]; then \
+	  echo "Taking the files of commit $(BASE_COMMIT) into $(BASE_SRC)"; \
+	  rm -rf $(BASE_SRC) && mkdir -p $(BASE_SRC) && \
+	  git -C $(ROOT) archive $(BASE_COMMIT) | tar -x -C $(BASE_SRC) && \
+	  git -C $(ROOT) rev-parse $(BASE_COMMIT) > $@; fi
+
+# The release's flow, which remakes only what changed
+# Builds of other folders share the base, so they wait for each other.
+$(BASE_DIR)/flow.done: $(BASE_SRC)/.commit FORCE
+	@echo "Building the routed layout of commit $(BASE_COMMIT) in $(BASE_FLOW)"
+	flock $(BASE_DIR)/.make.lock $(BASE_ENV) $(MAKE) --no-print-directory -C $(BASE_SRC) $(if $(GRADE),GRADE=$(GRADE)) BUILD=$(BASE_FLOW) THREADS=8 final
+	@test -f $(BASE_DEF) && test -f $(BASE_NETLIST)
+	@sha256sum $(BASE_DEF) $(BASE_NETLIST) $(BASE_RESULTS)/6_final.gds > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# A check run with CHECK_ONLY=1 reads the base as it was built
+ifndef CHECK_ONLY
+$(BASE_DB) $(BASE_DEF) $(BASE_NETLIST) $(BASE_SYNTH): $(BASE_DIR)/flow.done
 endif
+
+# Sign-off's extraction and slack of the base, from the release's configuration
+$(BASE_SIGNOFF)/done: $(BASE_DIR)/flow.done
+	cd $(BASE_SRC) && $(BASE_ENV) signoff run signoff/$(GRADE_NAME).toml --only parasitics,slack \
+	  -D flow=$(BASE_FLOW) --out $(BASE_SIGNOFF) > $(BASE_DIR)/signoff.log 2>&1 || { tail -20 $(BASE_DIR)/signoff.log; exit 1; }
+	@test -f $(BASE_SPEF_SLOW) && test -f $(BASE_SPEF_FAST)
+	@tail -3 $(BASE_DIR)/signoff.log
+	touch $@
+
+$(BASE_SPEF_SLOW) $(BASE_SPEF_FAST): $(BASE_SIGNOFF)/done
+
+# The figures of the base against its release's: cells, setup and hold
+# slack at sign-off, and routed wire length (runs 18 and 22)
+BASE_FIGURES_vse := cells=65757 setup_ps=34.1 hold_ps=8.9 wire_um=629897.3
+BASE_FIGURES_vse_1150 := cells=66995 setup_ps=27.8 hold_ps=12.7 wire_um=626245.6
+.PHONY: base base-check
+base: $(BASE_SIGNOFF)/done
+	@$(MAKE) --no-print-directory base-check
+
+base-check:
+	python3 $(ROOT)/scripts/base_figures.py --name $(GRADE_NAME) --commit $(BASE_COMMIT) \
+	  --def $(BASE_DEF) --report $(BASE_SIGNOFF)/report.json --expect '$(BASE_FIGURES_$(GRADE_NAME))'
 
 # The constraints take the period of clk from this variable
 export VSE_CLK_PERIOD := $(CLK_PERIOD)
@@ -47,6 +125,7 @@ FUNC_SDC := $(ROOT)/constraints/vse_func.sdc
 SDC_FILES := $(FUNC_SDC) $(ROOT)/constraints/vse_common.sdc $(ROOT)/constraints/vse_period.sdc
 
 include $(ROOT)/tools/flow.mk
+include $(ROOT)/tools/eco.mk
 
 # Sign-off's extraction of each corner
 # It comes from a run of its own, ahead of the views and the project's own
@@ -225,12 +304,12 @@ signoff: $(FINAL_GDS) views
 # SIGNOFF_ARGS=--record writes the run's figures into runs/signoff.csv
 # The run starts without this make's variables, which would otherwise reach
 # the make commands of the planted faults and point them at this build.
-signoff-command: $(RELEASE_LAYOUT)
+signoff-command: $(BASE_DEF)
 	cd $(ROOT) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff run $(SIGNOFF_CONFIG) -D flow=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 signoff-own:
 	@status=0; \
-	for check in scan-shift reset-sim clock-report layout-check hold-cells final-latency final-stage-balance lef-check liberty-check; do \
+	for check in base-check scan-shift reset-sim clock-report layout-check hold-cells final-latency final-stage-balance lef-check liberty-check; do \
 	  echo "== $$check"; \
 	  if $(MAKE) --no-print-directory $$check; then echo "== $$check: PASS"; else echo "== $$check: FAIL"; status=1; fi; \
 	done; \
@@ -276,3 +355,4 @@ clone-table: $(call built,$(FINAL_NETLIST) $(FINAL_SPEF_SLOW) $(PLACED_CLONES))
 	  --netlist $(FINAL_NETLIST) > $(CLONE_DIR)/clone_table.rst
 	@echo "Clone table written to $(CLONE_DIR)/clone_table.rst"
 
+endif

@@ -1,5 +1,6 @@
 # Layout picture
 # Usage: klayout -zz -r scripts/layout_image.py -rd layout=LAYOUT.def -rd image=OUT.png [-rd wires=M6,M7]
+#        [-rd marked=CELLS.txt]
 import os
 import pya
 
@@ -46,6 +47,14 @@ groups = [
     ("gates without a unit name", "", "#c8c8c8"),
 ]
 
+unnamed = len(groups) - 1
+
+# Mark the cells that a file names, such as an ECO's new cells, on top
+marked_names = set()
+if globals().get("marked"):
+    marked_names = {line.split()[0].replace("\\", "") for line in open(marked) if line.strip()}
+    groups.append(("marked cells", None, "#000000"))
+
 picture = pya.Layout()
 picture.dbu = placed.dbu
 canvas = picture.create_cell("vse")
@@ -70,11 +79,11 @@ for base in wanted:
 def group_of(name, is_macro):
     if is_macro:
         return 0
-    for index, (_, prefix, _) in enumerate(groups[1:-1], start=1):
+    for index, (_, prefix, _) in enumerate(groups[1:unnamed], start=1):
         prefixes = prefix if isinstance(prefix, tuple) else (prefix,)
         if any(name.startswith(p + ".") or name.startswith(p + "/") or name.startswith("\\" + p) for p in prefixes):
             return index
-    return len(groups) - 1
+    return unnamed
 
 
 counts = [0] * len(groups)
@@ -84,14 +93,21 @@ for instance in top.each_inst():
     if "_ASAP7_75t_" not in master.name and not master.name.startswith("fakeram"):
         continue
     index = group_of(name, master.name.startswith("fakeram"))
-    counts[index] += 1
     width, height = sizes[master.name]
     box = pya.DBox(0, 0, width, height).to_itype(placed.dbu)
+
+    # Draw a marked cell at least 1.5 um wide, so that it shows at this scale
+    if name.replace("\\", "") in marked_names:
+        index = len(groups) - 1
+        box = pya.DBox(-0.6, -0.6, max(width, 0.9) + 0.6, max(height, 0.9) + 0.6).to_itype(placed.dbu)
+    counts[index] += 1
     canvas.shapes(layers[index]).insert(box.transformed(instance.trans))
 
 for (label, _, _), count in zip(groups, counts):
     print(f"layout_image: {count:6d} {label}")
-if sum(counts[1:-1]) == 0:
+if marked_names and counts[-1] == 0:
+    raise SystemExit(f"layout_image: none of the {len(marked_names)} marked cells is in the DEF")
+if sum(counts[1:unnamed]) == 0:
     raise SystemExit("layout_image: no instance names were read from the DEF")
 
 # Draw filled boxes, one colour a unit

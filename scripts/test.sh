@@ -26,7 +26,7 @@ step() {
 # Start the grade's landing checks beside the steps that need few cores
 mkdir -p build
 grade_log=build/ci_grade.log
-make ci-grade > "$grade_log" 2>&1 &
+make GRADE=1150 ci-grade > "$grade_log" 2>&1 &
 grade_job=$!
 echo "=== grade: make ci-grade started, log in $grade_log"
 
