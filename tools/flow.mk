@@ -113,8 +113,8 @@ CTS_DB := $(ORFS_RESULTS)/4_1_cts.odb
 GRT_DB := $(ORFS_RESULTS)/5_1_grt.odb
 ROUTED_DB := $(ORFS_RESULTS)/5_2_route.odb
 FILLED_DB := $(ORFS_RESULTS)/5_3_fillcell.odb
-# Timing ECO on the routed and filled design, then the final report and
-# the GDS merge
+# Timing ECO on the routed and filled design of the stock flow (make eco),
+# then the final report and the GDS merge of the functional ECO's layout
 ECO_DB := $(ORFS_RESULTS)/5_4_eco.odb
 FINAL_DB := $(ORFS_RESULTS)/6_final.odb
 FINAL_DEF := $(ORFS_RESULTS)/6_final.def
@@ -129,10 +129,9 @@ $(ECO_DB): $(ORFS_RESULTS)/5_4_eco.sha
 	rm -f $@
 	cd $(ROOT) && $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(if $(ECO_SPEF_DIR),ECO_SPEF_DIR=$(ECO_SPEF_DIR))
 	test -f $@
-	cp $@ $(ORFS_RESULTS)/5_route.odb
-	cp $(ORFS_RESULTS)/5_4_eco.sdc $(ORFS_RESULTS)/5_route.sdc
 
-$(ORFS_RESULTS)/6_final.sha: $(ECO_DB) $(ROOT)/flow/final_pre.tcl $(sort $(ROOT)/flow/config.mk $(FLOW_CONFIG)) FORCE
+# The final steps read 5_route.odb, which the functional ECO writes (tools/eco.mk)
+$(ORFS_RESULTS)/6_final.sha: $(ORFS_RESULTS)/5_route.odb $(ROOT)/flow/final_pre.tcl $(sort $(ROOT)/flow/config.mk $(FLOW_CONFIG)) FORCE
 	$(call write-stamp,$(LAYPNR) $(shell $(LAYPNR) -version) THREADS=$(THREADS) VSE_CLK_PERIOD=$(CLK_PERIOD))
 
 $(FINAL_DB): $(ORFS_RESULTS)/6_final.sha

@@ -44,6 +44,16 @@ read_rtl -top vse -parameter LANES=$lanes {*}$files
 
 read_sdc -read_dir /opt/signoff $sdc
 
+# Budget the temporal blend (stage 8) tighter than the period
+# Release 1.2 places this cone into a finished layout, whose repair can size
+# and buffer it but not rebuild its adders. With the period alone the blend
+# maps to ripple-carry chains that missed by 153 ps in the ECO's trial at
+# 943 ps. The period less 293 ps (650 ps at 943 ps) gave it +107 ps there,
+# inside the stage balance band; 550 ps gave +208 ps, over the band.
+set blend_start [get_cells -hierarchical {*stage7_now* *stage7_past* *weight_select*}]
+set blend_end [get_cells -hierarchical {u_history.u_output.stage8_data* u_history.u_output.g_one.even_pixel*}]
+set_max_delay [expr {$::env(VSE_CLK_PERIOD) - 293}] -from $blend_start -to $blend_end
+
 # List the synchronizer instances, which the scan scripts leave out
 set list [open $out_dir/synchronizers.txt w]
 foreach cell [get_cells -hierarchical -filter "ref_name == vse_sync || ref_name == vse_reset_sync"] {
