@@ -73,7 +73,7 @@
       "+test=commits",
       "+test=negative_gains",
       "+test=holes",
-      "+test=row_ends",
+      "+test=history_weight",
       "+test=shortest_period",
       "+test=camera_errors",
       "+test=random +seed=1"

@@ -6,7 +6,9 @@ who had no part in it and were given only the requirements and the plan. They
 worked concrete cases through it and reported only faults that they could
 show. The table keeps each finding with its failing case, its severity, the
 fix that went into the specification, and the test or run that covers it.
-Bench runs are named by their ``+test`` argument.
+Bench runs are named by their ``+test`` argument. DR-11 to DR-15 cover the
+plan of release 1.2, the history weight put into the routed layouts by a
+functional ECO.
 
 .. list-table::
    :header-rows: 1
@@ -195,6 +197,71 @@ test or check.
        rendered with history off, where a hole is 0. A column outside the
        row is clamped to its edge pixel.
      - bench run ``test=holes`` (``V`` of -10 and 2037, ``H`` of -20)
+   * - DR-11
+     - With one lane the output stage holds each even pixel a cycle before
+       the beat. With ``history_weight`` at 1 (``w`` = 8), history on, and a
+       pair of pixels with ``P`` = 800 and ``h`` = 0, the new RTL gives 400
+       for both, while a layout patched only at the beat register keeps the
+       old blend for the even pixel and gives 600.
+     - serious
+     - The ECO finds the changed registers by equivalence between release
+       1.0's synthesized netlist and the new one (``make eco-changed``),
+       not from a list made by hand.
+     - the changed registers in the history weight ECO's run record (the
+       30 even-pixel registers among the 82); sign-off's equivalence of
+       both ECO layouts with the new netlist (runs 29 and 30); bench run
+       ``test=history_weight`` (probe rows with ``P`` = 800 over ``h`` = 0 in
+       both pixels of a beat at every weight, and holes)
+   * - DR-12
+     - Write ``CONTROL`` = 0x0003, commit and read 0x0B. The new RTL answers
+       0x0003, and a layout that patched only the write side answers
+       0x0001.
+     - serious
+     - As DR-11. The ring node's read data store (``store_data[2]`` bits 1
+       and 2) is among the changed registers.
+     - the changed registers in the run record; sign-off's equivalence
+       (runs 29 and 30); bench run ``test=history_weight`` (writes 0x0000
+       to 0x0007, commits and reads each back)
+   * - DR-13
+     - A new gather-set bit placed beside the blend and tapped onto a leaf
+       of the output stage's clock gate gets no edge in the cycle that row
+       0's gather starts from idle, so it never loads. A new shadow bit
+       stitched into a ``clk`` chain makes a mixed chain.
+     - serious
+     - Each new flip-flop takes the nearest leaf below the clock port or
+       clock gate that the RTL gives it and joins a chain of its own clock
+       (``flow/eco_scan.tcl``, taps listed in the run record).
+     - sign-off's equivalence (clocks and edges of every register) and
+       clocks checks (runs 29 and 30); the scan shift simulation through
+       all 16 chains of both ECO layouts; bench run
+       ``test=history_weight`` (a weight committed with the gather idle
+       between frames, and one committed while the last row of the frame
+       before leaves)
+   * - DR-14
+     - A binary weight decoded in stage 8 and fanned out to about 110
+       selecting cells ahead of the adder costs about 160 ps at SS, against
+       120.3 ps of slack at 943 ps and 99.0 ps at 870 ps (estimate).
+     - serious
+     - One-hot copies of the weight beside the blend, one for each color,
+       loaded at the gather's eye start. The candidate sums are formed in
+       parallel with one level of selection after them, and synthesis
+       bounds the blend's paths by the period less 293 ps, since ripple
+       chains missed stage 8 by 153 ps in the trial.
+     - the trial timing of the patched cones on both bases (run record:
+       +107.3 ps at 943 ps, +123.8 ps at 870 ps); stage 8 in the stage
+       balance of both layouts (runs 29 and 30)
+   * - DR-15
+     - Release 1.0 ignored ``CONTROL`` [15:1], so a driver writing 0x00FF
+       got ``w`` = 4. With the field the same write gives ``w`` = 0 and turns
+       the temporal blend off.
+     - minor
+     - The field stays in ``CONTROL``, since the shadow set has no reset and
+       a new register would never be written by an old driver. The
+       interface and the integration notes say that ``CONTROL`` [15:3] must
+       be written as 0.
+     - the register table and the ``history_weight`` table of the interface
+       document, and the register ring section of the integration notes;
+       bench run ``test=commits`` writes 0x0006 and reads it back
 
 
 Every bench run named above passes in the bench's runs on the RTL, with one

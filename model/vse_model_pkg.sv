@@ -15,6 +15,7 @@ package vse_model_pkg;
     int edge_threshold;      // 0..255
     int merge_threshold;     // 0..255
     bit history_enable;
+    int history_weight;      // 0..3, see history_share
   } coeff_m_t;
 
   // One camera row
@@ -65,6 +66,16 @@ package vse_model_pkg;
     if (position < 0) return 0;
     if (position > W - 1) return W - 1;
     return position;
+  endfunction
+
+  // History weight w in sixteenths for each history_weight field value
+  function automatic int history_share(input int field);
+    case (field & 3)
+      0:       return 4;
+      1:       return 8;
+      2:       return 2;
+      default: return 0;
+    endcase
   endfunction
 
   // Coefficients are cut to their register fields, so a raw field value and
@@ -168,6 +179,7 @@ package vse_model_pkg;
     int          position;
     int          base;
     int          fraction;
+    int          share;
     int          past;
     int          now;
     logic        e;
@@ -177,6 +189,7 @@ package vse_model_pkg;
     edge_threshold  = set.edge_threshold & 255;
     k               = signed_field(set.k[e], 6);
     offset          = signed_field(set.h[e], 12);
+    share           = history_share(set.history_weight);
 
     // Use history exactly when the eye row's history row is present
     history_on = hist_present;
@@ -255,7 +268,7 @@ package vse_model_pkg;
         past = rnd2((4 - fraction) * channel(hist[clamp(base)], index) +
                     fraction * channel(hist[clamp(base + 1)], index));
         now  = hole[x] ? past : channel(color[x], index);
-        out[x][10*index +: 10] = 10'(rnd4(12 * now + 4 * past));
+        out[x][10*index +: 10] = 10'(rnd4((16 - share) * now + share * past));
       end
     end
   endfunction

@@ -44,10 +44,14 @@ runs=(
   "+test=commits"
   "+test=negative_gains"
   "+test=holes"
-  "+test=row_ends"
+  "+test=history_weight"
   "+test=shortest_period"
   "+test=camera_errors"
   "+test=random +seed=1"
+)
+# Runs that only a name picks, since another run of the list holds their frames
+named_runs=(
+  "+test=row_ends"
 )
 period_ns=0.943
 
@@ -83,7 +87,7 @@ if (( ${#selected[@]} == 0 )) || [[ ${selected[0]} == all ]]; then
 else
   for name in "${selected[@]}"; do
     found=0
-    for run in "${runs[@]}"; do
+    for run in "${runs[@]}" "${named_runs[@]}"; do
       if [[ " $run " == *" +test=$name "* ]]; then
         picked+=("$run")
         found=1

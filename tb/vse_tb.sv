@@ -70,6 +70,7 @@ module vse_tb;
   bit          drops_allowed = 1'b0;
   bit          check_eye_gap = 1'b1;
   bit          check_row_cycles = 1'b0;
+  bit          history_probes = 1'b0;
 
   // Lane count, 0 until the first eye row has shown it
   int lanes = 0;
@@ -158,6 +159,9 @@ module vse_tb;
   coeff_m_t    frame_set_b [int];
   int          frame_set_count [int];
   int          frame_choice [int];
+  int          frame_start_cycle [int];
+  int          frame_last_left [int];
+  int          frame_last_beat [int];
 
   function automatic void add_pending(input coeff_m_t set);
     foreach (pending_sets[i])
@@ -282,6 +286,7 @@ module vse_tb;
 
     frame = next_frame_id++;
     frames_started++;
+    frame_start_cycle[frame] = cycle;
     choices = pending_sets;
     if (commit_open) begin
       known = 1'b0;
@@ -616,7 +621,8 @@ module vse_tb;
 
     // Serve the previous output frame, or filler where it has no such row
     source = eye_row_key(taken.frame - 1, past_row, eye);
-    if (taken.frame > 0 && output_store.exists(source)) taken.data = output_store[source].p;
+    if (history_probes) probe_history_row(mix(seed, 32'(key) ^ (32'(past_row) << 20)), taken.data);
+    else if (taken.frame > 0 && output_store.exists(source)) taken.data = output_store[source].p;
     else filler_row(mix(seed, 32'(key) ^ (32'(past_row) << 20)), taken.data);
 
     taken.eye      = eye;
@@ -905,6 +911,7 @@ module vse_tb;
       out_entry = gather_queue.pop_front();
       out_known = 1'b1;
       left_first_cycle = cycle;
+      frame_last_left[out_entry.frame] = cycle;
       if (eye_sof != (out_entry.row == 0))
         fail($sformatf("eye_sof is %0d on frame %0d row %0d", eye_sof, out_entry.frame, out_entry.row));
     end else begin
@@ -969,6 +976,7 @@ module vse_tb;
       end
     end
 
+    frame_last_beat[frame] = cycle;
     judge_frame = frame;
     judge_row   = row;
     judge_eye   = out_eye;
@@ -985,6 +993,7 @@ module vse_tb;
     int       past_row;
     int       key;
     string    history;
+    int       level;
 
     forever begin
       @(judge_now);
@@ -1022,6 +1031,19 @@ module vse_tb;
           fail($sformatf("history row %0d requested for frame %0d row %0d eye %s, expected %0d",
                          hist_records[key].hist_row, judge_frame, judge_row, side(judge_eye), past_row));
         if (hist_records[key].present) history = $sformatf("history row %0d", past_row);
+      end
+
+      // Check the probes against the blend table, apart from the model
+      if (history_probes) begin
+        if (frame_set_count[judge_frame] != 1)
+          fail($sformatf("bench: frame %0d may take either of two sets", judge_frame));
+        level = PROBE_LEVEL;
+        if (past_row >= 0 && hist_records.exists(key) && hist_records[key].present)
+          level = PROBE_BLEND[set.history_weight & 3];
+        foreach (PROBES[i])
+          if (received[PROBES[i]] !== {10'(level), 10'(level), 10'(level)})
+            fail($sformatf("frame %0d row %0d eye %s probe x %0d: got %08h, expected %0d in every color",
+                           judge_frame, judge_row, side(judge_eye), PROBES[i], received[PROBES[i]], level));
       end
 
       output_store[key].p = expected[best];
@@ -1428,6 +1450,31 @@ module vse_tb;
     set.history_enable = 1'b1;
     set.v[0] = v_left;
     set.v[1] = v_right;
+
+    // Keep w above 0, so that history shows in every pixel
+    set.history_weight = int'(mix(seed, key ^ 32'h3e16) % 3);
+    return set;
+  endfunction
+
+  // Draw a set for probe rows, with zero gains so that P is the camera pixel
+  //
+  // Row 0 of eye R has no history row, so it is rendered with history off
+  // whatever the weight.
+  function automatic coeff_m_t probe_set(input int unsigned key, input bit enable, input int field);
+    coeff_m_t set;
+
+    set = random_set(mix(seed, key), SET_MILD);
+    for (int camera = 0; camera < 2; camera++)
+      for (int eye = 0; eye < 2; eye++)
+        set.g[camera][eye] = 0;
+    for (int eye = 0; eye < 2; eye++) begin
+      set.k[eye] = int'(draw(17)) - 8;
+      set.h[eye] = int'(draw(9)) - 4;
+    end
+    set.v[0] = 0;
+    set.v[1] = -1;
+    set.history_enable = enable;
+    set.history_weight = field;
     return set;
   endfunction
 
@@ -1553,6 +1600,7 @@ module vse_tb;
     sets[1] = history_set(31, SET_MILD, 0, 0);
     sets[2] = history_set(32, SET_MILD, 0, 0);
     sets[3] = history_set(33, SET_MILD, 0, 0);
+    for (int i = 0; i < 4; i++) sets[i].history_weight = 1 + i % 2;
     program_set(sets[0], "the set of frame 0");
     start = cycle + 64;
     void'(plan_frame(start, 4, period, 0, 256, ROW_SCENE));
@@ -1659,6 +1707,8 @@ module vse_tb;
     sets[0] = history_set(40, SET_FULL, 0, 1);
     sets[1] = history_set(41, SET_FULL, 1, 0);
     sets[1].g[0][0] = sets[0].g[0][0] ^ 64;
+    sets[0].history_weight = 2;
+    sets[1].history_weight = 1;
     program_set(sets[0], "the set of frame 0");
     start = plan_frame(cycle + 64, 2, period, 0, 256, ROW_SCENE);
     start = plan_frame(start, 2, period, 0, 256, ROW_SCENE);
@@ -1749,8 +1799,8 @@ module vse_tb;
     expect_register(5, 16'h0025, "unused bits of K_R");
     write_register(0, 16'h12ab);
     expect_register(0, 16'h00ab, "unused bits of G_LL");
-    write_register(11, 16'hfffe);
-    expect_register(11, 16'h0000, "unused bits of CONTROL");
+    write_register(REG_CONTROL, 16'h0006);
+    expect_register(REG_CONTROL, 16'h0006, "CONTROL with history off and history_weight 3");
     write_register(REG_THRESHOLD, 16'h9c41);
     expect_register(REG_THRESHOLD, 16'h9c41, "THRESHOLD");
     for (int address = 0; address < COEFF_REGISTERS; address++)
@@ -1834,7 +1884,8 @@ module vse_tb;
   endtask
 
   task automatic run_negative_gains();
-    coeff_m_t sets [2];
+    coeff_m_t sets [4];
+    coeff_m_t ends [2];
     int       start;
 
     sets[0] = history_set(60, SET_FULL, 2047, -2048);
@@ -1853,12 +1904,21 @@ module vse_tb;
     sets[1].edge_threshold = 255;
     sets[1].merge_threshold = 0;
 
+    // Follow with the frames of row_ends
+    row_end_sets(ends);
+    sets[2] = ends[0];
+    sets[3] = ends[1];
+
     program_set(sets[0], "the set of frame 0");
     start = plan_frame(cycle + 64, 2, shortest_period(), 0, 200, ROW_COLLIDE);
-    void'(plan_frame(start, 2, shortest_period(), 1, 200, ROW_COLLIDE));
-    wait_frames(1);
-    clk_wait(300);
-    program_set(sets[1], "the set of frame 1");
+    start = plan_frame(start, 2, shortest_period(), 1, 200, ROW_COLLIDE);
+    start = plan_frame(start, 2, shortest_period(), 0, 64, ROW_RINGING);
+    void'(plan_frame(start, 2, shortest_period(), 0, 64, ROW_EXTREME));
+    for (int frame = 1; frame < 4; frame++) begin
+      wait_frames(frame);
+      clk_wait(300);
+      program_set(sets[frame], $sformatf("the set of frame %0d", frame));
+    end
   endtask
 
   task automatic run_holes();
@@ -1905,10 +1965,7 @@ module vse_tb;
     program_set(sets[2], "the set of frame 2");
   endtask
 
-  task automatic run_row_ends();
-    coeff_m_t sets [2];
-    int       start;
-
+  function automatic void row_end_sets(output coeff_m_t sets [2]);
     sets[0] = history_set(80, SET_MILD, 0, 0);
     sets[0].g[0][0] = 127;   sets[0].g[0][1] = -128;
     sets[0].g[1][0] = 127;   sets[0].g[1][1] = -128;
@@ -1922,7 +1979,13 @@ module vse_tb;
     sets[1].g[1][0] = -100;  sets[1].g[1][1] = 110;
     sets[1].k[0] = -32;      sets[1].k[1] = 31;
     sets[1].h[0] = -2048;    sets[1].h[1] = 2047;
+  endfunction
 
+  task automatic run_row_ends();
+    coeff_m_t sets [2];
+    int       start;
+
+    row_end_sets(sets);
     program_set(sets[0], "the set of frame 0");
     start = plan_frame(cycle + 64, 2, shortest_period(), 0, 64, ROW_RINGING);
     void'(plan_frame(start, 2, shortest_period(), 0, 64, ROW_EXTREME));
@@ -2015,6 +2078,79 @@ module vse_tb;
     if (!row_dropped.exists(row_key(frame, 3, 0)) || row_dropped.exists(row_key(frame, 3, 1)))
       fail($sformatf("bench: row 3 of frame %0d was not dropped by camera L alone", frame));
     else note($sformatf("camera L dropped row 3 of frame %0d and camera R landed it, so neither may leave", frame));
+  endtask
+
+  task automatic run_history_weight();
+    int       period;
+    int       start;
+    int       idle_commit;
+    int       frames [8];
+    coeff_m_t sets [8];
+
+    period = shortest_period();
+    history_probes = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      sets[i]     = probe_set(200 + i, 1'b1, i);
+      sets[i + 4] = probe_set(204 + i, 1'b0, 3 - i);
+    end
+    for (int i = 0; i < 8; i++) frames[i] = frame_base + i;
+
+    // Read back every value of CONTROL [2:0] after a commit
+    write_set(sets[0]);
+    for (int value = 0; value < 8; value++) begin
+      write_register(REG_CONTROL, 16'(value));
+      commit_shadow();
+      wait_commit_done();
+      expect_register(REG_CONTROL, 16'(value), $sformatf("CONTROL %04h after a commit", value));
+    end
+    note("CONTROL read back all eight values of history_weight and history_enable");
+    program_set(sets[0], "the set of frame 0");
+
+    // Start frame 1 as camera R sends frame 0's last row, so that frame 1's set
+    // loads before that row lands and is gathered
+    //
+    // Frame 0 has a longer period, so that its row 0 has left before frame 1's
+    // row 0 needs buffer pair A.
+    start = plan_frame(cycle + 64, 2, period + 400, 0, 128, ROW_PROBES);
+    void'(plan_frame(start - (period + 400) + W + 40, 2, period, 0, 128, ROW_PROBES));
+    wait_frames(1);
+    clk_wait(300);
+    program_set(sets[1], "the set of frame 1");
+
+    // Commit frame 2's set while the left eye of frame 1's last row leaves, and
+    // start frame 2 during its right eye
+    wait_frames(2);
+    while (!(out_active && out_known && out_eye == 0 && out_entry.frame == frames[1] && out_entry.row == 1))
+      @(posedge clk);
+    program_set(sets[2], "the set of frame 2 while frame 1's last row leaves");
+    void'(plan_frame(cycle + HIST_BEATS * beat_spacing(), 2, period, 0, 128, ROW_PROBES));
+
+    // Commit frame 3's set with the gather idle
+    wait_rows_out();
+    program_set(sets[3], "the set of frame 3 with the gather idle");
+    idle_commit = cycle;
+
+    // Turn history off in frames 4 to 7, with every weight
+    start = plan_frame(cycle + 64, 2, period, 0, 128, ROW_PROBES);
+    for (int i = 4; i < 8; i++) start = plan_frame(start, 2, period, 0, 128, ROW_PROBES);
+    for (int i = 4; i < 8; i++) begin
+      wait_frames(i);
+      clk_wait(300);
+      program_set(sets[i], $sformatf("the set of frame %0d", i));
+    end
+
+    // Check that every set met the rows of the frame before as planned
+    wait_rows_out();
+    foreach (frames[i])
+      if (!frame_start_cycle.exists(frames[i]) || !frame_last_beat.exists(frames[i]))
+        fail($sformatf("bench: frame %0d never started or never left", i));
+    if (errors > 0) return;
+    if (frame_start_cycle[frames[1]] >= frame_last_left[frames[0]])
+      fail("bench: frame 1 started after the gather of frame 0's last row");
+    if (frame_start_cycle[frames[2]] >= frame_last_beat[frames[1]])
+      fail("bench: frame 2 started after frame 1 had left");
+    if (idle_commit <= frame_last_beat[frames[2]] || frame_start_cycle[frames[3]] <= idle_commit)
+      fail("bench: frame 3's set was not committed between frames 2 and 3");
   endtask
 
   task automatic run_random();
@@ -2162,6 +2298,7 @@ module vse_tb;
       "row_ends":        run_row_ends();
       "shortest_period": run_shortest_period();
       "camera_errors":   run_camera_errors();
+      "history_weight":  run_history_weight();
       "random":          run_random();
       default:           fail($sformatf("unknown run %s", test_name));
     endcase

@@ -33,7 +33,12 @@ package vse_tb_pkg;
   localparam int MISTAG_BEATS   = 160;
   localparam int MAX_PACKET     = 16;
 
-  typedef enum int {ROW_SCENE, ROW_HOLES, ROW_COLLIDE, ROW_RINGING, ROW_EXTREME} row_kind_t;
+  // Probe pixels, gray 800 over history 0, and their blend for each history_weight field value
+  localparam int PROBES [6] = '{0, 1, 1000, 1001, 2046, 2047};
+  localparam int PROBE_LEVEL = 800;
+  localparam int PROBE_BLEND [4] = '{600, 400, 700, 800};
+
+  typedef enum int {ROW_SCENE, ROW_HOLES, ROW_COLLIDE, ROW_RINGING, ROW_EXTREME, ROW_PROBES} row_kind_t;
 
   typedef enum int {HIST_NORMAL, HIST_SHORT, HIST_LONG, HIST_LATE, HIST_SLOW, HIST_PRESOL, HIST_OVERDUE,
                     HIST_MISTAGGED} hist_kind_t;
@@ -121,7 +126,7 @@ package vse_tb_pkg;
       8:       return 16'(set.v[0] & 12'hfff);
       9:       return 16'(set.v[1] & 12'hfff);
       10:      return {8'(set.edge_threshold), 8'(set.merge_threshold)};
-      11:      return 16'(set.history_enable);
+      11:      return {13'd0, 2'(set.history_weight), set.history_enable};
       default: return 16'h0000;
     endcase
   endfunction
@@ -133,7 +138,7 @@ package vse_tb_pkg;
       4, 5:       return 16'h003f;
       6, 7, 8, 9: return 16'h0fff;
       10:         return 16'hffff;
-      11:         return 16'h0001;
+      11:         return 16'h0007;
       default:    return 16'h0000;
     endcase
   endfunction
@@ -160,6 +165,7 @@ package vse_tb_pkg;
     set.edge_threshold  = int'(registers[10][15:8]);
     set.merge_threshold = int'(registers[10][7:0]);
     set.history_enable  = registers[11][0];
+    set.history_weight  = int'(registers[11][2:1]);
     return set;
   endfunction
 
@@ -178,6 +184,7 @@ package vse_tb_pkg;
     set.edge_threshold  = 0;
     set.merge_threshold = 0;
     set.history_enable  = 0;
+    set.history_weight  = 0;
     return set;
   endfunction
 
@@ -190,10 +197,10 @@ package vse_tb_pkg;
 
   function automatic string set_text(input coeff_m_t set);
     /* verilator no_inline_task */
-    return $sformatf("g %0d %0d %0d %0d, K %0d %0d, H %0d %0d, V %0d %0d, edge %0d, merge %0d, history %0d",
+    return $sformatf("g %0d %0d %0d %0d, K %0d %0d, H %0d %0d, V %0d %0d, edge %0d, merge %0d, history %0d, weight %0d",
                      set.g[0][0], set.g[0][1], set.g[1][0], set.g[1][1], set.k[0], set.k[1],
                      set.h[0], set.h[1], set.v[0], set.v[1], set.edge_threshold, set.merge_threshold,
-                     set.history_enable);
+                     set.history_enable, set.history_weight);
   endfunction
 
   // Draw a coefficient set
@@ -232,6 +239,8 @@ package vse_tb_pkg;
     end
     state = next_random(state);
     set.history_enable = (style == SET_MILD) || (state % 5 != 0);
+    state = next_random(state);
+    set.history_weight = int'(state % 4);
     return set;
   endfunction
 
@@ -343,6 +352,8 @@ package vse_tb_pkg;
     // Disparities
     if (kind == ROW_HOLES) begin
       hole_codes(seed, variant, codes);
+    end else if (kind == ROW_PROBES) begin
+      scene_codes(seed, codes);
     end else begin
       scene_codes(seed, codes);
       offset = (camera == 1) ? 2 + int'(seed % 6) : 0;
@@ -364,11 +375,24 @@ package vse_tb_pkg;
     end
 
     // Colors and confidence
-    state = mix(seed, 32'hc010 + camera);
+    state = mix(seed, 32'hc010 + ((kind == ROW_PROBES) ? 0 : camera));
     for (int i = 0; i < W; i++) begin
       state       = next_random(state);
       row.rgb[i]  = random_pixel(state);
       row.conf[i] = 2'(state >> 30);
+    end
+
+    // Give both cameras the same row with gray probes, a pair with a hole on
+    // the odd pixel and one with a hole on the even pixel
+    if (kind == ROW_PROBES) begin
+      foreach (PROBES[i]) begin
+        codes[PROBES[i]]   = 8'd100;
+        row.rgb[PROBES[i]] = {10'(PROBE_LEVEL), 10'(PROBE_LEVEL), 10'(PROBE_LEVEL)};
+      end
+      codes[1002] = 8'd60;
+      codes[1003] = 8'd255;
+      codes[1004] = 8'd255;
+      codes[1005] = 8'd60;
     end
 
     // Pairs that collide against the scan at a gain of -128
@@ -426,6 +450,15 @@ package vse_tb_pkg;
       state  = next_random(state);
       row[i] = random_pixel(state);
     end
+  endfunction
+
+  // History rows for probe rows, at 0 within 12 pixels of every probe
+  function automatic void probe_history_row(input int unsigned seed, output pixel_t row [W]);
+    /* verilator no_inline_task */
+    filler_row(seed, row);
+    foreach (PROBES[i])
+      for (int x = PROBES[i] - 12; x <= PROBES[i] + 12; x++)
+        if (x >= 0 && x < W) row[x] = '0;
   endfunction
 
 endpackage

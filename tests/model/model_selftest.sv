@@ -289,6 +289,98 @@ module model_selftest;
     check_pixel("disabled, hole", {2'b0, out[10]}, 0, 0, 0);
   endtask
 
+  // Temporal blend at every history weight
+  task automatic test_weights();
+    int     fields [4];
+    int     even [4][3];
+    int     odd [4][3];
+    int     share;
+    int     low;
+    int     high;
+    int     now;
+    int     past;
+    int     got;
+    pixel_t value;
+
+    $display("model: temporal blend at every history weight");
+    fields = '{0, 1, 2, 3};
+    even   = '{'{600, 556, 25}, '{400, 712, 50}, '{700, 478, 13}, '{800, 400, 0}};
+    odd    = '{'{5, 767, 640}, '{4, 512, 767}, '{6, 895, 576}, '{7, 1023, 513}};
+    check("w of field 0", history_share(0), 4);
+    check("w of field 1", history_share(1), 8);
+    check("w of field 2", history_share(2), 2);
+    check("w of field 3", history_share(3), 0);
+
+    // Use camera L alone at zero gain, so that P is the camera pixel and h is hist[x]
+    clear_cameras();
+    clear_set();
+    set.history_enable = 1'b1;
+    fill_history(gray(512));
+    cam[0].disp[200] = 8'd40;  cam[0].rgb[200] = pixel(800, 400, 0);
+    cam[0].disp[201] = 8'd40;  cam[0].rgb[201] = pixel(7, 1023, 513);
+    cam[0].disp[300] = 8'd90;  cam[0].rgb[300] = gray(800);
+    cam[0].disp[301] = 8'd90;  cam[0].rgb[301] = gray(800);
+    cam[0].disp[204] = 8'd40;
+    hist[200] = pixel(0, 1023, 100);
+    hist[201] = pixel(0, 0, 1020);
+    hist[202] = pixel(300, 600, 900);
+    hist[203] = pixel(1023, 0, 1);
+    hist[300] = gray(0);
+    hist[301] = gray(0);
+
+    foreach (fields[i]) begin
+      set.history_weight = fields[i];
+      render_eye(cam, warp_gain, set, 0, 1'b1, hist, out);
+      check_pixel($sformatf("field %0d, even pixel", fields[i]), {2'b0, out[200]}, even[i][0], even[i][1],
+                  even[i][2]);
+      check_pixel($sformatf("field %0d, odd pixel", fields[i]), {2'b0, out[201]}, odd[i][0], odd[i][1], odd[i][2]);
+      check_pixel($sformatf("field %0d, even hole", fields[i]), {2'b0, out[202]}, 300, 600, 900);
+      check_pixel($sformatf("field %0d, odd hole", fields[i]), {2'b0, out[203]}, 1023, 0, 1);
+      check_pixel($sformatf("field %0d, 800 over 0, even", fields[i]), {2'b0, out[300]}, even[i][0], even[i][0],
+                  even[i][0]);
+      check_pixel($sformatf("field %0d, 800 over 0, odd", fields[i]), {2'b0, out[301]}, even[i][0], even[i][0],
+                  even[i][0]);
+
+      // Check that the field has no effect without history
+      render_eye(cam, warp_gain, set, 0, 1'b0, hist, out);
+      check_pixel($sformatf("field %0d, history off, pixel", fields[i]), {2'b0, out[200]}, 800, 400, 0);
+      check_pixel($sformatf("field %0d, history off, 800", fields[i]), {2'b0, out[301]}, 800, 800, 800);
+      check_pixel($sformatf("field %0d, history off, hole", fields[i]), {2'b0, out[202]}, 0, 0, 0);
+    end
+
+    // Count only the low two bits of the field
+    set.history_weight = 5;
+    render_eye(cam, warp_gain, set, 0, 1'b1, hist, out);
+    check_pixel("field 5 as field 1", {2'b0, out[300]}, 400, 400, 400);
+
+    $display("model: random blends stay between P and h");
+    for (int round = 0; round < 8; round++) begin
+      clear_cameras();
+      clear_set();
+      set.history_enable = 1'b1;
+      set.history_weight = round % 4;
+      share = history_share(round % 4);
+      for (int x = 0; x < W; x++) begin
+        cam[0].rgb[x]  = pixel(draw(1024), draw(1024), draw(1024));
+        cam[0].disp[x] = (draw(4) == 0) ? 8'd255 : 8'(draw(255));
+        hist[x]        = pixel(draw(1024), draw(1024), draw(1024));
+      end
+      render_eye(cam, warp_gain, set, round / 4, 1'b1, hist, out);
+      for (int x = 0; x < W; x++)
+        for (int index = 0; index < 3; index++) begin
+          value = (cam[0].disp[x] == 8'd255) ? hist[x] : cam[0].rgb[x];
+          now   = channel(value, index);
+          past  = channel(hist[x], index);
+          got   = channel(out[x], index);
+          low   = smaller(now, past);
+          high  = larger(now, past);
+          if (share == 0) check($sformatf("w 0 pixel %0d", x), got, now);
+          else if (share == 8) check($sformatf("w 8 pixel %0d", x), got, (now + past + 1) / 2);
+          else check($sformatf("w %0d pixel %0d in range", share, x), int'(got >= low && got <= high), 1);
+        end
+    end
+  endtask
+
   // History request rows
   task automatic test_history_row();
     $display("model: history request rows");
@@ -411,6 +503,7 @@ module model_selftest;
     test_merge();
     test_edge();
     test_history();
+    test_weights();
     test_history_row();
     test_random();
 

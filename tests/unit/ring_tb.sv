@@ -198,7 +198,7 @@ module ring_tb;
     write_register(8'h08, {4'hF, set.hist_row_offset_l});
     write_register(8'h09, {4'hF, set.hist_row_offset_r});
     write_register(8'h0A, {set.edge_threshold, set.merge_threshold});
-    write_register(8'h0B, {15'h7FFF, set.history_enable});
+    write_register(8'h0B, {13'd0, set.history_weight, set.history_enable});
   endtask
 
   task automatic expect_set(input coeff_t set, input string what);
@@ -213,7 +213,7 @@ module ring_tb;
     expect_register(8'h08, {4'd0, set.hist_row_offset_l}, {what, " V_L"});
     expect_register(8'h09, {4'd0, set.hist_row_offset_r}, {what, " V_R"});
     expect_register(8'h0A, {set.edge_threshold, set.merge_threshold}, {what, " THRESHOLD"});
-    expect_register(8'h0B, {15'd0, set.history_enable}, {what, " CONTROL"});
+    expect_register(8'h0B, {13'd0, set.history_weight, set.history_enable}, {what, " CONTROL"});
   endtask
 
   logic [15:0] value;
@@ -222,11 +222,11 @@ module ring_tb;
     first_set = '{gain_ll: 8'h81, gain_lr: 8'h7F, gain_rl: 8'h12, gain_rr: 8'hE0,
                   hist_scale_l: 6'h20, hist_scale_r: 6'h1F, hist_offset_l: 12'h801, hist_offset_r: 12'h7FE,
                   hist_row_offset_l: 12'hFFF, hist_row_offset_r: 12'h003, edge_threshold: 8'h40,
-                  merge_threshold: 8'h0C, history_enable: 1'b1};
+                  merge_threshold: 8'h0C, history_enable: 1'b1, history_weight: 2'h2};
     second_set = '{gain_ll: 8'h11, gain_lr: 8'h22, gain_rl: 8'h33, gain_rr: 8'h44,
                    hist_scale_l: 6'h05, hist_scale_r: 6'h3A, hist_offset_l: 12'h123, hist_offset_r: 12'h456,
                    hist_row_offset_l: 12'h789, hist_row_offset_r: 12'hABC, edge_threshold: 8'h99,
-                   merge_threshold: 8'h66, history_enable: 1'b0};
+                   merge_threshold: 8'h66, history_enable: 1'b0, history_weight: 2'h1};
 
     $display("ring: reset");
     repeat (6) @(negedge ring_clk);
