@@ -315,7 +315,9 @@ reason = "scan chains are stitched after the first global placement"
 # The flow's stamps hold the project's own path, so without it make would
 # run the whole layout again in the copy. Of a sign-off run's folder the
 # copy holds only the report, so the checks that time the routed design read
-# the flow's extraction (6_final.spef) in place of sign-off's.
+# the flow's extraction (6_final.spef) in place of sign-off's. Release 1.2's
+# layout keeps the placement of its base, so the checks of the placed design
+# (check-floorplan, clone-check) run on the base's.
 [[fault]]
 patch = "tests/faults/scan_enable_tied_low.patch"
 build = "python3 tests/faults/scan_enable_tied_low.py"
@@ -351,9 +353,9 @@ needs = ["build/flow/views-work/vse_raw.lef", "build/flow/views-work/m7_bands.tx
 [[fault]]
 patch = "tests/faults/macro_unmirrored.patch"
 build = "python3 tests/faults/macro_unmirrored.py"
-command = "make CHECK_ONLY=1 check-floorplan"
+command = "make CHECK_ONLY=1 BUILD=build/base/vse/flow check-floorplan"
 says = "FAIL  orientation u_disp_r_b"
-needs = ["build/flow/results/asap7/vse/base/3_place.def", "build/flow/reports/asap7/vse/base/3_clones.txt"]
+needs = ["build/base/vse/flow/results/asap7/vse/base/3_place.def", "build/base/vse/flow/reports/asap7/vse/base/3_clones.txt"]
 
 [[fault]]
 patch = "tests/faults/macro_clock_open.patch"
@@ -372,9 +374,9 @@ needs = ["build/flow/results/asap7/vse/base/6_final.v", "build/flow/results/asap
 [[fault]]
 patch = "tests/faults/clone_left_out.patch"
 build = "python3 tests/faults/clone_left_out.py"
-command = "make CHECK_ONLY=1 check-floorplan"
+command = "make CHECK_ONLY=1 BUILD=build/base/vse/flow check-floorplan"
 says = "FAIL  register copies"
-needs = ["build/flow/results/asap7/vse/base/3_place.def", "build/flow/reports/asap7/vse/base/3_clones.txt"]
+needs = ["build/base/vse/flow/results/asap7/vse/base/3_place.def", "build/base/vse/flow/reports/asap7/vse/base/3_clones.txt"]
 
 [[fault]]
 patch = "tests/faults/liberty_arc_dropped.patch"
@@ -387,9 +389,9 @@ needs = ["build/flow/views/vse_ss.lib", "build/flow/views/vse_ff.lib", "build/fl
 [[fault]]
 patch = "tests/faults/clone_input_moved.patch"
 build = "python3 tests/faults/clone_input_moved.py"
-command = "make CHECK_ONLY=1 clone-check"
+command = "make CHECK_ONLY=1 BUILD=build/base/vse/flow clone-check"
 says = "merge clones: FAIL"
-needs = ["build/flow/results/asap7/vse/base/3_place.v"]
+needs = ["build/base/vse/flow/results/asap7/vse/base/3_place.v"]
 
 [[fault]]
 patch = "tests/faults/row_ends_early.patch"
