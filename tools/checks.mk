@@ -99,8 +99,10 @@ lef-check: $(call built,$(VIEWS_WORK)/vse_raw.lef $(VIEWS_WORK)/m7_bands.txt $(V
 
 # Hold cells in total and in front of macro inputs, after the clock tree
 # and in the final layout
-hold-cells: $(call built,$(CTS_DB) $(FINAL_DB))
-	@for db in $(CTS_DB) $(FINAL_DB); do \
+# HOLD_CTS_DB names the clock tree's database, the base's for an ECO layout.
+HOLD_CTS_DB ?= $(CTS_DB)
+hold-cells: $(call built,$(HOLD_CTS_DB) $(FINAL_DB))
+	@for db in $(HOLD_CTS_DB) $(FINAL_DB); do \
 	  echo "Hold cells in $$(basename $$db)"; \
 	  HOLD_DB=$$db $(LAYPNR) -exit -no_splash $(ROOT)/scripts/hold_cells.tcl 2>&1 | grep '^FIGURE' || exit 1; \
 	done

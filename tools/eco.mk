@@ -116,6 +116,11 @@ $(ECO_AFTER): $(ORFS_RESULTS)/eco_6_route.odb $(ROOT)/flow/eco_timing.tcl $(ECO_
 	  $(ECO_ENV) VSE_ECO_ROUTED=1 VSE_ECO_DB=eco_6_route.odb VSE_ECO_REPORT=$@
 	test -f $@
 
+# The checks of the final layout that read the clock tree's or the routed
+# database read the base's tree and the ECO's route
+HOLD_CTS_DB := $(BASE_RESULTS)/4_1_cts.odb
+CORRELATION_DB := $(ORFS_RESULTS)/5_route.odb
+
 # The routed ECO takes the place of the stock flow's route for the final steps
 $(ORFS_RESULTS)/5_route.odb: $(ORFS_RESULTS)/eco_6_route.odb
 	cp $< $@
