@@ -88,7 +88,7 @@ $(BASE_DIR)/flow.done: $(BASE_SRC)/.commit FORCE
 
 # A check run with CHECK_ONLY=1 reads the base as it was built
 ifndef CHECK_ONLY
-$(BASE_DB) $(BASE_DEF) $(BASE_NETLIST) $(BASE_SYNTH): $(BASE_DIR)/flow.done
+$(BASE_DB) $(BASE_DEF) $(BASE_NETLIST) $(BASE_SYNTH) $(BASE_RESULTS)/4_1_cts.odb: $(BASE_DIR)/flow.done
 endif
 
 # Sign-off's extraction and slack of the base, from the release's configuration
