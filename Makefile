@@ -24,6 +24,9 @@ else
 $(error GRADE is empty for release 1.0 or 1150 for the 1.15 GHz grade, not '$(GRADE)')
 endif
 BUILD ?= $(ROOT)/build/$(subst vse,flow,$(GRADE_NAME))
+# A relative BUILD would give the rules the same names that CHECK_ONLY=1
+# gives the inputs of a check, and make would rebuild them
+override BUILD := $(abspath $(BUILD))
 SIGNOFF_CONFIG := signoff/$(GRADE_NAME).toml
 .DEFAULT_GOAL := final
 
