@@ -565,6 +565,43 @@ chain lengths are in ``runs/07_grade_1150.rst``. Balance the registers of
 your side to the grade's mean clock arrival, which the hand-off constraints
 of the grade name in their headers.
 
+Release 1.2
+-----------
+
+Release 1.2 adds ``history_weight`` (``CONTROL`` [2:1], see Register ring)
+to both grades by a functional ECO on the routed layouts of releases 1.0
+and 1.1. Every cell of those layouts but the replaced gates stays where it
+is, so the pins, their order, the outline, the M7 bands and the supply pins
+are unchanged, and ``views/vse.lef`` is the LEF of both grades as before.
+The timing models of both grades were written again from the ECO layouts
+and committed. The figures below come from runs 29 (943 ps) and 30
+(870 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 943 ps
+     - 870 ps
+   * - ``clk`` insertion at the registers, SS
+     - 252.2 to 300.9 ps
+     - 253.4 to 289.4 ps
+   * - Camera inputs, slack at SS
+     - 161.2 ps, ``cam_r_sof``
+     - 73.2 ps, ``cam_r_rgb[2]``
+   * - History inputs, slack at SS
+     - 57.7 ps, ``hist_req_ready``
+     - 51.2 ps, ``hist_req_ready``
+   * - Setup at SS and hold at FF, flat, ``func``
+     - +29.9 ps and +9.6 ps
+     - +27.8 ps and +13.1 ps
+   * - Power at TT on the workload
+     - 94.0 mW
+     - 99.7 mW
+   * - Static drop, ``VDD`` and ``VSS``
+     - 1.35% and 1.39%
+     - 1.40% and 1.44%
+
 Estimates
 ---------
 
