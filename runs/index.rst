@@ -296,6 +296,103 @@ overflow and the DRC deck's count.
      - 0
      - 65,757
      - 55.9%
+   * - 25
+     - ``eed936e``
+     - 1
+     - release 1.0's routed layout rebuilt from commit ``7b10551``
+       (``make base``), with sign-off's extraction and slack
+     - +34.1
+     - 0.0
+     - +8.9
+     -
+     -
+     - 65,757
+     - 55.9%
+   * - 26
+     - ``eed936e``
+     - 1
+     - release 1.1's routed layout rebuilt from commit ``849f057``
+       (``make base GRADE=1150``), with sign-off's extraction and slack
+     - +27.8
+     - 0.0
+     - +12.7
+     -
+     -
+     - 66,995
+     - 56.1%
+   * - 27
+     - ``56ea6b1``
+     - 1
+     - history weight ECO on run 25's base: cones, placement, clock taps,
+       chains, route and repair (stage 8 +107.3 ps in the trial)
+     - +30.1 flow
+     -
+     - +10.4 flow
+     -
+     -
+     - 66,520
+     -
+   * - 28
+     - ``56ea6b1``
+     - 1
+     - the same ECO on run 26's base (stage 8 +123.8 ps in the trial)
+     - +27.8 flow
+     -
+     - +13.1 flow
+     -
+     -
+     - 67,798
+     -
+   * - 29
+     - ``56ea6b1``
+     - 1
+     - ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of
+       ``6a4393c``: SIGNOFF PASS at ``vse`` on the ECO layout, frozen
+       against run 25's base, every own check passing
+     - +29.9
+     - 0.0
+     - +9.6
+     -
+     - 0
+     - 66,520
+     - 56.0%
+   * - 30
+     - ``56ea6b1``
+     - 1
+     - ``make signoff GRADE=1150 SIGNOFF_ARGS=--record`` on the same
+       checkout: SIGNOFF PASS at ``vse_1150``, frozen against run 26's
+       base, every own check passing
+     - +27.8
+     - 0.0
+     - +13.1
+     -
+     - 0
+     - 67,798
+     - 56.2%
+   * - 31
+     - ``56ea6b1``
+     - 1
+     - ``signoff run signoff/vse.toml --release`` on run 29's checkout and
+       build: SIGNOFF PASS, record 16 of 16
+     - +29.9
+     - 0.0
+     - +9.6
+     -
+     - 0
+     - 66,520
+     - 56.0%
+   * - 32
+     - ``56ea6b1``
+     - 1
+     - ``signoff run signoff/vse_1150.toml --release`` on run 30's
+       checkout and build: SIGNOFF PASS, record 16 of 16
+     - +27.8
+     - 0.0
+     - +13.1
+     -
+     - 0
+     - 67,798
+     - 56.2%
 
 Cells after placement include the taps and the buffers that placement adds,
 and from run 07 on the clock tree, hold cells and repair buffers as well.
@@ -310,5 +407,6 @@ Records: ``01_cell_count.rst`` (run 01), ``02_placement.rst`` (runs 02 to
 06), ``03_bench_and_mutants.rst`` (the testbench and mutant runs of the
 sign-off command), ``04_first_full_pass.rst`` (runs 07 to 10),
 ``05_register_cloning.rst`` (runs 11 to 14), ``06_closure.rst`` (runs
-15 to 19) and ``07_grade_1150.rst`` (the 1.15 GHz grade, runs 20 to 24).
-Runs 20, 22 and 23 time the grade at 870 ps.
+15 to 19), ``07_grade_1150.rst`` (the 1.15 GHz grade, runs 20 to 24) and
+``08_history_weight_eco.rst`` (release 1.2, runs 25 to 32). Runs 20, 22,
+23, 26, 28, 30 and 32 time the grade at 870 ps.
