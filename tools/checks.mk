@@ -54,7 +54,7 @@ reset-sim: $(call built,$(SCAN_NETLIST)) $(RTL_FILES)
 	{ $(POPPY) sim -nospecify --timescale 1ns/1ps --threads $(CHECK_THREADS) -f $(RESET_DIR)/netlist.f \
 	    --top reset_tb -G PERIOD_NS=$(RESET_PERIOD_NS); echo "poppy exit $$?"; } 2>&1 | tee $(RESET_DIR)/netlist.log
 	@echo "Reset simulation of the RTL"
-	{ $(POPPY) sim --timescale 1ns/1ps --threads $(CHECK_THREADS) -f $(RESET_DIR)/rtl.f \
+	{ $(POPPY) sim --timescale 1ns/1ps --threads $(CHECK_THREADS) -D VSE_LANES=$(LANES) -f $(RESET_DIR)/rtl.f \
 	    --top reset_tb -G PERIOD_NS=$(RESET_PERIOD_NS); echo "poppy exit $$?"; } 2>&1 | tee $(RESET_DIR)/rtl.log
 	@for run in netlist rtl; do \
 	  grep -q '^poppy exit 0$$' $(RESET_DIR)/$$run.log && grep -q '^reset: PASS$$' $(RESET_DIR)/$$run.log \
@@ -84,7 +84,8 @@ clock-report-slow clock-report-fast:
 # With CHECK_ONLY=1 the band list stands in for the views.
 LAYOUT_VIEWS = $(if $(CHECK_ONLY),$(call built,$(VIEWS_WORK)/m7_bands.txt),views)
 layout-check: $(call built,$(FINAL_DEF)) $(LAYOUT_VIEWS)
-	python3 $(ROOT)/scripts/check_layout.py --def $(FINAL_DEF) --config $(ROOT)/flow/config.mk --platform $(PLATFORM_DIR) --bands $(VIEWS_WORK)/m7_bands.txt
+	python3 $(ROOT)/scripts/check_layout.py --def $(FINAL_DEF) $(addprefix --config ,$(sort $(ROOT)/flow/config.mk $(FLOW_CONFIG))) \
+	  --platform $(PLATFORM_DIR) --bands $(VIEWS_WORK)/m7_bands.txt
 
 # Block abstract against the reserved bands
 # The same two steps as on the way to the hand-off LEF in make views, run

@@ -116,6 +116,17 @@ $(ECO_AFTER): $(ORFS_RESULTS)/eco_6_route.odb $(ROOT)/flow/eco_timing.tcl $(ECO_
 	  $(ECO_ENV) VSE_ECO_ROUTED=1 VSE_ECO_DB=eco_6_route.odb VSE_ECO_REPORT=$@
 	test -f $@
 
+ifdef FROM_RTL
+# A layout placed and routed from the RTL (the two-lane derivative): the
+# timing ECO's database goes to the final steps, and the checks read the
+# layout's own tree and route
+HOLD_CTS_DB := $(ORFS_RESULTS)/4_1_cts.odb
+CORRELATION_DB := $(ORFS_RESULTS)/5_route.odb
+
+$(ORFS_RESULTS)/5_route.odb: $(ECO_DB)
+	cp $< $@
+	cp $(ORFS_RESULTS)/5_4_eco.sdc $(ORFS_RESULTS)/5_route.sdc
+else
 # The checks of the final layout that read the clock tree's or the routed
 # database read the base's tree and the ECO's route
 HOLD_CTS_DB := $(BASE_RESULTS)/4_1_cts.odb
@@ -125,3 +136,4 @@ CORRELATION_DB := $(ORFS_RESULTS)/5_route.odb
 $(ORFS_RESULTS)/5_route.odb: $(ORFS_RESULTS)/eco_6_route.odb
 	cp $< $@
 	cp $(ORFS_RESULTS)/eco_0_base.sdc $(ORFS_RESULTS)/5_route.sdc
+endif

@@ -37,12 +37,12 @@ synth-dir = $(BUILD)/synth/lanes$(1)
 
 define synth-rules
 $(call synth-dir,$(1))/inputs.sha: $(RTL_FILES) $(ROOT)/tools/synth.tcl $(SDC_FILES) FORCE
-	$$(call write-stamp,LANES=$(1) VSE_CLK_PERIOD=$(CLK_PERIOD) $(DONT_USE) $(GATESYN) $(shell $(GATESYN) --version))
+	$$(call write-stamp,LANES=$(1) VSE_CLK_PERIOD=$(CLK_PERIOD) $(if $(filter 2,$(1)),VSE_LANE_MARGIN=$(LANE_MARGIN)) $(DONT_USE) $(GATESYN) $(shell $(GATESYN) --version))
 
 $(call synth-dir,$(1))/vse.v: $(call synth-dir,$(1))/inputs.sha
 	@echo "Synthesizing vse with LANES=$(1)"
 	printf '%s\n' $(RTL_FILES) > $(call synth-dir,$(1))/sources.f
-	cd $(ROOT) && PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' \
+	cd $(ROOT) && PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' VSE_LANE_MARGIN=$(LANE_MARGIN) \
 	  $(GATESYN) tools/synth.tcl $(call synth-dir,$(1))/sources.f $(1) $(FUNC_SDC) $(call synth-dir,$(1)) \
 	  > $(call synth-dir,$(1))/synth.log 2>&1 || { tail -20 $(call synth-dir,$(1))/synth.log; exit 1; }
 	@grep -E 'FLOW-04[0-2]|PROOF-001' $(call synth-dir,$(1))/synth.log

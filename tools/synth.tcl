@@ -54,6 +54,23 @@ set blend_start [get_cells -hierarchical {*stage7_now* *stage7_past* *weight_sel
 set blend_end [get_cells -hierarchical {u_history.u_output.stage8_data* u_history.u_output.g_one.even_pixel*}]
 set_max_delay [expr {$::env(VSE_CLK_PERIOD) - 293}] -from $blend_start -to $blend_end
 
+# Budget the two-lane derivative's long stages tighter than the period
+# Placed at the period alone, the lanes' pixel select and first Lanczos
+# levels (stage 3) missed by 100 ps and the merge's blend products (stage 5)
+# by 70 ps, both on ripple chains of full adders stretched by wires. The
+# one-lane netlist is left as it was.
+if {$lanes == 2} {
+  set margin $::env(VSE_LANE_MARGIN)
+  set lane_start [get_cells -hierarchical {u_cam_*.u_gather.lane*.u_lane.stage2_*}]
+  set lane_end [get_cells -hierarchical {u_cam_*.u_gather.lane*.u_lane.stage3_*}]
+  set_max_delay [expr {$::env(VSE_CLK_PERIOD) - $margin}] -from $lane_start -to $lane_end
+  set merge_start [get_cells -hierarchical {u_cam_*.u_gather.lane*.u_lane.stage4_* u_merge.stage4_*}]
+  set merge_end [get_cells -hierarchical {u_merge.stage5_*}]
+  set_max_delay [expr {$::env(VSE_CLK_PERIOD) - $margin}] -from $merge_start -to $merge_end
+  puts "Two lanes: stages 3 and 5 bounded to [expr {$::env(VSE_CLK_PERIOD) - $margin}] ps from\
+    [llength $lane_start] + [llength $merge_start] registers to [llength $lane_end] + [llength $merge_end]"
+}
+
 # List the synchronizer instances, which the scan scripts leave out
 set list [open $out_dir/synchronizers.txt w]
 foreach cell [get_cells -hierarchical -filter "ref_name == vse_sync || ref_name == vse_reset_sync"] {
