@@ -2,6 +2,9 @@
 
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 LANES ?= 1
+# With two lanes, synthesis bounds stages 3 and 5 by the period less this
+# margin in ps (tools/synth.tcl)
+LANE_MARGIN ?= 150
 
 # Grade of the block
 # Release 1.0 runs clk at 943 ps. GRADE=1150 builds and signs off the
@@ -20,8 +23,17 @@ GRADE_NAME := vse_1150
 CLK_PERIOD := 870
 STAGE_BAND := 130.5
 FLOW_CONFIG := $(ROOT)/flow/config_1150.mk
+else ifeq ($(GRADE),2lane)
+# Release 1.3's two-lane derivative: release 1.0's period and band, its own
+# outline, placed and routed from the RTL with LANES = 2
+GRADE_NAME := vse_2lane
+CLK_PERIOD := 943
+STAGE_BAND := 141.0
+FLOW_CONFIG := $(ROOT)/flow/config_2lane.mk
+override LANES := 2
+FROM_RTL := 1
 else
-$(error GRADE is empty for release 1.0 or 1150 for the 1.15 GHz grade, not '$(GRADE)')
+$(error GRADE is empty for release 1.0, 1150 for the 1.15 GHz grade or 2lane for the two-lane derivative, not '$(GRADE)')
 endif
 BUILD ?= $(ROOT)/build/$(subst vse,flow,$(GRADE_NAME))
 # A relative BUILD would give the rules the same names that CHECK_ONLY=1
@@ -250,8 +262,12 @@ final: $(FINAL_DB)
 early: $(PLACED_DEF)
 	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -D flow=$(BUILD) --out $(BUILD)/signoff-early
 
+# A derivative's settings follow release 1.0's, and its pins the table that
+# its flow settings name
+PIN_TABLE := $(shell sed -n 's/^export VSE_PIN_TABLE = $$(VSE_ROOT)\///p' $(FLOW_CONFIG))
 check-floorplan: $(call built,$(PLACED_DEF) $(PLACED_CLONES))
-	python3 $(ROOT)/scripts/check_floorplan.py --def $(PLACED_DEF) --config $(ROOT)/flow/config.mk --clones $(PLACED_CLONES)
+	python3 $(ROOT)/scripts/check_floorplan.py --def $(PLACED_DEF) $(addprefix --config ,$(sort $(ROOT)/flow/config.mk $(FLOW_CONFIG))) \
+	  --clones $(PLACED_CLONES) $(if $(PIN_TABLE),--pins $(ROOT)/$(PIN_TABLE))
 
 stage-balance: $(PLACED_ENDPOINTS)
 	tclsh $(ROOT)/scripts/stage_balance.tcl $(PLACED_ENDPOINTS) $(STAGE_BAND)
@@ -271,6 +287,20 @@ equivalence: $(EQUIVALENCE_PASS)
 clone-check: $(call built,$(PLACED_NETLIST))
 	@mkdir -p $(CHECKS_BUILD)/clones
 	python3 $(ROOT)/scripts/merge_clones.py --netlist $(PLACED_NETLIST) --out $(CHECKS_BUILD)/clones/merged.v
+
+# One-lane netlists of both grades against release 1.2's
+# A change made for two lanes must leave them as they were, since release
+# 1.2's layouts take their changed registers from comparing netlists. The
+# netlists are synthesized in the build folders of the two grades, unless
+# CHECK_ONLY is set.
+NETLIST_DIGESTS := $(ROOT)/tests/netlists/release_1.2.sha256
+.PHONY: netlist-digests
+netlist-digests:
+ifndef CHECK_ONLY
+	$(MAKE) --no-print-directory GRADE= LANES=1 BUILD=$(ROOT)/build/flow THREADS=8 synth
+	$(MAKE) --no-print-directory GRADE=1150 LANES=1 BUILD=$(ROOT)/build/flow_1150 THREADS=8 synth
+endif
+	python3 $(ROOT)/scripts/netlist_digests.py --digests $(NETLIST_DIGESTS) --build $(ROOT)/build
 
 # Print the cell counts of both lane settings
 count: $(call synth-dir,1)/vse.v $(call synth-dir,2)/vse.v
@@ -307,12 +337,12 @@ signoff: $(FINAL_GDS) views
 # SIGNOFF_ARGS=--record writes the run's figures into runs/signoff.csv
 # The run starts without this make's variables, which would otherwise reach
 # the make commands of the planted faults and point them at this build.
-signoff-command: $(BASE_DEF)
+signoff-command: $(if $(FROM_RTL),,$(BASE_DEF))
 	cd $(ROOT) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff run $(SIGNOFF_CONFIG) -D flow=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 signoff-own:
 	@status=0; \
-	for check in base-check scan-shift reset-sim clock-report layout-check hold-cells final-latency final-stage-balance lef-check liberty-check; do \
+	for check in $(if $(FROM_RTL),check-floorplan,base-check) scan-shift reset-sim clock-report layout-check hold-cells final-latency final-stage-balance lef-check liberty-check; do \
 	  echo "== $$check"; \
 	  if $(MAKE) --no-print-directory $$check; then echo "== $$check: PASS"; else echo "== $$check: FAIL"; status=1; fi; \
 	done; \
@@ -320,7 +350,7 @@ signoff-own:
 
 # Latency from the warped-disparity read to the output, on the RTL
 final-latency:
-	bash $(ROOT)/tests/latency/run.sh
+	bash $(ROOT)/tests/latency/run.sh --lanes $(LANES)
 
 # Stage balance on the routed design, timed at SS in the func mode with
 # sign-off's extraction

@@ -772,6 +772,117 @@ values in ps. Uncertainty, derates, the ring, scan shift at 100 MHz, the
 SLVT cap of 32%, the 3% drop a rail and the die area are those of release
 1.0. Power rises with the clock, so the drop is judged again.
 
+
+The two-lane derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 adds a derivative of the block with two gather lanes,
+configuration ``vse_2lane``. It is the top module ``vse`` of release 1.2,
+the history weight included, with ``LANES`` = 2: the define ``VSE_LANES``
+gives the parameter its default, and the derivative's design description
+sets it to 2, so that a bench instantiates the block unchanged. Everything
+that this section does not change is release 1.0's: ``clk`` at 943 ps, the
+ring and shift clocks, the constraints of both modes, the port budgets,
+uncertainties and derates, the 16 scan chains, the cloning rule, the 141 ps
+stage-balance band, the SLVT cap of 32%, the 3% drop a rail, the layers,
+the M7 reservation (a third of the core's width, in bands over the macro
+columns) and the structure of the power grid. Releases 1.0 to 1.2 stay as
+they are, and a change made for two lanes sits behind a ``LANES`` generate
+branch, so that the one-lane netlists of both grades stay those of release
+1.2.
+
+Throughput and its bound
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Two lanes take a pixel pair in every cycle of an eye row, so an eye row
+takes 1,024 cycles after 16 cycles of priming, and both eyes of a camera
+row take about 2,080 cycles. The bound from the first output beat of the
+left eye to the last output beat of the right eye is 2,300 cycles. Its
+basis is the frame time at 1.06 GHz and 90 Hz divided by the 2,048 rows of
+a frame, 5,751 cycles, of which 2,300 cycles are 40%: the time of an
+unblanked camera row. With the blanking rows of the 5,120-cycle row period
+that the one-lane block is held to, the same 2,300 cycles are 45% of a row.
+The bench's ``row_cycles`` figure is held to the bound.
+
+History answer budget
+^^^^^^^^^^^^^^^^^^^^^
+
+The derivative keeps one outstanding history request (see "History
+stream"). Two lanes consume an eye row in 1,024 cycles, as fast as the
+fabric streams it, so the fabric's answer time sets the throughput. Let L
+be the answer latency, from the cycle in which the request is accepted to
+the answer's ``hist_sol``, plus the cycles without ``hist_valid`` between
+``hist_sol`` and the row's 1,024th beat (its stalls). A row then completes
+L + 1,024 cycles after its request is accepted.
+
+* Row 0 of a frame. The left request waits for the frame set at ``sof``,
+  and the right request for the left row, so the right row is complete
+  2 L + 2,048 cycles after ``sof``. The left eye starts once camera row 0 has
+  landed, about 2,048 cycles after ``sof``, and ends about 1,040 cycles
+  later. The right eye follows the left with the usual gap of 32 cycles
+  while L is at most 528 cycles, and the row takes 2 L + 1,024 cycles from
+  the left eye's first beat, within the bound of 2,300 while L is at most
+  638 cycles.
+* Every row. Two eye rows of a camera row take 2 (1,024 + L) cycles of the
+  history port. The shortest row period is therefore the larger of the
+  gather time plus the camera skew, 2,592 cycles with 512 cycles of skew,
+  and 2 (1,024 + L) cycles. A shorter period makes the gather fall behind,
+  and rows are then dropped at the cameras (``row_drop``).
+
+The fabric's budget for L is 528 cycles. An answer slower than that is
+still taken until the deadline, 2,048 cycles after the request was
+accepted, and only delays the gather; a row that misses the deadline is
+late and renders its eye row with history off.
+
+Latency
+^^^^^^^
+
+With two lanes the latency chain has 8 stages and an output beat leaves 8
+cycles after its disparities were read, the same for every pixel (at most
+20, see "Pipeline and latency").
+
+Outline, floorplan and pins
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The core keeps release 1.0's height, 637 rows (171.99 um), set by the macro
+stacks. Its width gives 52% utilization at the derivative's first
+synthesis (commit of release 1.3's configuration, 73,315 cells): the
+synthesized area of 32,833.7 um2 holds 22,015.1 um2 of macro Liberty area,
+which leaves 10,818.6 um2 of standard cells, and
+
+   (10,818.6 + 22,376 um2 of macro outlines) / 0.52 / 171.99 um = 371.16 um,
+
+rounded up to 6,874 sites (371.196 um). With 2.16 um on every side the die
+is 375.516 um wide and 176.31 um tall, 66,207.2 um2, about 2.1 times as
+wide as it is tall. Release 1.0's core width was derived with the macro
+outlines taken out of the synthesized area in place of their Liberty area,
+which made its core about 4 um narrower than the same rule gives; the
+derivative uses the Liberty area.
+
+The five macro columns keep their order, orientations and pin sides. The
+center and history channels keep their widths in release 1.0 (43.8 and
+60.3 um), and the two camera channels share the rest, 67.0 um each against
+54.8 um in release 1.0, since each lane's 20:1 pixel-group select reads the
+240-bit color window there. The M7 bands take a third of the wider core's
+width (123.7 um against 115.6 um), each centred on its column, except that
+a band keeps 1.8 um of M7 free at the core's edge for the strap pair there.
+
+The die is as tall as release 1.0's. The west and east pins keep release
+1.0's heights, and the south pins keep release 1.0's order and offsets from
+the die's south-west corner: the derivative's pins are placed from a table
+of release 1.0's routed pins, and the floorplan check holds every pin to it
+within 1 nm.
+
+Power
+^^^^^
+
+Two lanes do a row's work in about 2,080 of 5,120 cycles, and while they
+gather they draw about twice release 1.0's lane current for about 2 us,
+which the grid sees as a steady load. The static drop is therefore taken
+with the activity of the gather window only, from the first to the last
+output beat of a camera row of the workload, and the average over the
+whole row is reported beside it for the thermal budget.
+
 Floorplan
 ---------
 

@@ -51,6 +51,33 @@ foreach column $columns {
 }
 set scale [expr {($core_ux - $core_lx - $macro_width) / $channel_width}]
 
+# A derivative may keep some channels at the widths that they have in a core
+# of another width (VSE_KEEP_CHANNELS: that core's width, then the channels'
+# names); the other channels share the rest by their planned widths.
+set keep_width [dict create]
+if {[info exists ::env(VSE_KEEP_CHANNELS)]} {
+  set keep_names [lassign $::env(VSE_KEEP_CHANNELS) keep_core]
+  set keep_scale [expr {($keep_core - $macro_width) / $channel_width}]
+  set kept 0.0
+  set free_planned 0.0
+  foreach column $columns {
+    lassign $column kind name first
+    if {$kind ne "channel"} {
+      continue
+    }
+    if {$name in $keep_names} {
+      dict set keep_width $name [expr {$first * $keep_scale}]
+      set kept [expr {$kept + $first * $keep_scale}]
+    } else {
+      set free_planned [expr {$free_planned + $first}]
+    }
+  }
+  if {[dict size $keep_width] != [llength $keep_names]} {
+    error "floorplan: VSE_KEEP_CHANNELS names a channel that the columns lack: $keep_names"
+  }
+  set scale [expr {($core_ux - $core_lx - $macro_width - $kept) / $free_planned}]
+}
+
 # Lay the columns out from the west edge of the core
 set column_box [dict create]
 set x $core_lx
@@ -58,6 +85,8 @@ foreach column $columns {
   lassign $column kind name first
   if {$kind eq "macro"} {
     set width [expr {[[[dict get $macro_of $first] getMaster] getWidth] / double($dbu)}]
+  } elseif {[dict exists $keep_width $name]} {
+    set width [dict get $keep_width $name]
   } else {
     set width [expr {$first * $scale}]
   }

@@ -23,10 +23,27 @@ dict for {name box} $column_box {
     continue
   }
   set margin [expr {($x1 - $x0) * (1.0 - $share) / 2.0}]
+  set band_x0 [expr {$x0 + $margin}]
+  set band_x1 [expr {$x1 - $margin}]
+  # A column at the core's edge keeps at least 1.8 um of M7 outside its
+  # band there, for the strap pair that feeds its macros from that side: a
+  # wider core's third (the two-lane derivative's) would leave 1.2 um, and
+  # the band then moves inward by the difference.
+  set edge_room 1.8
+  if {$band_x0 - $core_lx < $edge_room} {
+    set shift [expr {$edge_room - ($band_x0 - $core_lx)}]
+    set band_x0 [expr {$band_x0 + $shift}]
+    set band_x1 [expr {$band_x1 + $shift}]
+  }
+  if {$core_ux - $band_x1 < $edge_room} {
+    set shift [expr {$edge_room - ($core_ux - $band_x1)}]
+    set band_x0 [expr {$band_x0 - $shift}]
+    set band_x1 [expr {$band_x1 - $shift}]
+  }
   odb::dbObstruction_create $block $m7 \
-    [expr {round(($x0 + $margin) * $dbu)}] [$die yMin] \
-    [expr {round(($x1 - $margin) * $dbu)}] [$die yMax]
-  puts [format "Reserved M7 over %s from %.3f to %.3f um" $name [expr {$x0 + $margin}] [expr {$x1 - $margin}]]
+    [expr {round($band_x0 * $dbu)}] [$die yMin] \
+    [expr {round($band_x1 * $dbu)}] [$die yMax]
+  puts [format "Reserved M7 over %s from %.3f to %.3f um" $name $band_x0 $band_x1]
 }
 
 # Swap the flip-flops for scan flip-flops

@@ -6,6 +6,43 @@ set die_lx [expr {[$die xMin] / double($dbu)}]
 set die_ux [expr {[$die xMax] / double($dbu)}]
 set die_ly [expr {[$die yMin] / double($dbu)}]
 
+# A derivative takes every signal pin from a table of another layout's
+# pins (scripts/pin_table.py): west and east pins at their heights, south
+# pins at their offsets from the die's south-west corner
+if {[info exists ::env(VSE_PIN_TABLE)]} {
+  set table [open $::env(VSE_PIN_TABLE)]
+  set placed 0
+  while {[gets $table line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+      continue
+    }
+    lassign $line pin side layer position
+    if {[$block findBTerm $pin] eq "NULL"} {
+      error "pins: the table names $pin, which the design lacks"
+    }
+    switch $side {
+      west {set location [list $die_lx [expr {$die_ly + $position}]]}
+      east {set location [list $die_ux [expr {$die_ly + $position}]]}
+      south {set location [list [expr {$die_lx + $position}] $die_ly]}
+      default {error "pins: $pin is on the $side edge, which the table may not name"}
+    }
+    place_pin -pin_name $pin -layer $layer -location $location -force_to_die_boundary
+    incr placed
+  }
+  close $table
+  set signals 0
+  foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] ni {POWER GROUND}} {
+      incr signals
+    }
+  }
+  if {$placed != $signals} {
+    error "pins: the table places $placed pins of $signals"
+  }
+  puts "Placed $placed pins from $::env(VSE_PIN_TABLE)"
+  return
+}
+
 # Collect the port bits of each interface, in bit order
 set ports [dict create]
 foreach bterm [$block getBTerms] {

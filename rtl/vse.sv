@@ -1,8 +1,14 @@
 // Stereo view-synthesis engine
+// The number of gather lanes defaults to VSE_LANES, which a design
+// description sets to 2 for the two-lane derivative; without it the block
+// has one lane, as releases 1.0 to 1.2.
+`ifndef VSE_LANES
+`define VSE_LANES 1
+`endif
 module vse
   import vse_pkg::*;
 #(
-  parameter int LANES = 1
+  parameter int LANES = `VSE_LANES
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -32,9 +32,11 @@ STACK_GAP = (3.9, 4.3)
 FLUSH = 0.05
 
 
-def read_config(path):
+def read_config(paths):
+    # Later files override earlier ones, as a derivative's settings follow
+    # release 1.0's
     settings = {}
-    for line in open(path):
+    for line in (line for path in paths for line in open(path)):
         match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)
@@ -86,6 +88,7 @@ def read_def(path):
             design["components"][words[1].replace("\\", "")] = (words[2], None, None, None)
 
     design["pins"] = {}
+    design["pin_centres"] = {}
     for item in statements(section(text, "PINS")):
         name = item.split()[1]
         layer = re.search(r"\+ LAYER (\S+)", item)
@@ -94,6 +97,11 @@ def read_def(path):
         if layer and place:
             design["pins"][name] = (layer.group(1), int(place.group(1)) / units, int(place.group(2)) / units,
                                     net.group(1) if net else name)
+            shape = re.search(r"\+ LAYER \S+ \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", item)
+            if shape:
+                x0, y0, x1, y1 = (int(v) for v in shape.groups())
+                design["pin_centres"][name] = ((int(place.group(1)) + (x0 + x1) / 2) / units,
+                                               (int(place.group(2)) + (y0 + y1) / 2) / units)
 
     design["blockages"] = []
     for item in statements(section(text, "BLOCKAGES")):
@@ -136,7 +144,9 @@ def overlaps(a0, a1, b0, b1):
 def main():
     parser = argparse.ArgumentParser(description="Holds a placed DEF to the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
-    parser.add_argument("--config", required=True, help="flow/config.mk")
+    parser.add_argument("--config", required=True, action="append",
+                        help="flow/config.mk, then any flow settings that follow it")
+    parser.add_argument("--pins", help="pin table of another layout (scripts/pin_table.py) to hold the pins to")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                           "platforms", "asap7"))
     parser.add_argument("--clones", required=True, help="clone record of the placement step")
@@ -154,6 +164,16 @@ def main():
         print("Reading %s" % args.clones)
         with open(args.clones) as record:
             cloned = [line.split() for line in record if line.strip() and not line.startswith("#")]
+        table = []
+        if args.pins:
+            print("Reading %s" % args.pins)
+            with open(args.pins) as pins:
+                for line in pins:
+                    if line.strip() and not line.startswith("#"):
+                        name, side, layer, position = line.split()
+                        table.append((name, side, layer, float(position)))
+            if not table:
+                raise ValueError("no pins in %s" % args.pins)
     except (OSError, AttributeError, ValueError, KeyError) as error:
         print("FAIL  cannot read the inputs: %s" % error)
         return 2
@@ -241,6 +261,30 @@ def main():
     report.check("pins", not misplaced and len(design["pins"]) > 0,
                  "%d pins, %d misplaced%s" % (len(design["pins"]), len(misplaced),
                                              (": " + ", ".join(misplaced[:4])) if misplaced else ""))
+
+    # Pins at the table's positions: west and east pins at its heights, south
+    # pins at its offsets from the die's south-west corner, each within 1 nm
+    if args.pins:
+        moved = []
+        for name, side, layer, position in table:
+            if name not in design["pin_centres"]:
+                moved.append("%s missing" % name)
+                continue
+            x, y = design["pin_centres"][name]
+            if side == "south":
+                ok = abs(x - die_lx - position) < 0.001 and abs(y - die_ly) < 1.0
+            elif side in ("west", "east"):
+                edge = die_lx if side == "west" else die_ux
+                ok = abs(y - die_ly - position) < 0.001 and abs(x - edge) < 1.0
+            else:
+                ok = False
+            if not ok or design["pins"][name][0] != layer:
+                moved.append("%s on %s at %.3f %.3f" % (name, design["pins"][name][0], x, y))
+        extra = sorted(set(design["pin_centres"]) - {name for name, side, layer, position in table} - {"VDD", "VSS"})
+        report.check("pins as the table", not moved and not extra,
+                     "%d of %d pins at the table's positions, %d not in the table%s" % (
+                         len(table) - len(moved), len(table), len(extra),
+                         (": " + ", ".join((moved + extra)[:4])) if moved or extra else ""))
 
     # Routing layers
     layers_ok = config.get("MAX_ROUTING_LAYER") == "M7" and config.get("MIN_ROUTING_LAYER") in ("M1", "M2")

@@ -142,7 +142,8 @@ def main():
     parser = argparse.ArgumentParser(description="Checks a routed DEF for the M7 reservation, utilization and "
                                                  "SLVT share.")
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
-    parser.add_argument("--config", required=True, help="flow/config.mk")
+    parser.add_argument("--config", required=True, action="append",
+                        help="flow/config.mk, then any flow settings that follow it")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                           "platforms", "asap7"))
     parser.add_argument("--bands", help="band list (LAYER x0 y0 x1 y1 a line), for a DEF written without its blockages")
