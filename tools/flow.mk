@@ -193,3 +193,17 @@ $(EQUIVALENCE_PASS): $(PLACED_NETLIST) $(RTL_FILES) $(ROOT)/scripts/merge_clones
 	rm -f $@
 	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml
 	touch $@
+
+# Cell count by unit
+# A second synthesis keeps the module borders, optimising across them, and
+# sums the cells of each instance (about 1.5% more cells than the flat run).
+UNITS_DIR := $(BUILD)/synth/units$(LANES)
+.PHONY: count-units
+count-units:
+	@mkdir -p $(UNITS_DIR)
+	printf '%s\n' $(RTL_FILES) > $(UNITS_DIR)/sources.f
+	cd $(ROOT) && PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' VSE_CLK_PERIOD=$(CLK_PERIOD) \
+	  $(GATESYN) tools/count_units.tcl $(UNITS_DIR)/sources.f $(LANES) $(FUNC_SDC) $(UNITS_DIR) \
+	  > $(UNITS_DIR)/synth.log 2>&1 || { tail -20 $(UNITS_DIR)/synth.log; exit 1; }
+	python3 $(ROOT)/scripts/unit_cells.py --report $(UNITS_DIR)/units.txt --netlist $(UNITS_DIR)/vse_units.v --depth 3 \
+	  | tee $(UNITS_DIR)/units_by_instance.txt
