@@ -319,6 +319,26 @@ ci-grade:
 	$(MAKE) --no-print-directory GRADE=1150 place check-floorplan early
 	cd $(ROOT) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff run signoff/vse_1150.toml --only lock,design --out $(ROOT)/build/signoff/function_1150
 
+# Times of the output rows of the workload, for the power windows of the
+# derivative's configurations
+.PHONY: power-window power-row
+power-window:
+	LANES=$(LANES) BUILD_DIR=$(BUILD)/power-window bash $(ROOT)/tests/power/run.sh
+
+# Power averaged over a row period, beside the gather window's
+power-row: $(FINAL_DEF) $(FINAL_GDS)
+	cd $(ROOT) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff run signoff/$(GRADE_NAME)_row.toml --only power \
+	  -D flow=$(BUILD) --out $(ROOT)/build/signoff/$(GRADE_NAME)_row
+
+# What CI runs of the two-lane derivative: its placed design with the
+# floorplan check and the early sign-off, its extra testbench, and the lock
+# and design checks of its configuration
+.PHONY: ci-2lane
+ci-2lane:
+	$(MAKE) --no-print-directory GRADE=2lane place check-floorplan early
+	bash $(ROOT)/tests/bench_2lane/run.sh
+	cd $(ROOT) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff run signoff/vse_2lane.toml --only lock,design --out $(ROOT)/build/signoff/function_2lane
+
 # The test command of CI: model, unit tests, sign-off function checks and the flow
 test:
 	bash scripts/test.sh

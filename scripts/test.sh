@@ -23,20 +23,24 @@ step() {
   fi
 }
 
-# Start the grade's landing checks beside the steps that need few cores
+# Start the grade's landing checks, and then the two-lane derivative's,
+# beside the steps that need few cores
 mkdir -p build
+rm -f build/ci_grade.status build/ci_2lane.status
 grade_log=build/ci_grade.log
-make GRADE=1150 ci-grade > "$grade_log" 2>&1 &
-grade_job=$!
-echo "=== grade: make ci-grade started, log in $grade_log"
+derivative_log=build/ci_2lane.log
+{ make GRADE=1150 ci-grade > "$grade_log" 2>&1; echo $? > build/ci_grade.status
+  make GRADE=2lane ci-2lane > "$derivative_log" 2>&1; echo $? > build/ci_2lane.status; } &
+background_job=$!
+echo "=== grade and derivative: make ci-grade, then make ci-2lane, started, logs in $grade_log and $derivative_log"
 
-# Wait for the grade's checks and show how they ended
-grade() {
-  local status=0
-  wait "$grade_job" || status=$?
-  grep -E '^(Running layout step|SIGNOFF|PASS |FAIL )' "$grade_log"
-  tail -25 "$grade_log"
-  return $status
+# Wait for the background checks and show how one of them ended
+background() {
+  local log=$1 status_file=$2
+  wait "$background_job" 2>/dev/null
+  grep -E '^(Running layout step|SIGNOFF|PASS |FAIL |bench|===)' "$log"
+  tail -25 "$log"
+  [ "$(cat "$status_file" 2>/dev/null)" = 0 ]
 }
 
 step model bash tests/model/run.sh
@@ -46,8 +50,10 @@ done
 step latency bash tests/latency/run.sh
 step "claim guard proof" bash tests/formal/run.sh
 step function signoff run signoff/vse.toml --only ${FUNCTION_CHECKS:-lock,design,bench,coverage,mutants} --out build/signoff/function
-step "grade flow" grade
 step flow make ci
+step "grade flow" background "$grade_log" build/ci_grade.status
+step "derivative flow" background "$derivative_log" build/ci_2lane.status
+step "one-lane netlists" make netlist-digests
 
 [ $failed -eq 0 ] || echo "failed steps: ${failures[*]}"
 echo "$passed passed, $failed failed"

@@ -79,3 +79,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
+
+# Power and static drop in the gather window of camera row 1 of the
+# workload, from the left eye's first output beat to the end of the cycle
+# of the right eye's last (2,071 cycles), where both lanes gather. The
+# times come from make power-window.
+[power]
+workload = "test=workload"
+from_ns = 12312.280
+to_ns = 14265.233
