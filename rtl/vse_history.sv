@@ -119,7 +119,7 @@ module vse_history
   logic        close_complete;
   logic        history_on;
 
-  vse_history_requester u_requester (
+  vse_history_requester #(.LANES(LANES)) u_requester (
     .clk            (clk),
     .rst            (rst),
     .row_start      (row_start),

@@ -1,5 +1,7 @@
 // History row requester
-module vse_history_requester (
+module vse_history_requester #(
+  parameter int LANES = 1
+) (
   input  logic        clk,
   input  logic        rst,
   input  logic        row_start,
@@ -97,7 +99,16 @@ module vse_history_requester (
   assign walk_claim = !walk_request && walk_pending && walk_alive && slot_state[walk_eye] == SLOT_FREE;
   assign walk_skip = (!walk_request && walk_pending && !walk_live) || (walk_request && !req_valid && !walk_live);
   assign walk_next = (walk_claim && !walk_on) || (walk_request && port_accept);
-  assign raise = walk_request && walk_alive && !req_valid && !stream_busy && !accepted;
+  // Two lanes take a history row as fast as it streams, so the next request
+  // is raised in the cycle that the row closes, a cycle before the stream
+  // goes idle; the request reaches the port once the stream is idle. This
+  // keeps the 32-cycle gap between the eyes at row 0 up to the fabric's
+  // budget of 528 cycles when every gain is negative.
+  if (LANES == 2) begin : g_close_raise
+    assign raise = walk_request && walk_alive && !req_valid && (!stream_busy || close) && !accepted;
+  end else begin : g_idle_raise
+    assign raise = walk_request && walk_alive && !req_valid && !stream_busy && !accepted;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
