@@ -198,3 +198,29 @@ worst-paths: $(call built,$(FINAL_NETLIST) $(FINAL_SPEF_SLOW) $(FINAL_SPEF_FAST)
 	python3 $(ROOT)/scripts/worst_paths.py --period $(CLK_PERIOD) \
 	  $(PATHS_DIR)/setup_paths.rpt $(PATHS_DIR)/hold_paths.rpt > $(PATHS_DIR)/worst_paths.txt; \
 	  status=$$?; cat $(PATHS_DIR)/worst_paths.txt; exit $$status
+
+# The "before" columns of the clone table
+# A layout of the same netlist built without copies (STAGE_BAND=-1 leaves
+# every register outside the cloning band) in CLONE_FREE_BUILD, with its
+# sign-off extraction at SS in CLONE_FREE_SPEF, gives the slack of each
+# original of this layout's clone record, placed with the flow's estimate
+# and routed. make clone-table then takes both files.
+CLONE_FREE_BUILD ?= $(BUILD)_noclone
+CLONE_FREE_SPEF ?= $(ROOT)/build/signoff/$(subst vse,parasitics,$(GRADE_NAME))_noclone/parasitics/SS.spef
+CLONE_FREE_RESULTS = $(CLONE_FREE_BUILD)/results/asap7/vse/base
+.PHONY: clone-before
+clone-before: $(call built,$(PLACED_CLONES))
+	@mkdir -p $(CLONE_DIR)
+	cd $(ROOT) && $(ORFS) run NUM_CORES=$(CHECK_THREADS) RUN_SCRIPT=$(ROOT)/scripts/clone_placed.tcl \
+	  RUN_LOG_NAME_STEM=clone_placed RESULTS_DIR=$(CLONE_FREE_RESULTS) \
+	  LOG_DIR=$(CLONE_DIR) REPORTS_DIR=$(CLONE_DIR) OBJECTS_DIR=$(CLONE_DIR)/objects \
+	  CLONE_RECORD=$(abspath $(PLACED_CLONES)) CLONE_SLACK=$(CLONE_DIR)/placed_before.txt > $(CLONE_DIR)/placed_before.log 2>&1 \
+	  || { tail -20 $(CLONE_DIR)/placed_before.log; exit 1; }
+	@grep '^Clone slack' $(CLONE_DIR)/placed_before.log
+	cd $(ROOT) && ENDPOINTS_LIBS='$(SS_LIBS) $(MACRO_LIBS)' ENDPOINTS_NETLIST=$(CLONE_FREE_RESULTS)/6_final.v \
+	  ENDPOINTS_SPEF=$(CLONE_FREE_SPEF) ENDPOINTS_SDC=$(FUNC_SDC) \
+	  ENDPOINTS_REPORT=$(CLONE_DIR)/endpoints_before_ss.rpt ENDPOINTS_CLONE_RECORD=$(abspath $(PLACED_CLONES)) \
+	  ENDPOINTS_CLONE_SLACK=$(CLONE_DIR)/routed_before.txt CLONE_ORIGINALS_ONLY=1 \
+	  $(STA) -no_splash -threads $(CHECK_THREADS) -exit scripts/routed_endpoints.tcl > $(CLONE_DIR)/routed_before.log 2>&1 \
+	  || { grep -E '^endpoints:|^Clone|rror' $(CLONE_DIR)/routed_before.log; exit 1; }
+	@grep -E '^Clone slack' $(CLONE_DIR)/routed_before.log
