@@ -221,6 +221,13 @@ module vse_2lane_tb;
     return set;
   endfunction
 
+  // Draw every gain with one sign
+  function automatic void sign_gains(inout coeff_m_t set, input bit negative);
+    for (int camera = 0; camera < 2; camera++)
+      for (int eye = 0; eye < 2; eye++)
+        set.g[camera][eye] = negative ? -1 - int'(draw(100)) : 1 + int'(draw(100));
+  endfunction
+
   // Drive the cameras
   logic [85:0]  camera_next = '0;
   logic [74:0]  fabric_next = '0;
@@ -532,7 +539,8 @@ module vse_2lane_tb;
     text = $sformatf("frame %0d row %0d: left eye %0d cycles after sof and %0d after landing, gap %0d, pair %0d",
                      frame, row, left_first[key] - sof_edge[frame], left_first[key] - landed_edge[key], gap, pair);
     if (limit.answer >= 0)
-      text = {text, $sformatf(" (L %0d, predicted %0d +- %0d)", limit.answer, limit.pair_predicted, FIT_TOLERANCE)};
+      text = {text, $sformatf(" (L %0d, predicted %0d +- %0d%s)", limit.answer, limit.pair_predicted, FIT_TOLERANCE,
+                              (limit.pair_limit >= 0) ? $sformatf(", bound %0d", limit.pair_limit) : "")};
     note(text);
 
     if (limit.gap_limit >= 0 && gap > limit.gap_limit)
@@ -779,9 +787,7 @@ module vse_2lane_tb;
     // the gap before the right eye is widest.
     for (int sign = 0; sign < 2; sign++) begin
       set = history_set(2 + sign, 0, 0);
-      for (int camera = 0; camera < 2; camera++)
-        for (int eye = 0; eye < 2; eye++)
-          set.g[camera][eye] = (sign == 0) ? -1 - int'(draw(100)) : 1 + int'(draw(100));
+      sign_gains(set, sign == 0);
       program_set(set, $sformatf("the set of frame %0d, every gain %s", 1 + sign, (sign == 0) ? "negative" :
                                  "positive"));
       frame = plan_frame(set, cycle + 64, 2, NOMINAL_ROW, 0, 0);
@@ -793,15 +799,24 @@ module vse_2lane_tb;
   task automatic run_hist_beyond();
     coeff_m_t set;
     int       frame;
-    int       sol_delays [3];
-    int       stalls [3];
+    int       sol_delays [4];
+    int       stalls [4];
+    string    label;
 
-    // Take L as latency alone, as stalls mostly, and 24 cycles short of the deadline
-    sol_delays = '{600, 100, 500};
-    stalls     = '{0, 600, 500};
-    for (int i = 0; i < 3; i++) begin
-      set = history_set(10 + i, 0, 0);
-      program_set(set, $sformatf("the set of frame %0d", i));
+    // Take L as latency alone, at the bound, as stalls mostly, and 24 cycles short of the deadline
+    sol_delays = '{600, BOUND_LATENCY - 128, 100, 500};
+    stalls     = '{0, 128, 600, 500};
+    for (int i = 0; i < 4; i++) begin
+      set   = history_set(10 + i, 0, 0);
+      label = $sformatf("the set of frame %0d", i);
+
+      // Make every gain negative at the bound, since the left eye then starts earliest and the pair is longest
+      if (i == 1) begin
+        sign_gains(set, 1'b1);
+        label = {label, ", every gain negative"};
+      end
+
+      program_set(set, label);
       frame = plan_frame(set, cycle + 64, 2, NOMINAL_ROW, 0, 0);
       slow_row(frame, sol_delays[i], stalls[i]);
       wait_rows_out();

@@ -6,6 +6,7 @@ package vse_2lane_tb_pkg;
   localparam int PAIR_BOUND     = 2300;
   localparam int EYE_GAP        = 32;
   localparam int HIST_BUDGET    = 528;
+  localparam int BOUND_LATENCY  = (PAIR_BOUND - 1024) / 2;
   localparam int SHORTEST_ROW   = 2592;
   localparam int NOMINAL_ROW    = 5120;
   localparam int MAX_SKEW       = 512;
@@ -63,6 +64,8 @@ package vse_2lane_tb_pkg;
   //
   // Within the budget the gap and the bound still hold. Beyond it the pair
   // follows 2 L + 1,024 alone, and the bound is checked only up to 638.
+  // At 638 the prediction is the bound itself, so the bound takes away the
+  // upper half of the tolerance.
   function automatic row_limits_t slow_limits(input int latency);
     row_limits_t limits;
 
@@ -70,7 +73,7 @@ package vse_2lane_tb_pkg;
     limits.pair_predicted = 2 * latency + 1024;
     limits.answer         = latency;
     if (latency <= HIST_BUDGET) limits.gap_limit = EYE_GAP;
-    if (limits.pair_predicted <= PAIR_BOUND) limits.pair_limit = PAIR_BOUND;
+    if (latency <= BOUND_LATENCY) limits.pair_limit = PAIR_BOUND;
     return limits;
   endfunction
 
