@@ -8,7 +8,9 @@ show. The table keeps each finding with its failing case, its severity, the
 fix that went into the specification, and the test or run that covers it.
 Bench runs are named by their ``+test`` argument. DR-11 to DR-15 cover the
 plan of release 1.2, the history weight put into the routed layouts by a
-functional ECO.
+functional ECO, and DR-16 to DR-21 the plan of release 1.3, the two-lane
+derivative ``vse_2lane``. Runs of the derivative's extra testbench
+(``tests/bench_2lane``) are named with the prefix ``2lane:``.
 
 .. list-table::
    :header-rows: 1
@@ -262,6 +264,78 @@ test or check.
      - the register table and the ``history_weight`` table of the interface
        document, and the register ring section of the integration notes;
        bench run ``test=commits`` writes 0x0006 and reads it back
+   * - DR-16
+     - One history request is outstanding at a time, and two lanes consume
+       an eye row in 1,024 cycles. With the fabric's answer latency plus
+       stalls L at 700 cycles, row 0's right row is complete 3,448 cycles
+       after ``sof``, the row pair takes 2,424 cycles, over 2,300, and at a
+       row period of 2,592 cycles the port needs 3,448 cycles a camera row.
+     - serious
+     - The one-request protocol stays. The specification and the
+       integration notes give L's budget (528 cycles for the 32-cycle gap at
+       row 0, 638 for the bound) and the shortest row period as the larger
+       of 2,592 and 2 (1,024 + L) cycles. A slower answer only delays the
+       gather until the deadline. With two lanes the next request is raised
+       in the cycle that the row closes, since the first RTL left a gap of
+       33 cycles at L = 528 when every gain is negative.
+     - ``2lane:hist_budget`` (L = 528 at row 0, gap at most 32 cycles, pair
+       within 2,300), ``2lane:hist_beyond`` (L = 600, 700 and 1,000, taken
+       until the deadline), ``2lane:shortest_period`` (2,592 cycles, 512
+       cycles of skew each way, no ``row_drop``)
+   * - DR-17
+     - Two lanes do a row's work in about 2,080 of 5,120 cycles. A drop
+       taken on the row-averaged activity understates the gather's load,
+       which the grid sees as steady for about 2 us.
+     - serious
+     - The static drop is taken with the activity of the gather window
+       only, from the first to the last output beat of a camera row of the
+       workload, and the row average is reported for the thermal budget.
+     - the derivative's sign-off power and IR drop on camera row 1's gather
+       window (``signoff/vse_2lane.toml``, window from ``make
+       power-window``), and the row-averaged power of ``make GRADE=2lane
+       power-row`` beside them (run record ``runs/09_two_lane_derivative.rst``)
+   * - DR-18
+     - The locked testbench never runs rows every 2,592 cycles or a history
+       answer near the two-lane budget, so the fix of DR-16 would have no
+       test.
+     - serious
+     - An extra testbench of the derivative's configuration, written from
+       the specification, with the testbench and the model left locked.
+     - ``tests/bench_2lane`` with its four runs, in the derivative's
+       sign-off (coverage and mutants) and in CI (``make ci-2lane``)
+   * - DR-19
+     - A split of the channels by cell area leaves about 72 um for the
+       center and history channels together, against about 95 um in
+       release 1.0, although they also carry the history macros' buses and
+       the east edge's nets.
+     - minor
+     - The center and history channels keep release 1.0's widths (43.8 and
+       60.3 um) and the camera channels share the rest (67.0 um each).
+     - the floorplan in the specification; the placed wire density map and
+       the stage slack at the first placement in the run record (stage 2
+       +15.6 ps, stage 5 +1.7 ps, no global-route overflow)
+   * - DR-20
+     - A stage-2 fix that moves the word select into stage 1 for any lane
+       count changes every candidate's stage registers, so the next build
+       of release 1.2 would replace large cones in its frozen layouts.
+     - minor
+     - Every two-lane change sits behind a ``LANES`` generate branch (the
+       history request raised at the row's close) or a synthesis bound that
+       applies with two lanes only (stages 3 and 5), and CI holds both
+       one-lane netlists to release 1.2's digests.
+     - ``make netlist-digests`` in CI, seen to fail on a changed netlist
+       (planted fault ``one_lane_netlist_changed``)
+   * - DR-21
+     - The plan reads the requirements' 40% both as 2,048 of 5,120 cycles
+       and as 2,300 of 5,751 cycles. 2,300 cycles are 45% of a 5,120-cycle
+       row.
+     - minor
+     - The specification states the bound in cycles with its basis, the
+       frame time at 90 Hz divided by 2,048 rows (5,751 cycles), and the
+       integration notes give both percentages.
+     - the specification's section on the derivative's throughput, and
+       ``bench_row_cycles`` (2,071 cycles) against the locked goal of
+       2,300 in the derivative's sign-off
 
 
 Every bench run named above passes in the bench's runs on the RTL, with one

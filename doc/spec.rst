@@ -398,7 +398,8 @@ row, ``eye_sol`` marks the first beat of each eye row, and ``eye_sof`` marks
 the first beat of the left eye row of camera row 0. The compositor takes every beat. An eye row is 1,024
 beats. With ``LANES`` = 2 they come in consecutive cycles, and with one lane
 in every second cycle. The right eye starts at most 32 cycles after the left
-eye ends.
+eye ends, once its history row is complete or absent by then (see "History
+answer budget" for two lanes).
 
 Throughput
 ~~~~~~~~~~
@@ -819,10 +820,12 @@ L + 1,024 cycles after its request is accepted.
   and the right request for the left row, so the right row is complete
   2 L + 2,048 cycles after ``sof``. The left eye starts once camera row 0 has
   landed, about 2,048 cycles after ``sof``, and ends about 1,040 cycles
-  later. The right eye follows the left with the usual gap of 32 cycles
-  while L is at most 528 cycles, and the row takes 2 L + 1,024 cycles from
-  the left eye's first beat, within the bound of 2,300 while L is at most
-  638 cycles.
+  later. The right eye starts at most 32 cycles after the left eye ends
+  while L is at most 528 cycles, and the row pair takes about 2 L + 1,024
+  cycles from the left eye's first beat, within the bound of 2,300 while L
+  is at most 638 cycles. With two lanes the next request is raised in the
+  cycle that a row closes, and reaches the port in the cycle after, when
+  the stream is idle.
 * Every row. Two eye rows of a camera row take 2 (1,024 + L) cycles of the
   history port. The shortest row period is therefore the larger of the
   gather time plus the camera skew, 2,592 cycles with 512 cycles of skew,
