@@ -294,12 +294,12 @@ clone-check: $(call built,$(PLACED_NETLIST))
 # netlists are synthesized in the build folders of the two grades, unless
 # CHECK_ONLY is set.
 NETLIST_DIGESTS := $(ROOT)/tests/netlists/release_1.2.sha256
-.PHONY: netlist-digests
-netlist-digests:
-ifndef CHECK_ONLY
+.PHONY: netlist-digests one-lane-netlists
+one-lane-netlists:
 	$(MAKE) --no-print-directory GRADE= LANES=1 BUILD=$(ROOT)/build/flow THREADS=8 synth
 	$(MAKE) --no-print-directory GRADE=1150 LANES=1 BUILD=$(ROOT)/build/flow_1150 THREADS=8 synth
-endif
+
+netlist-digests: $(if $(CHECK_ONLY),,one-lane-netlists)
 	python3 $(ROOT)/scripts/netlist_digests.py --digests $(NETLIST_DIGESTS) --build $(ROOT)/build
 
 # Print the cell counts of both lane settings
@@ -347,7 +347,7 @@ test:
 # The layout is rebuilt to GDS with its views, the sign-off command runs
 # every check, and the project's own scripts follow. Each step runs even
 # when an earlier one fails, and the target fails if any did.
-signoff: $(FINAL_GDS) views
+signoff: $(FINAL_GDS) views $(if $(FROM_RTL),one-lane-netlists)
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-command || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
@@ -362,7 +362,7 @@ signoff-command: $(if $(FROM_RTL),,$(BASE_DEF))
 
 signoff-own:
 	@status=0; \
-	for check in $(if $(FROM_RTL),check-floorplan,base-check) scan-shift reset-sim clock-report layout-check hold-cells final-latency final-stage-balance lef-check liberty-check; do \
+	for check in $(if $(FROM_RTL),netlist-digests check-floorplan,base-check) scan-shift reset-sim clock-report layout-check hold-cells final-latency final-stage-balance lef-check liberty-check; do \
 	  echo "== $$check"; \
 	  if $(MAKE) --no-print-directory $$check; then echo "== $$check: PASS"; else echo "== $$check: FAIL"; status=1; fi; \
 	done; \

@@ -74,11 +74,135 @@ built = "$flow/views/vse_ss.lib"
 committed = "views/vse_2lane_ff.lib"
 built = "$flow/views/vse_ff.lib"
 
+# Runs of the derivative's own timing cases, which the one-lane testbench
+# never reaches: the history answer at row 0 at the fabric's budget and
+# beyond it, the shortest row period with 512 cycles of skew, and a short
+# and a late right-eye history row
+[[extra_bench]]
+top = "vse_2lane_tb"
+files = ["model/vse_model_pkg.sv", "tb/vse_tb_pkg.sv", "tests/bench_2lane/vse_2lane_tb_pkg.sv",
+         "tests/bench_2lane/vse_2lane_tb.sv"]
+plusargs = ["+test=hist_budget", "+test=hist_beyond", "+test=shortest_period", "+test=right_short_late"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
+
+# Faults planted for the project's own checks
+# Release 1.0's faults are aimed at the derivative's build folder, which
+# their scripts take from VSE_FAULT_BUILD, and three more cover the checks
+# that the derivative adds. Each command runs its check with CHECK_ONLY=1
+# on the files already built. The flow's stamps hold the project's own path,
+# so without it make would run the whole layout again in the copy. Of a
+# sign-off run's folder the copy holds only the report, so the checks that
+# time the routed design read the flow's extraction (6_final.spef) in place
+# of sign-off's. The derivative is placed from the RTL and has no ECO base,
+# so the checks of the placed design run on its own build folder, and the
+# faults of the ECO's checks are left out.
+[[fault]]
+patch = "tests/faults/scan_enable_tied_low.patch"
+build = "env VSE_FAULT_BUILD=build/flow_2lane python3 tests/faults/scan_enable_tied_low.py"
+command = "make GRADE=2lane CHECK_ONLY=1 scan-shift"
+says = "scan shift: 15 of 16 chains pass, FAIL"
+needs = ["build/flow_2lane/results/asap7/vse/base/6_final.v"]
+
+[[fault]]
+patch = "tests/faults/eye_right_reset.patch"
+command = "make GRADE=2lane CHECK_ONLY=1 reset-sim"
+says = "reset: eye_right is x"
+needs = ["build/flow_2lane/results/asap7/vse/base/6_final.v"]
+
+[[fault]]
+patch = "tests/faults/extra_output_stage.patch"
+command = "make GRADE=2lane CHECK_ONLY=1 final-latency"
+says = "latency 9 cycles with 2 lane(s), not 8"
+
+[[fault]]
+patch = "tests/faults/m7_wire_in_band.patch"
+build = "env VSE_FAULT_BUILD=build/flow_2lane python3 tests/faults/m7_wire_in_band.py"
+command = "make GRADE=2lane CHECK_ONLY=1 layout-check"
+says = "FAIL  m7 signal outside bands"
+needs = ["build/flow_2lane/results/asap7/vse/base/6_final.def", "build/flow_2lane/views-work/m7_bands.txt"]
+
+[[fault]]
+patch = "tests/faults/lef_band_obstructed.patch"
+command = "make GRADE=2lane CHECK_ONLY=1 lef-check"
+says = "FAIL LEF check"
+needs = ["build/flow_2lane/views-work/vse_raw.lef", "build/flow_2lane/views-work/m7_bands.txt",
+         "build/flow_2lane/results/asap7/vse/base/6_final.def"]
+
+[[fault]]
+patch = "tests/faults/macro_unmirrored.patch"
+build = "env VSE_FAULT_BUILD=build/flow_2lane python3 tests/faults/macro_unmirrored.py"
+command = "make GRADE=2lane CHECK_ONLY=1 check-floorplan"
+says = "FAIL  orientation u_disp_r_b"
+needs = ["build/flow_2lane/results/asap7/vse/base/3_place.def", "build/flow_2lane/reports/asap7/vse/base/3_clones.txt"]
+
+[[fault]]
+patch = "tests/faults/macro_clock_open.patch"
+build = "env VSE_FAULT_BUILD=build/flow_2lane python3 tests/faults/macro_clock_open.py"
+command = "make GRADE=2lane CHECK_ONLY=1 FINAL_SPEF_SLOW=build/flow_2lane/results/asap7/vse/base/6_final.spef FINAL_SPEF_FAST=build/flow_2lane/results/asap7/vse/base/6_final.spef clock-report"
+says = "clock report: u_hist_b.u_ram has no clock arrival or no launching register"
+needs = ["build/flow_2lane/results/asap7/vse/base/6_final.def", "build/flow_2lane/results/asap7/vse/base/6_final.spef"]
+
+[[fault]]
+patch = "tests/faults/stage7_renamed.patch"
+build = "env VSE_FAULT_BUILD=build/flow_2lane python3 tests/faults/stage7_renamed.py"
+command = "make GRADE=2lane CHECK_ONLY=1 FINAL_SPEF_SLOW=build/flow_2lane/results/asap7/vse/base/6_final.spef final-stage-balance"
+says = "stage balance: FAIL, stage 7 of the chain has no endpoint"
+needs = ["build/flow_2lane/results/asap7/vse/base/6_final.v", "build/flow_2lane/results/asap7/vse/base/6_final.spef"]
+
+[[fault]]
+patch = "tests/faults/clone_left_out.patch"
+build = "env VSE_FAULT_BUILD=build/flow_2lane python3 tests/faults/clone_left_out.py"
+command = "make GRADE=2lane CHECK_ONLY=1 check-floorplan"
+says = "FAIL  register copies"
+needs = ["build/flow_2lane/results/asap7/vse/base/3_place.def", "build/flow_2lane/reports/asap7/vse/base/3_clones.txt"]
+
+[[fault]]
+patch = "tests/faults/liberty_arc_dropped.patch"
+build = "env VSE_FAULT_BUILD=build/flow_2lane python3 tests/faults/liberty_arc_dropped.py"
+command = "make GRADE=2lane CHECK_ONLY=1 liberty-check"
+says = "hist_valid has no setup arc to clk"
+needs = ["build/flow_2lane/views/vse_ss.lib", "build/flow_2lane/views/vse_ff.lib", "build/flow_2lane/views/vse.lef",
+         "build/flow_2lane/views/vse.v"]
+
+[[fault]]
+patch = "tests/faults/clone_input_moved.patch"
+build = "env VSE_FAULT_BUILD=build/flow_2lane python3 tests/faults/clone_input_moved.py"
+command = "make GRADE=2lane CHECK_ONLY=1 clone-check"
+says = "merge clones: FAIL"
+needs = ["build/flow_2lane/results/asap7/vse/base/3_place.v"]
+
+[[fault]]
+patch = "tests/faults/row_ends_early.patch"
+command = "bash tests/formal/run.sh"
+says = "formal: FAIL"
+
+# Faults planted for the checks that the derivative adds
+[[fault]]
+patch = "tests/faults/pins_moved.patch"
+build = "python3 tests/faults/pins_moved.py"
+command = "make GRADE=2lane CHECK_ONLY=1 check-floorplan"
+says = "FAIL  pins as the table"
+needs = ["build/flow_2lane/results/asap7/vse/base/3_place.def", "build/flow_2lane/reports/asap7/vse/base/3_clones.txt"]
+
+[[fault]]
+patch = "tests/faults/one_lane_netlist_changed.patch"
+build = "python3 tests/faults/one_lane_netlist_changed.py"
+command = "make GRADE=2lane CHECK_ONLY=1 netlist-digests"
+says = "netlist digests: FAIL"
+needs = ["build/flow/synth/lanes1/vse.v", "build/flow_1150/synth/lanes1/vse.v"]
+
+[[fault]]
+patch = "tests/faults/port_budget_2lane.patch"
+build = "python3 tests/faults/port_budget_2lane.py"
+command = "make GRADE=2lane CHECK_ONLY=1 liberty-check"
+says = "FAIL  vse_ss history inputs budget: hist_req_ready uses"
+needs = ["build/flow_2lane/views/vse_ss.lib", "build/flow_2lane/views/vse_ff.lib", "build/flow_2lane/views/vse.lef",
+         "build/flow_2lane/views/vse.v"]
 
 # Power and static drop in the gather window of camera row 1 of the
 # workload, from the left eye's first output beat to the end of the cycle
