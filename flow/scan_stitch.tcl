@@ -57,6 +57,7 @@ foreach {clock strip} [concat {*}$strips] {
 
 # Connect each chain from its scan input to its scan output
 set tie_nets {}
+set scan_out_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set chain 0
 foreach {clock members} $chains {
   set in [$block findBTerm "scan_in\[$chain\]"]
@@ -82,7 +83,20 @@ foreach {clock members} $chains {
     $out disconnect
     lappend tie_nets $old
   }
-  $out connect $net
+
+  # Drive the scan output through a buffer of its own
+  # The last flip-flop also drives its functional loads. Where one of them
+  # is an output port (the two-lane derivative's eye_data[59]), a shared
+  # net gave that port's arc in the timing model the scan output's largest
+  # load, 255 ps more than the block's own path.
+  set last [lindex $members end]
+  set buffer [odb::dbInst_create $block $scan_out_master "scan_out_buf_$chain"]
+  $buffer setLocation {*}[$last getLocation]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set port_net [odb::dbNet_create $block "scan_out_$chain"]
+  [$buffer findITerm Y] connect $port_net
+  $out connect $port_net
   puts "Chain $chain: [llength $members] flip-flops on $clock"
   incr chain
 }
