@@ -1,6 +1,6 @@
 # Layout picture
 # Usage: klayout -zz -r scripts/layout_image.py -rd layout=LAYOUT.def -rd image=OUT.png [-rd wires=M6,M7]
-#        [-rd marked=CELLS.txt]
+#        [-rd marked=CELLS.txt] [-rd floorplan=1, for a DEF that holds no logic yet]
 import os
 import pya
 
@@ -107,7 +107,7 @@ for (label, _, _), count in zip(groups, counts):
     print(f"layout_image: {count:6d} {label}")
 if marked_names and counts[-1] == 0:
     raise SystemExit(f"layout_image: none of the {len(marked_names)} marked cells is in the DEF")
-if sum(counts[1:unnamed]) == 0:
+if sum(counts[1:unnamed]) == 0 and not globals().get("floorplan"):
     raise SystemExit("layout_image: no instance names were read from the DEF")
 
 # Draw filled boxes, one colour a unit
