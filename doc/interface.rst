@@ -423,3 +423,45 @@ Where requests meet
      - stray, since no request can be outstanding yet
    * - a ring byte in the first cycle after the ring reset
      - dropped, since no idle cycle has been seen yet
+
+The two-lane derivative
+-----------------------
+
+The derivative ``vse_2lane`` has every port, register and rule above, with
+these differences at the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - One lane (releases 1.0 to 1.2)
+     - Two lanes (release 1.3)
+   * - Output beats of an eye row
+     - in every second cycle, 2,048 cycles a row
+     - in consecutive cycles, 1,024 cycles a row
+   * - Latency from the disparity read to the output
+     - 9 cycles
+     - 8 cycles
+   * - Both eyes of a camera row, workload
+     - 4,120 cycles, bound 4,400
+     - 2,071 cycles, bound 2,300
+   * - Next history request after a row closes
+     - raised once the stream is idle, at the port two cycles after the
+       row's completion cycle
+     - raised in the completion cycle, at the port in the cycle after
+   * - History answer latency plus stalls, L
+     - not binding: an eye row takes 2,048 cycles to gather, longer than
+       the port needs for the next row
+     - up to 528 cycles keeps the 32-cycle gap at row 0, up to 638 the
+       2,300-cycle bound
+   * - Shortest camera row period, with 512 cycles of skew
+     - about 4,700 cycles
+     - the larger of 2,592 and 2 (1,024 + L) cycles
+   * - Die
+     - 351.162 by 176.31 um
+     - 375.516 by 176.31 um, the same pin heights west and east and the
+       same south pin offsets
+
+One request is still outstanding at a time, and a request is still closed
+by its row's completion, a short or long row or its deadline 2,048 cycles
+after acceptance. The timing budgets at the ports are those above.

@@ -997,3 +997,34 @@ latency stays 9 cycles, and the ports, outline and pins do not change. The
 change goes into the routed layouts of releases 1.0 and 1.1 by a functional
 ECO that keeps every unchanged cell in place (see the README and the run
 record of the history weight ECO).
+
+The two-lane derivative (see The two-lane derivative) has an RTL freeze of
+its own, at commit ``02db806``, with ``LANES`` = 2 set by the design
+description:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Latency from the warped-disparity read to the output register
+     - 8 cycles, the same for every pixel
+   * - Cells at synthesis
+     - 73,315 at the first synthesis (run 33), which set the outline;
+       74,336 at the freeze, with the bound of stages 3 and 5, of which
+       16,252 are flip-flops
+   * - Die
+     - 375.516 um by 176.31 um (66,207.2 um2)
+   * - Core
+     - 371.196 um by 171.99 um
+   * - Starting utilization
+     - 52% at the first synthesis, macros included. The frozen netlist
+       fills 52.1% of the core (10,891.8 um2 of standard cells and
+       22,376 um2 of macros).
+
+The derivative changes one thing in the RTL for two lanes, behind a
+``LANES`` generate branch: the history requester raises the next request
+in the cycle that a row closes (see History answer budget), from the
+extra testbench's failing run at L = 528. Its synthesis bounds the lanes'
+stage 3 and the merge's stage 5 by the period less 150 ps, from the first
+placement. Neither touches the one-lane netlists.
