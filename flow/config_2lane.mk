@@ -27,3 +27,12 @@ export VSE_KEEP_CHANNELS = 346.842 center history
 # West and east pins keep release 1.0's heights, and south pins its order
 # and offsets from the south-west corner, from release 1.0's routed layout.
 export VSE_PIN_TABLE = $(VSE_ROOT)/flow/pins_release10.txt
+
+# Setup margin of the timing repairs
+# The stage balance holds every chain stage's worst setup slack within
+# 141 ps of the worst stage's. With the repairs aiming at 0 ps, sign-off's
+# extraction gave the lanes' stage 3 +28.9 ps and the history lanes'
+# stage 7 +209.6 ps, 180.7 ps apart. Repairing every endpoint to 80 ps
+# lifted the worst stage to +105.5 ps with the flow's extraction and the
+# spread to 84.1 ps.
+export SETUP_SLACK_MARGIN = 80
