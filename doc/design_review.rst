@@ -293,7 +293,8 @@ test or check.
      - the derivative's sign-off power and IR drop on camera row 1's gather
        window (``signoff/vse_2lane.toml``, window from ``make
        power-window``), and the row-averaged power of ``make GRADE=2lane
-       power-row`` beside them (run record ``runs/09_two_lane_derivative.rst``)
+       power-row`` beside them (run 43, run record
+       ``runs/09_two_lane_derivative.rst``)
    * - DR-18
      - The locked testbench never runs rows every 2,592 cycles or a history
        answer near the two-lane budget, so the fix of DR-16 would have no
@@ -312,8 +313,9 @@ test or check.
      - The center and history channels keep release 1.0's widths (43.8 and
        60.3 um) and the camera channels share the rest (67.0 um each).
      - the floorplan in the specification; the placed wire density map and
-       the stage slack at the first placement in the run record (stage 2
-       +15.6 ps, stage 5 +1.7 ps, no global-route overflow)
+       the stage slack at placement in the run record (stages 2 and 5 at
+       +15.6 and +1.7 ps in run 35, +14.0 and +44.6 ps in the release's
+       placement, run 43; no gcell edge short of tracks)
    * - DR-20
      - A stage-2 fix that moves the word select into stage 1 for any lane
        count changes every candidate's stage registers, so the next build

@@ -602,6 +602,139 @@ and committed. The figures below come from runs 29 (943 ps) and 30
      - 1.35% and 1.39%
      - 1.40% and 1.44%
 
+The two-lane derivative
+-----------------------
+
+Release 1.3 adds ``vse_2lane``, the block with two gather lanes, for a slot
+that needs both eyes of a camera row within 2,300 cycles, which the
+one-lane block cannot give. It has the same ports, clocks, modes, register
+ring, scan ports, port budgets and function as release 1.2, and the cell
+in its views is ``vse`` too, so read one configuration's views at a time.
+Build them with ``make views GRADE=2lane``, which writes the files of the
+Views section to ``build/flow_2lane/views``. The LEF and the timing models
+are committed as ``views/vse_2lane.lef``, ``views/vse_2lane_ss.lib`` and
+``views/vse_2lane_ff.lib``.
+
+What your floorplan sees:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0 to 1.2
+     - Two-lane derivative
+   * - Die
+     - 351.162 by 176.31 um (61,913.4 um2)
+     - 375.516 by 176.31 um (66,207.2 um2)
+   * - Core
+     - 346.842 by 171.99 um
+     - 371.196 by 171.99 um
+   * - West and east pins
+     - as in Pins
+     - the same heights, west at x 0 and east on the wider die's east
+       edge
+   * - South pins
+     - as in Pins
+     - the same order and offsets from the die's south-west corner
+   * - M7 bands (x from and to, um)
+     - as in Reserved M7 bands, 115.6 um in all
+     - 3.960 to 34.849, 102.963 to 118.496, 163.509 to 179.042, 247.776
+       to 278.665 and 340.667 to 371.556, 123.7 um in all (a third of the
+       wider core)
+   * - M9 supply straps, 1.6 um wide at a 21.6 um pitch
+     - 16 a net, ``VDD`` from x 9.36 um, ``VSS`` from x 6.76 um
+     - 17 a net, ``VDD`` from x 9.36 to 354.96 um, ``VSS`` from x 6.76 to
+       352.36 um
+
+The color L band keeps 1.8 um of M7 free at the core's west edge for the
+strap pair that feeds its macros, so it is not centred on its column. The
+bands run the die's full height as before.
+
+Timing, power and drop come from run 43, the release's sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2 at 943 ps (run 29)
+     - Two-lane derivative (run 43)
+   * - ``clk`` insertion at the registers, SS
+     - 252.2 to 300.9 ps
+     - 265.2 to 305.9 ps
+   * - ``clk`` insertion at the registers, FF
+     - 147.9 to 181.2 ps (release 1.0)
+     - 159.0 to 186.1 ps
+   * - Macros' clock at SS
+     - 245.0 to 265.5 ps (release 1.0)
+     - 270.8 to 305.1 ps
+   * - Camera inputs, slack at SS (left inside)
+     - 161.2 ps (445 ps)
+     - 121.9 ps, ``cam_r_rgb[29]`` (445 ps)
+   * - History inputs, slack at SS (left inside)
+     - 57.7 ps, ``hist_req_ready`` (535 ps)
+     - 98.4 ps, ``hist_req_ready`` (535 ps)
+   * - Eye outputs, slack at SS (left inside)
+     - 183.2 ps (490 ps, release 1.0)
+     - 235.1 ps, ``eye_data[0]`` (490 ps)
+   * - Setup at SS and hold at FF, flat, ``func``
+     - +29.9 ps and +9.6 ps
+     - +98.6 ps and +12.0 ps
+   * - Power at TT
+     - 94.0 mW on the workload
+     - 111.2 mW in the gather window of a camera row, 92.4 mW averaged
+       over the row period
+   * - Static drop, worst rail
+     - 1.39% (9.7 mV), on the workload
+     - 2.43% (17.0 mV), in the gather window
+   * - Latency
+     - 9 cycles
+     - 8 cycles
+
+The drop leaves 0.57% of the supply for the levels above, against 1.61%
+beside release 1.2, because both lanes gather for about 2 us at a time.
+Take the gather window's current, not the row average, for your grid's
+static analysis under the derivative. Balance the registers of your side
+to the derivative's mean clock arrival, which its hand-off constraints name
+in their headers.
+
+Throughput and the history fabric
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+An eye row takes 1,024 cycles with two lanes, and both eyes of a camera row
+take 2,071 cycles on the workload, against 4,120 with one lane. The bound
+is 2,300 cycles: 40% of 5,751 cycles, the frame time at 1.06 GHz and
+90 Hz divided by 2,048 rows, and 45% of a 5,120-cycle row period with
+blanking rows.
+
+The derivative still keeps one history request outstanding, and it now
+takes a history row as fast as the fabric can stream it, so the fabric's
+answer time sets the throughput. Let L be the cycles from the accepted
+request to the answer's ``hist_sol`` plus the cycles without ``hist_valid``
+inside the row. Your fabric must keep L within 528 cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - L
+     - Effect
+   * - up to 528 cycles
+     - the right eye of row 0 starts within 32 cycles of the left eye's
+       end, and a row pair takes at most about 2,080 cycles
+   * - up to 638 cycles
+     - row 0's pair stays within 2,300 cycles (2 L + 1,024)
+   * - above 638 cycles
+     - row 0's pair takes longer than 2,300 cycles; the answer is still
+       taken until 2,048 cycles after the request and only delays the
+       gather
+   * - any
+     - the shortest camera row period is the larger of 2,592 cycles (the
+       gather time plus 512 cycles of skew) and 2 (1,024 + L) cycles, for
+       example 3,104 cycles at L = 528
+
+A shorter row period makes the gather fall behind, and rows are then
+dropped at the cameras with ``row_drop``. The latency is 8 cycles from the
+disparity read to the output, for every pixel.
+
 Estimates
 ---------
 

@@ -393,6 +393,142 @@ overflow and the DRC deck's count.
      - 0
      - 67,798
      - 56.2%
+   * - 33
+     - ``6b9a203``
+     - 2
+     - first synthesis of the derivative
+     -
+     -
+     -
+     -
+     -
+     - 73,315 (synthesis)
+     - 52% (sets the outline)
+   * - 34
+     - ``6b9a203``
+     - 2
+     - placement, first outline and channels
+     - -100.2
+     - -1,138.1
+     -
+     -
+     -
+     -
+     - 55%
+   * - 35
+     - ``6b9a203``
+     - 2
+     - placement, stages 3 and 5 bounded in synthesis
+     - -18.7
+     - -137.8
+     -
+     -
+     -
+     -
+     - 55%
+   * - 36
+     - ``6b9a203``
+     - 2
+     - placement as run 35 with a density of 0.60 (rejected)
+     - -69.5
+     - -306.7
+     -
+     -
+     -
+     -
+     -
+   * - 37
+     - ``6b9a203``
+     - 2
+     - run 35 routed; sign-off's parasitics and slack only
+     - +55.2
+     - 0.0
+     - +12.8
+     - 0
+     -
+     -
+     -
+   * - 38
+     - ``02db806``
+     - 2
+     - routed (flow), views: timing model read-back failed
+     - +25.2 (flow)
+     - 0.0
+     - +12.5 (flow)
+     - 0
+     -
+     -
+     -
+   * - 39
+     - ``02db806``
+     - 2
+     - routed with scan output buffers; sign-off without coverage,
+       mutants, faults and record: PASS; stage balance failed (180.7 ps)
+     - +28.9
+     - 0.0
+     - +12.0
+     - 0
+     - 0
+     - 83,368
+     -
+   * - 40
+     - ``02db806``
+     - 2
+     - layout without register copies (``STAGE_BAND=-1``, 80 ps margin,
+       4 threads), for the clone table
+     - +98.8 (flow)
+     - 0.0
+     -
+     -
+     -
+     -
+     -
+   * - 41
+     - ``02db806``
+     - 2
+     - clean checkout of ``83fc27a``, run 39's layout; stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 42
+     - ``02db806``
+     - 2
+     - routed with an 80 ps repair margin (flow)
+     - +104.0 (flow)
+     - 0.0
+     - +12.4 (flow)
+     - 0
+     -
+     -
+     -
+   * - 43
+     - ``02db806``
+     - 2
+     - ``make signoff GRADE=2lane SIGNOFF_ARGS=--record`` from a clean
+       checkout (``f45c855``, views of ``3cce102``): SIGNOFF PASS, every own check passed
+     - +98.6
+     - 0.0
+     - +12.0
+     - 0
+     - 0
+     - 84,670
+     - 55.7%
+   * - 44
+     - ``02db806``
+     - 2
+     - ``signoff run signoff/vse_2lane.toml --release`` on run 43's
+       checkout and build: SIGNOFF PASS, record 16 of 16
+     - +98.6
+     - 0.0
+     - +12.0
+     - 0
+     - 0
+     - 84,670
+     - 55.7%
 
 Cells after placement include the taps and the buffers that placement adds,
 and from run 07 on the clock tree, hold cells and repair buffers as well.
@@ -408,5 +544,7 @@ Records: ``01_cell_count.rst`` (run 01), ``02_placement.rst`` (runs 02 to
 sign-off command), ``04_first_full_pass.rst`` (runs 07 to 10),
 ``05_register_cloning.rst`` (runs 11 to 14), ``06_closure.rst`` (runs
 15 to 19), ``07_grade_1150.rst`` (the 1.15 GHz grade, runs 20 to 24) and
-``08_history_weight_eco.rst`` (release 1.2, runs 25 to 32). Runs 20, 22,
+``08_history_weight_eco.rst`` (release 1.2, runs 25 to 32) and
+``09_two_lane_derivative.rst`` (release 1.3, the two-lane derivative, runs
+33 to 44). Runs 20, 22,
 23, 26, 28, 30 and 32 time the grade at 870 ps.
