@@ -87,3 +87,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_row_cycles"
 max = 2300
+
+# Outline frozen at the derivative's RTL freeze: die 375.516 x 176.31 um
+[[goal]]
+figure = "die_area_um2"
+max = 66207.3
