@@ -54,7 +54,7 @@ reset-sim: $(call built,$(SCAN_NETLIST)) $(RTL_FILES)
 	{ $(POPPY) sim -nospecify --timescale 1ns/1ps --threads $(CHECK_THREADS) -f $(RESET_DIR)/netlist.f \
 	    --top reset_tb -G PERIOD_NS=$(RESET_PERIOD_NS); echo "poppy exit $$?"; } 2>&1 | tee $(RESET_DIR)/netlist.log
 	@echo "Reset simulation of the RTL"
-	{ $(POPPY) sim --timescale 1ns/1ps --threads $(CHECK_THREADS) -D VSE_LANES=$(LANES) -f $(RESET_DIR)/rtl.f \
+	{ $(POPPY) sim --timescale 1ns/1ps --threads $(CHECK_THREADS) -D VSE_LANES=$(LANES) -D VSE_CLOCK_GATING=$(CLOCK_GATING) -f $(RESET_DIR)/rtl.f \
 	    --top reset_tb -G PERIOD_NS=$(RESET_PERIOD_NS); echo "poppy exit $$?"; } 2>&1 | tee $(RESET_DIR)/rtl.log
 	@for run in netlist rtl; do \
 	  grep -q '^poppy exit 0$$' $(RESET_DIR)/$$run.log && grep -q '^reset: PASS$$' $(RESET_DIR)/$$run.log \

@@ -43,7 +43,11 @@ foreach line [split [string trim [read [set channel [open $source_list]]]] \n] {
   lappend files $line
 }
 close $channel
-read_rtl -top vse -parameter LANES=$lanes {*}$files
+set parameters [list -parameter LANES=$lanes]
+if {[info exists ::env(VSE_CLOCK_GATING)] && $::env(VSE_CLOCK_GATING)} {
+  lappend parameters -parameter CLOCK_GATING=1
+}
+read_rtl -top vse {*}$parameters {*}$files
 
 read_sdc -read_dir /opt/signoff $sdc
 

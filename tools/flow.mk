@@ -37,12 +37,12 @@ synth-dir = $(BUILD)/synth/lanes$(1)
 
 define synth-rules
 $(call synth-dir,$(1))/inputs.sha: $(RTL_FILES) $(ROOT)/tools/synth.tcl $(SDC_FILES) FORCE
-	$$(call write-stamp,LANES=$(1) VSE_CLK_PERIOD=$(CLK_PERIOD) $(if $(filter 2,$(1)),VSE_LANE_MARGIN=$(LANE_MARGIN)) $(DONT_USE) $(GATESYN) $(shell $(GATESYN) --version))
+	$$(call write-stamp,LANES=$(1) VSE_CLK_PERIOD=$(CLK_PERIOD) $(if $(filter 2,$(1)),VSE_LANE_MARGIN=$(LANE_MARGIN)) $(if $(filter 1,$(CLOCK_GATING)),VSE_CLOCK_GATING=1) $(DONT_USE) $(GATESYN) $(shell $(GATESYN) --version))
 
 $(call synth-dir,$(1))/vse.v: $(call synth-dir,$(1))/inputs.sha
 	@echo "Synthesizing vse with LANES=$(1)"
 	printf '%s\n' $(RTL_FILES) > $(call synth-dir,$(1))/sources.f
-	cd $(ROOT) && PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' VSE_LANE_MARGIN=$(LANE_MARGIN) \
+	cd $(ROOT) && PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' VSE_LANE_MARGIN=$(LANE_MARGIN) VSE_CLOCK_GATING=$(CLOCK_GATING) \
 	  $(GATESYN) tools/synth.tcl $(call synth-dir,$(1))/sources.f $(1) $(FUNC_SDC) $(call synth-dir,$(1)) \
 	  > $(call synth-dir,$(1))/synth.log 2>&1 || { tail -20 $(call synth-dir,$(1))/synth.log; exit 1; }
 	@grep -E 'FLOW-04[0-2]|PROOF-001' $(call synth-dir,$(1))/synth.log
@@ -86,8 +86,8 @@ ORFS := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 3_3_place_gp_READS := 3_2_place_iop $(addprefix $(ROOT)/flow/,global_place_post.tcl clone_registers.tcl scan_stitch.tcl) $(CROSSING_REGISTERS)
 3_4_place_resized_READS := 3_3_place_gp
 3_5_place_dp_READS := 3_4_place_resized $(ROOT)/flow/place_report.tcl $(ROOT)/scripts/clone_slack.tcl
-4_1_cts_READS := 3_5_place_dp $(addprefix $(ROOT)/flow/,cts_pre.tcl cts_post.tcl scan_hold.tcl) $(SDC_FILES)
-5_1_grt_READS := 4_1_cts
+4_1_cts_READS := 3_5_place_dp $(addprefix $(ROOT)/flow/,cts_pre.tcl cts_post.tcl scan_hold.tcl scan_order.tcl stage_margin.tcl) $(SDC_FILES)
+5_1_grt_READS := 4_1_cts $(addprefix $(ROOT)/flow/,grt_pre.tcl grt_post.tcl stage_margin.tcl)
 5_2_route_READS := 5_1_grt
 5_3_fillcell_READS := 5_2_route
 1_synth_RUN := do-yosys do-1_synth
@@ -167,7 +167,7 @@ EQ_DIR = $(realpath $(BUILD))/equivalence
 $(EQUIVALENCE_PASS): $(PLACED_NETLIST) $(RTL_FILES) $(ROOT)/scripts/merge_clones.py
 	@mkdir -p $(BUILD)/equivalence/in
 	@echo "Writing the reference from the RTL"
-	$(GATESYN) ref --top vse -G LANES=$(LANES) $(addprefix --lib ,$(SS_LIBS) $(MACRO_LIBS)) \
+	$(GATESYN) ref --top vse -G LANES=$(LANES) $(if $(filter 1,$(CLOCK_GATING)),-G CLOCK_GATING=1) $(addprefix --lib ,$(SS_LIBS) $(MACRO_LIBS)) \
 	  --remove-port scan_out -o $(EQ_DIR)/in/ref.v $(RTL_FILES)
 	python3 $(ROOT)/scripts/merge_clones.py --netlist $(PLACED_NETLIST) --out $(EQ_DIR)/merged.v
 	perl -0777 -pe 's{^(module vse \(.*?\);)}{ my $$h = $$1; $$h =~ s/\s*\bscan_out\b,?//; $$h =~ s/,(\s*\);)$$/$$1/; $$h }mse;' \
@@ -202,7 +202,7 @@ UNITS_DIR := $(BUILD)/synth/units$(LANES)
 count-units:
 	@mkdir -p $(UNITS_DIR)
 	printf '%s\n' $(RTL_FILES) > $(UNITS_DIR)/sources.f
-	cd $(ROOT) && PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' VSE_CLK_PERIOD=$(CLK_PERIOD) \
+	cd $(ROOT) && PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' VSE_CLK_PERIOD=$(CLK_PERIOD) VSE_CLOCK_GATING=$(CLOCK_GATING) \
 	  $(GATESYN) tools/count_units.tcl $(UNITS_DIR)/sources.f $(LANES) $(FUNC_SDC) $(UNITS_DIR) \
 	  > $(UNITS_DIR)/synth.log 2>&1 || { tail -20 $(UNITS_DIR)/synth.log; exit 1; }
 	python3 $(ROOT)/scripts/unit_cells.py --report $(UNITS_DIR)/units.txt --netlist $(UNITS_DIR)/vse_units.v --depth 3 \
