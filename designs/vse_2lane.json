@@ -31,7 +31,8 @@
   ],
   "inc": [],
   "defines": [
-    "VSE_LANES=2"
+    "VSE_LANES=2",
+    "VSE_CLOCK_GATING=1"
   ],
   "clocks": [
     {

@@ -1,14 +1,19 @@
 // Stereo view-synthesis engine
 // The number of gather lanes defaults to VSE_LANES, which a design
 // description sets to 2 for the two-lane derivative; without it the block
-// has one lane, as releases 1.0 to 1.2.
+// has one lane, as releases 1.0 to 1.2. Clock gating of the row buffers and
+// register groups follows VSE_CLOCK_GATING in the same way, off by default.
 `ifndef VSE_LANES
 `define VSE_LANES 1
+`endif
+`ifndef VSE_CLOCK_GATING
+`define VSE_CLOCK_GATING 0
 `endif
 module vse
   import vse_pkg::*;
 #(
-  parameter int LANES = `VSE_LANES
+  parameter int LANES = `VSE_LANES,
+  parameter int CLOCK_GATING = `VSE_CLOCK_GATING
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -177,7 +182,7 @@ module vse
   assign gather_gain_r = gather_eye ? gather_set.gain_rr : gather_set.gain_rl;
 
   // Camera groups
-  vse_camera #(.LANES(LANES)) u_cam_l (
+  vse_camera #(.LANES(LANES), .CLOCK_GATING(CLOCK_GATING)) u_cam_l (
     .clk            (clk),
     .rst            (rst),
     .scan_en        (scan_en),
@@ -227,7 +232,7 @@ module vse
     .stage4_conf    (stage4_conf_l)
   );
 
-  vse_camera #(.LANES(LANES)) u_cam_r (
+  vse_camera #(.LANES(LANES), .CLOCK_GATING(CLOCK_GATING)) u_cam_r (
     .clk            (clk),
     .rst            (rst),
     .scan_en        (scan_en),
@@ -278,8 +283,9 @@ module vse
   );
 
   // Color row buffers
-  vse_sram_256x256 u_color_l_a (
+  vse_sram_256x256 #(.CLOCK_GATING(CLOCK_GATING)) u_color_l_a (
     .clk     (clk),
+    .scan_en (scan_en),
     .wr_en   (color_l_wr_en[0]),
     .wr_addr (color_l_wr_addr),
     .wr_data (color_l_wr_data),
@@ -288,8 +294,9 @@ module vse
     .rd_data (color_l_rd_data[0])
   );
 
-  vse_sram_256x256 u_color_l_b (
+  vse_sram_256x256 #(.CLOCK_GATING(CLOCK_GATING)) u_color_l_b (
     .clk     (clk),
+    .scan_en (scan_en),
     .wr_en   (color_l_wr_en[1]),
     .wr_addr (color_l_wr_addr),
     .wr_data (color_l_wr_data),
@@ -298,8 +305,9 @@ module vse
     .rd_data (color_l_rd_data[1])
   );
 
-  vse_sram_256x256 u_color_r_a (
+  vse_sram_256x256 #(.CLOCK_GATING(CLOCK_GATING)) u_color_r_a (
     .clk     (clk),
+    .scan_en (scan_en),
     .wr_en   (color_r_wr_en[0]),
     .wr_addr (color_r_wr_addr),
     .wr_data (color_r_wr_data),
@@ -308,8 +316,9 @@ module vse
     .rd_data (color_r_rd_data[0])
   );
 
-  vse_sram_256x256 u_color_r_b (
+  vse_sram_256x256 #(.CLOCK_GATING(CLOCK_GATING)) u_color_r_b (
     .clk     (clk),
+    .scan_en (scan_en),
     .wr_en   (color_r_wr_en[1]),
     .wr_addr (color_r_wr_addr),
     .wr_data (color_r_wr_data),
@@ -319,8 +328,9 @@ module vse
   );
 
   // Disparity row buffers
-  vse_sram_256x128 u_disp_l_a (
+  vse_sram_256x128 #(.CLOCK_GATING(CLOCK_GATING)) u_disp_l_a (
     .clk     (clk),
+    .scan_en (scan_en),
     .wr_en   (disp_l_wr_en[0]),
     .wr_addr (disp_l_wr_addr),
     .wr_data (disp_l_wr_data),
@@ -329,8 +339,9 @@ module vse
     .rd_data (disp_l_rd_data[0])
   );
 
-  vse_sram_256x128 u_disp_l_b (
+  vse_sram_256x128 #(.CLOCK_GATING(CLOCK_GATING)) u_disp_l_b (
     .clk     (clk),
+    .scan_en (scan_en),
     .wr_en   (disp_l_wr_en[1]),
     .wr_addr (disp_l_wr_addr),
     .wr_data (disp_l_wr_data),
@@ -339,8 +350,9 @@ module vse
     .rd_data (disp_l_rd_data[1])
   );
 
-  vse_sram_256x128 u_disp_r_a (
+  vse_sram_256x128 #(.CLOCK_GATING(CLOCK_GATING)) u_disp_r_a (
     .clk     (clk),
+    .scan_en (scan_en),
     .wr_en   (disp_r_wr_en[0]),
     .wr_addr (disp_r_wr_addr),
     .wr_data (disp_r_wr_data),
@@ -349,8 +361,9 @@ module vse
     .rd_data (disp_r_rd_data[0])
   );
 
-  vse_sram_256x128 u_disp_r_b (
+  vse_sram_256x128 #(.CLOCK_GATING(CLOCK_GATING)) u_disp_r_b (
     .clk     (clk),
+    .scan_en (scan_en),
     .wr_en   (disp_r_wr_en[1]),
     .wr_addr (disp_r_wr_addr),
     .wr_data (disp_r_wr_data),
@@ -360,8 +373,9 @@ module vse
   );
 
   // History row buffers
-  vse_sram_256x256 u_hist_a (
+  vse_sram_256x256 #(.CLOCK_GATING(CLOCK_GATING)) u_hist_a (
     .clk     (clk),
+    .scan_en (scan_en),
     .wr_en   (hist_wr_en[0]),
     .wr_addr (hist_wr_addr),
     .wr_data (hist_wr_data),
@@ -370,8 +384,9 @@ module vse
     .rd_data (hist_rd_data[0])
   );
 
-  vse_sram_256x256 u_hist_b (
+  vse_sram_256x256 #(.CLOCK_GATING(CLOCK_GATING)) u_hist_b (
     .clk     (clk),
+    .scan_en (scan_en),
     .wr_en   (hist_wr_en[1]),
     .wr_addr (hist_wr_addr),
     .wr_data (hist_wr_data),
@@ -414,7 +429,7 @@ module vse
   logic        hist_err_late;
   logic        hist_err_stray;
 
-  vse_history #(.LANES(LANES)) u_history (
+  vse_history #(.LANES(LANES), .CLOCK_GATING(CLOCK_GATING)) u_history (
     .clk              (clk),
     .rst              (rst),
     .scan_en          (scan_en),
@@ -470,9 +485,10 @@ module vse
   assign hist_req_valid = hist_req_valid_q & rst_sync_n;
 
   // Sequencer
-  vse_sequencer #(.LANES(LANES)) u_sequencer (
+  vse_sequencer #(.LANES(LANES), .CLOCK_GATING(CLOCK_GATING)) u_sequencer (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .cam_sof        (cam_sof),
     .cam_sol        (cam_sol),
     .cam_sol_row    (cam_sol_row),

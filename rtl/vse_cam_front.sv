@@ -1,9 +1,12 @@
 // Camera ingress and warp
 module vse_cam_front
   import vse_pkg::*;
-(
+#(
+  parameter int CLOCK_GATING = 0
+) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         in_valid,
   input  logic         in_sof,
   input  logic         in_sol,
@@ -39,11 +42,13 @@ module vse_cam_front
   logic [10:0] pixel_x;
   logic [7:0]  pixel_code;
   logic        pixel_parity;
+  logic        row_clk;
 
   // Beats, rows and color words
-  vse_cam_ingress u_ingress (
+  vse_cam_ingress #(.CLOCK_GATING(CLOCK_GATING)) u_ingress (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .in_valid      (in_valid),
     .in_sof        (in_sof),
     .in_sol        (in_sol),
@@ -71,12 +76,14 @@ module vse_cam_front
     .pixel_last    (pixel_last),
     .pixel_x       (pixel_x),
     .pixel_code    (pixel_code),
-    .pixel_parity  (pixel_parity)
+    .pixel_parity  (pixel_parity),
+    .row_clk       (row_clk)
   );
 
   // Disparity words of both eyes, with the gains taken at this camera's sof
-  vse_warp u_warp (
-    .clk          (clk),
+  // The warp runs on the ingress row clock, which stops between rows.
+  vse_warp #(.CLOCK_GATING(CLOCK_GATING)) u_warp (
+    .clk          (row_clk),
     .rst          (rst),
     .gain_load    (ev_sof),
     .gain_l       (warp_gain_l),

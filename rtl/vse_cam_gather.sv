@@ -2,7 +2,8 @@
 module vse_cam_gather
   import vse_pkg::*;
 #(
-  parameter int LANES = 2
+  parameter int LANES = 2,
+  parameter int CLOCK_GATING = 0
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -45,7 +46,7 @@ module vse_cam_gather
     gain <= gather_gain;
 
   // Disparity window
-  vse_cam_gather_disp #(.LANES(LANES)) u_disp (
+  vse_cam_gather_disp #(.LANES(LANES), .CLOCK_GATING(CLOCK_GATING)) u_disp (
     .clk           (clk),
     .gated_clk     (gated_clk),
     .rst           (rst),
@@ -63,10 +64,11 @@ module vse_cam_gather
   logic [255:0] window [10];
   logic [6:0]   lane_offset;
 
-  vse_cam_gather_color #(.LANES(LANES)) u_color (
+  vse_cam_gather_color #(.LANES(LANES), .CLOCK_GATING(CLOCK_GATING)) u_color (
     .clk           (clk),
     .gated_clk     (gated_clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .eye_start     (eye_start),
     .gather_parity (gather_parity),
     .gain_negative (gain[7]),

@@ -1,10 +1,12 @@
 // Color window
 module vse_cam_gather_color #(
-  parameter int LANES = 2
+  parameter int LANES = 2,
+  parameter int CLOCK_GATING = 0
 ) (
   input  logic         clk,
   input  logic         gated_clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         eye_start,
   input  logic         gather_parity,
   input  logic         gain_negative,
@@ -52,8 +54,32 @@ module vse_cam_gather_color #(
     end
   end
 
-  assign rd_en[0] = read && !gather_parity;
-  assign rd_en[1] = read && gather_parity;
+  // Register the read enables a cycle early when the buffers are clock gated
+  // The parity changes only in the cycle of eye_start, before the first read
+  // of the row is decided, so the register sees the parity of that read.
+  if (CLOCK_GATING != 0) begin : g_read_register
+    logic       next_read;
+    logic [1:0] read_enable;
+
+    assign next_read = !rst && (eye_start || (read && address < 9'd9) || step);
+
+    always_ff @(posedge clk) begin
+      read_enable <= {next_read && gather_parity, next_read && !gather_parity};
+    end
+
+    assign rd_en = read_enable;
+
+    // Check the register against the enables it replaces
+    always_ff @(posedge clk) begin
+      if (!rst)
+        assert (read_enable == {read && gather_parity, read && !gather_parity})
+          else $error("color window: the registered read enable differs from the read");
+    end
+  end else begin : g_read_direct
+    assign rd_en[0] = read && !gather_parity;
+    assign rd_en[1] = read && gather_parity;
+  end
+
   assign rd_addr = address[7:0];
 
   // Track lane_x less the first pixel of the window
@@ -79,8 +105,23 @@ module vse_cam_gather_color #(
   end
 
   // Shift in each word as it is read
-  always_ff @(posedge gated_clk) begin
-    if (load) begin
+  // With clock gating the window is clocked only by load, which drops its
+  // hold select.
+  logic window_clk;
+
+  if (CLOCK_GATING != 0) begin : g_window_gate
+    vse_clock_gate u_window_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (window_clk)
+    );
+  end else begin : g_window_free
+    assign window_clk = gated_clk;
+  end
+
+  always_ff @(posedge window_clk) begin
+    if (load || CLOCK_GATING != 0) begin
       for (int j = 0; j < 9; j++)
         window[j] <= window[j + 1];
       window[9] <= rd_data[gather_parity];

@@ -1,7 +1,10 @@
 // Camera ingress
-module vse_cam_ingress (
+module vse_cam_ingress #(
+  parameter int CLOCK_GATING = 0
+) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         in_valid,
   input  logic         in_sof,
   input  logic         in_sol,
@@ -29,7 +32,8 @@ module vse_cam_ingress (
   output logic         pixel_last,
   output logic [10:0]  pixel_x,
   output logic [7:0]   pixel_code,
-  output logic         pixel_parity
+  output logic         pixel_parity,
+  output logic         row_clk
 );
 
   // Port registers
@@ -67,6 +71,21 @@ module vse_cam_ingress (
 
   assign row_full = beat_count[11];
 
+  // Clock the row state, the color words and the warp while a row lands
+  // frame_abandon is in the enable because it clears in_frame and row_busy,
+  // possibly in a cycle without a beat or a busy row. The warp ends a row only
+  // while row_busy is set.
+  if (CLOCK_GATING != 0) begin : g_row_gate
+    vse_clock_gate u_row_gate (
+      .clk         (clk),
+      .enable      (beat_valid | row_busy | frame_abandon | rst),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
+  end else begin : g_row_free
+    assign row_clk = clk;
+  end
+
   // Stop taking beats when the sequencer gives up the frame, but still take a sof in that cycle
   assign frame_live = in_frame && !frame_abandon;
 
@@ -92,7 +111,7 @@ module vse_cam_ingress (
   // report, since the sequencer retires it.
   assign abandon = row_begin && row_busy && !warp_done && !frame_abandon;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge row_clk) begin
     if (rst) begin
       in_frame    <= 1'b0;
       row         <= '0;
@@ -165,14 +184,14 @@ module vse_cam_ingress (
   // write is turned into a shift that netlist simulation gets wrong.
   logic [255:0] color_word;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge row_clk) begin
     for (int slot = 0; slot < 8; slot++) begin
       if (beat_valid && pixel_x[2:0] == 3'(slot))
         color_word[32*slot +: 32] <= {beat_conf, beat_rgb};
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge row_clk) begin
     if (rst)
       color_wr_en <= 2'b00;
     else if (pixel_valid && pixel_x[2:0] == 3'd7)
@@ -181,7 +200,7 @@ module vse_cam_ingress (
       color_wr_en <= 2'b00;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge row_clk) begin
     color_wr_addr <= pixel_x[10:3];
   end
 

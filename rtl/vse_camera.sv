@@ -2,7 +2,8 @@
 module vse_camera
   import vse_pkg::*;
 #(
-  parameter int LANES = 2
+  parameter int LANES = 2,
+  parameter int CLOCK_GATING = 0
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -60,9 +61,10 @@ module vse_camera
 );
 
   // Row landing and warp
-  vse_cam_front u_front (
+  vse_cam_front #(.CLOCK_GATING(CLOCK_GATING)) u_front (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .in_valid      (in_valid),
     .in_sof        (in_sof),
     .in_sol        (in_sol),
@@ -91,7 +93,7 @@ module vse_camera
   );
 
   // Windows and candidates
-  vse_cam_gather #(.LANES(LANES)) u_gather (
+  vse_cam_gather #(.LANES(LANES), .CLOCK_GATING(CLOCK_GATING)) u_gather (
     .clk           (clk),
     .rst           (rst),
     .scan_en       (scan_en),

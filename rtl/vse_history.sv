@@ -2,7 +2,8 @@
 module vse_history
   import vse_pkg::*;
 #(
-  parameter int LANES = 2
+  parameter int LANES = 2,
+  parameter int CLOCK_GATING = 0
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -119,9 +120,10 @@ module vse_history
   logic        close_complete;
   logic        history_on;
 
-  vse_history_requester #(.LANES(LANES)) u_requester (
+  vse_history_requester #(.LANES(LANES), .CLOCK_GATING(CLOCK_GATING)) u_requester (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .row_start      (row_start),
     .row_start_seq  (row_start_seq),
     .row_start_y    (row_start_y),
@@ -153,9 +155,10 @@ module vse_history
   );
 
   // Pack the stream into the eye buffers
-  vse_history_stream u_stream (
+  vse_history_stream #(.CLOCK_GATING(CLOCK_GATING)) u_stream (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .in_valid       (beat_valid),
     .in_sol         (beat_sol),
     .in_eye         (beat_eye),

@@ -1,9 +1,11 @@
 // History row requester
 module vse_history_requester #(
-  parameter int LANES = 1
+  parameter int LANES = 1,
+  parameter int CLOCK_GATING = 0
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        row_start,
   input  logic [3:0]  row_start_seq,
   input  logic [10:0] row_start_y,
@@ -157,7 +159,21 @@ module vse_history_requester #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the row table's fields only at row_start
+  logic entry_clk;
+
+  if (CLOCK_GATING != 0) begin : g_entry_gate
+    vse_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (row_start),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+  end else begin : g_entry_free
+    assign entry_clk = clk;
+  end
+
+  always_ff @(posedge entry_clk) begin
     if (row_start) begin
       entry_seq[row_start_seq[2:0]] <= row_start_seq;
       entry_row_l[row_start_seq[2:0]] <= start_row_l[10:0];

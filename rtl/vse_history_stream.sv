@@ -1,7 +1,10 @@
 // History stream packer
-module vse_history_stream (
+module vse_history_stream #(
+  parameter int CLOCK_GATING = 0
+) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         in_valid,
   input  logic         in_sol,
   input  logic         in_eye,
@@ -70,7 +73,23 @@ module vse_history_stream (
   assign close_complete = complete;
   assign busy = outstanding;
 
-  always_ff @(posedge clk) begin
+  // Clock the request state, the packer and the buffer writes while a row streams
+  // A late close can end the request in the cycle of a fourth beat, and the
+  // write enable must still clear in the next cycle.
+  logic stream_clk;
+
+  if (CLOCK_GATING != 0) begin : g_stream_gate
+    vse_clock_gate u_stream_gate (
+      .clk         (clk),
+      .enable      (outstanding | accepted | buf_wr_en[0] | buf_wr_en[1] | rst),
+      .test_enable (scan_en),
+      .gated_clk   (stream_clk)
+    );
+  end else begin : g_stream_free
+    assign stream_clk = clk;
+  end
+
+  always_ff @(posedge stream_clk) begin
     if (rst) begin
       outstanding <= 1'b0;
       got_sol <= 1'b0;
@@ -112,7 +131,7 @@ module vse_history_stream (
   // Pack four beats into one word, the oldest beat in the low bits
   logic [239:0] pack;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stream_clk) begin
     if (in_valid) begin
       pack <= {in_data, pack[239:60]};
     end
@@ -121,7 +140,7 @@ module vse_history_stream (
   // Write the word in the cycle after its fourth beat
   assign beat_index = take_first ? 10'd0 : beat_count[9:0];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stream_clk) begin
     if (rst) begin
       buf_wr_en <= '0;
     end else begin
@@ -130,7 +149,7 @@ module vse_history_stream (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stream_clk) begin
     buf_wr_addr <= beat_index[9:2];
   end
 

@@ -2,10 +2,14 @@
 module vse_sequencer
   import vse_pkg::*;
 #(
-  parameter int LANES = 2
+  parameter int LANES = 2,
+  parameter int CLOCK_GATING = 0
 ) (
   input  logic        clk,
   input  logic        rst,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic        scan_en,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        cam_sof        [2],
   input  logic        cam_sol        [2],
   input  logic [10:0] cam_sol_row    [2],
@@ -258,7 +262,22 @@ module vse_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the row lists only at a sol
+  // Every list field and the start fields change only with event_sol.
+  logic list_clk;
+
+  if (CLOCK_GATING != 0) begin : g_list_gate
+    vse_clock_gate u_list_gate (
+      .clk         (clk),
+      .enable      (event_sol[0] | event_sol[1]),
+      .test_enable (scan_en),
+      .gated_clk   (list_clk)
+    );
+  end else begin : g_list_free
+    assign list_clk = clk;
+  end
+
+  always_ff @(posedge list_clk) begin
     sol_oldest_row <= oldest_next;
     sol_newest_row <= newest_next;
     sol_frame_end_row <= frame_end_next;
@@ -335,7 +354,22 @@ module vse_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the open rows' fields while a row is open or starts
+  // A claim needs an open row, and a confirm only clears the provisional flag.
+  logic pair_clk;
+
+  if (CLOCK_GATING != 0) begin : g_pair_gate
+    vse_clock_gate u_pair_gate (
+      .clk         (clk),
+      .enable      (pair_open[0] | pair_open[1] | row_start | confirm_seen[0] | confirm_seen[1]),
+      .test_enable (scan_en),
+      .gated_clk   (pair_clk)
+    );
+  end else begin : g_pair_free
+    assign pair_clk = clk;
+  end
+
+  always_ff @(posedge pair_clk) begin
     for (int p = 0; p < 2; p++) begin
       if (start_here[p]) begin
         pair_seq[p] <= row_start_seq;

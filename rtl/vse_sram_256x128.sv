@@ -1,6 +1,9 @@
 // Row buffer of 256 x 128 bits
-module vse_sram_256x128 (
+module vse_sram_256x128 #(
+  parameter int CLOCK_GATING = 0
+) (
   input  logic         clk,
+  input  logic         scan_en = 1'b0,
   input  logic         wr_en,
   input  logic [7:0]   wr_addr,
   input  logic [127:0] wr_data,
@@ -13,8 +16,22 @@ module vse_sram_256x128 (
   logic [7:0] addr;
   assign addr = wr_en ? wr_addr : rd_addr;
 
+  // Clock the macro only for an access
+  logic ram_clk;
+
+  if (CLOCK_GATING != 0) begin : g_gate
+    vse_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (wr_en | rd_en),
+      .test_enable (scan_en),
+      .gated_clk   (ram_clk)
+    );
+  end else begin : g_free
+    assign ram_clk = clk;
+  end
+
   fakeram_256x128 u_ram (
-    .clk     (clk),
+    .clk     (ram_clk),
     .ce_in   (wr_en | rd_en),
     .we_in   (wr_en),
     .addr_in (addr),

@@ -1,5 +1,7 @@
 // Warp onto both eye grids
-module vse_warp (
+module vse_warp #(
+  parameter int CLOCK_GATING = 0
+) (
   input  logic         clk,
   input  logic         rst,
   input  logic         gain_load,
@@ -100,6 +102,8 @@ module vse_warp (
   logic         base_done_r;
   logic         pending_valid_l;
   logic         pending_valid_r;
+  logic         pending_load_l;
+  logic         pending_load_r;
   logic [6:0]   pending_word_l;
   logic [6:0]   pending_word_r;
   logic [127:0] pending_data_l;
@@ -122,6 +126,7 @@ module vse_warp (
     .pending_take  (take_l),
     .base_done     (base_done_l),
     .pending_valid (pending_valid_l),
+    .pending_load  (pending_load_l),
     .pending_word  (pending_word_l),
     .pending_data  (pending_data_l)
   );
@@ -143,6 +148,7 @@ module vse_warp (
     .pending_take  (take_r),
     .base_done     (base_done_r),
     .pending_valid (pending_valid_r),
+    .pending_load  (pending_load_r),
     .pending_word  (pending_word_r),
     .pending_data  (pending_data_r)
   );
@@ -151,9 +157,37 @@ module vse_warp (
   assign take_l = pending_valid_l;
   assign take_r = pending_valid_r && !pending_valid_l;
 
-  assign disp_wr_en   = (take_l || take_r) ? (write_parity ? 2'b10 : 2'b01) : 2'b00;
   assign disp_wr_addr = take_l ? {1'b0, pending_word_l} : {1'b1, pending_word_r};
   assign disp_wr_data = take_l ? pending_data_l : pending_data_r;
+
+  // Register the write enable a cycle early when the buffers are clock gated
+  // The buffer's clock gate sits ahead of this unit's registers on the clock
+  // tree, which leaves its enable no time for logic.
+  if (CLOCK_GATING != 0) begin : g_write_register
+    logic       next_valid_l;
+    logic       next_valid_r;
+    logic       next_parity;
+    logic [1:0] write_enable;
+
+    assign next_valid_l = !(rst || row_restart) && (pending_load_l || (pending_valid_l && !take_l));
+    assign next_valid_r = !(rst || row_restart) && (pending_load_r || (pending_valid_r && !take_r));
+    assign next_parity = (pos_valid && pos_first) ? pos_parity : write_parity;
+
+    always_ff @(posedge clk) begin
+      write_enable <= (next_valid_l || next_valid_r) ? (next_parity ? 2'b10 : 2'b01) : 2'b00;
+    end
+
+    assign disp_wr_en = write_enable;
+
+    // Check the register against the enable it replaces
+    always_ff @(posedge clk) begin
+      if (!rst)
+        assert (write_enable == ((take_l || take_r) ? (write_parity ? 2'b10 : 2'b01) : 2'b00))
+          else $error("warp: the registered write enable differs from the holding registers");
+    end
+  end else begin : g_write_direct
+    assign disp_wr_en = (take_l || take_r) ? (write_parity ? 2'b10 : 2'b01) : 2'b00;
+  end
 
   // Flush the words left after the last pixel, all of eye L and then all of
   // eye R, one a cycle.  Eye L has the port first, so its holding register

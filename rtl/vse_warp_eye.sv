@@ -16,6 +16,7 @@ module vse_warp_eye (
   input  logic         pending_take,
   output logic         base_done,
   output logic         pending_valid,
+  output logic         pending_load,
   output logic [6:0]   pending_word,
   output logic [127:0] pending_data
 );
@@ -176,6 +177,7 @@ module vse_warp_eye (
   assign retire      = win_retire || flush_take;
   assign retire_slot = flush_take ? base_slot : win_retire_slot;
   assign retire_word = flush_take ? base_word[6:0] : win_retire_word;
+  assign pending_load = retire;
 
   always_comb begin
     retire_data = '0;
