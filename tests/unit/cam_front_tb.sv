@@ -1,5 +1,7 @@
 // Camera front unit testbench
-module cam_front_tb;
+module cam_front_tb #(
+  parameter int CLOCK_GATING = 0
+);
   import vse_model_pkg::*;
 
   localparam int GAP = 16;
@@ -10,6 +12,7 @@ module cam_front_tb;
   always #5 clk = !clk;
 
   logic         rst;
+  logic         scan_en = 1'b0;
   logic         in_valid;
   logic         in_sof;
   logic         in_sol;
@@ -36,7 +39,7 @@ module cam_front_tb;
   logic [7:0]   disp_wr_addr;
   logic [127:0] disp_wr_data;
 
-  vse_cam_front dut (.*);
+  vse_cam_front #(.CLOCK_GATING(CLOCK_GATING)) dut (.*);
 
   // Random numbers from a fixed xorshift, so every simulator draws the same
   int unsigned state = 32'h2545_f491;

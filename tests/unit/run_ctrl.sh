@@ -73,6 +73,11 @@ for lanes in 2 1; do
     || failures=$((failures + 1))
 done
 
+# The two-lane sequencer with its clock gates
+run_bench "sequencer_gated" sequencer_tb -GLANES=2 -GCLOCK_GATING=1 \
+  "$rtl/vse_pkg.sv" "$rtl/vse_sequencer_timer.sv" "$rtl/vse_sequencer.sv" "$rtl/vse_clock_gate.sv" \
+  tests/models/ICGx2_ASAP7_75t_L.sv tests/unit/sequencer_tb.sv || failures=$((failures + 1))
+
 # Add up the checks of every bench that ran
 totals=$(cat "$build"/*.log 2> /dev/null | awk '/^[0-9]+ passed, [0-9]+ failed$/ { p += $1; f += $3 } END { print p + 0, f + 0 }')
 read -r passed failed <<< "$totals"

@@ -3,6 +3,7 @@ module sequencer_tb;
   import vse_pkg::*;
 
   parameter int LANES = 2;
+  parameter int CLOCK_GATING = 0;
 
   // Eye row schedule in cycles after eye_start
   localparam int AHEAD_FIRST = (LANES == 2) ? 8 : 2;
@@ -24,6 +25,7 @@ module sequencer_tb;
   always #500 clk = !clk;
 
   logic        rst = 1'b1;
+  logic        scan_en = 1'b0;
   logic        cam_sof        [2];
   logic        cam_sol        [2];
   logic [10:0] cam_sol_row    [2];
@@ -55,7 +57,7 @@ module sequencer_tb;
   logic        lane_valid;
   logic [10:0] lane_x;
 
-  vse_sequencer #(.LANES(LANES)) dut (.*);
+  vse_sequencer #(.LANES(LANES), .CLOCK_GATING(CLOCK_GATING)) dut (.*);
 
   // Checks
   int passed = 0;
