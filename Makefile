@@ -32,6 +32,9 @@ STAGE_BAND := 141.0
 FLOW_CONFIG := $(ROOT)/flow/config_2lane.mk
 override LANES := 2
 FROM_RTL := 1
+# Clock gates of the units and macros (release 1.4), which the design
+# description sets with the define VSE_CLOCK_GATING
+CLOCK_GATING := 1
 else
 $(error GRADE is empty for release 1.0, 1150 for the 1.15 GHz grade or 2lane for the two-lane derivative, not '$(GRADE)')
 endif
@@ -39,6 +42,7 @@ BUILD ?= $(ROOT)/build/$(subst vse,flow,$(GRADE_NAME))
 # A relative BUILD would give the rules the same names that CHECK_ONLY=1
 # gives the inputs of a check, and make would rebuild them
 override BUILD := $(abspath $(BUILD))
+CLOCK_GATING ?= 0
 SIGNOFF_CONFIG := signoff/$(GRADE_NAME).toml
 .DEFAULT_GOAL := final
 
@@ -321,7 +325,7 @@ ci-grade:
 
 # Times of the output rows of the workload, for the power windows of the
 # derivative's configurations
-.PHONY: power-window power-row
+.PHONY: power-window power-row power-short
 power-window:
 	LANES=$(LANES) BUILD_DIR=$(BUILD)/power-window bash $(ROOT)/tests/power/run.sh
 
@@ -329,6 +333,11 @@ power-window:
 power-row: $(FINAL_DEF) $(FINAL_GDS)
 	cd $(ROOT) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff run signoff/$(GRADE_NAME)_row.toml --only power \
 	  -D flow=$(BUILD) --out $(ROOT)/build/signoff/$(GRADE_NAME)_row
+
+# Power and drop in a gather window at the shortest row period
+power-short: $(FINAL_DEF) $(FINAL_GDS)
+	cd $(ROOT) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff run signoff/$(GRADE_NAME)_short.toml --only power \
+	  -D flow=$(BUILD) --out $(ROOT)/build/signoff/$(GRADE_NAME)_short
 
 # What CI runs of the two-lane derivative: its placed design with the
 # floorplan check and the early sign-off, its extra testbench, and the lock
@@ -370,7 +379,7 @@ signoff-own:
 
 # Latency from the warped-disparity read to the output, on the RTL
 final-latency:
-	bash $(ROOT)/tests/latency/run.sh --lanes $(LANES)
+	bash $(ROOT)/tests/latency/run.sh --lanes $(LANES) --clock-gating $(CLOCK_GATING)
 
 # Stage balance on the routed design, timed at SS in the func mode with
 # sign-off's extraction

@@ -76,13 +76,15 @@ built = "$flow/views/vse_ff.lib"
 
 # Runs of the derivative's own timing cases, which the one-lane testbench
 # never reaches: the history answer at row 0 at the fabric's budget and
-# beyond it, the shortest row period with 512 cycles of skew, and a short
-# and a late right-eye history row
+# beyond it, the shortest row period with 512 cycles of skew, a short and
+# a late right-eye history row, and each reset alone in mid-traffic with an
+# access in the first cycle after it
 [[extra_bench]]
 top = "vse_2lane_tb"
 files = ["model/vse_model_pkg.sv", "tb/vse_tb_pkg.sv", "tests/bench_2lane/vse_2lane_tb_pkg.sv",
          "tests/bench_2lane/vse_2lane_tb.sv"]
-plusargs = ["+test=hist_budget", "+test=hist_beyond", "+test=shortest_period", "+test=right_short_late"]
+plusargs = ["+test=hist_budget", "+test=hist_beyond", "+test=shortest_period", "+test=right_short_late",
+            "+test=compute_reset", "+test=ring_reset"]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -9,7 +9,7 @@ build=${BUILD_DIR:-build/tests/bench_2lane}
 design=designs/vse_2lane.json
 jobs=4
 seed=1
-runs=(hist_budget hist_beyond shortest_period right_short_late)
+runs=(hist_budget hist_beyond shortest_period right_short_late compute_reset ring_reset)
 selected=()
 
 while (( $# > 0 )); do
@@ -52,12 +52,21 @@ else
   done
 fi
 
-# Take the RTL list from the derivative's design description
+# Take the RTL list and the defines from the derivative's design description
 command -v verilator > /dev/null || {
   echo "bench_2lane: verilator not found" >&2
   exit 1
 }
 mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+mapfile -t defines < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["defines"]))' "$design")
+if (( ${#rtl[@]} == 0 || ${#defines[@]} == 0 )) || [[ -z ${rtl[0]} || -z ${defines[0]} ]]; then
+  echo "bench_2lane: no files or no defines in $design" >&2
+  exit 1
+fi
+if [[ " ${defines[*]} " != *" VSE_LANES=2 "* ]]; then
+  echo "bench_2lane: $design does not define VSE_LANES=2" >&2
+  exit 1
+fi
 bench=(model/vse_model_pkg.sv tb/vse_tb_pkg.sv tests/bench_2lane/vse_2lane_tb_pkg.sv)
 models=(tests/models/*.sv)
 for file in "${rtl[@]}" "${bench[@]}" "${models[@]}" tests/bench_2lane/vse_2lane_tb.sv; do
@@ -67,14 +76,14 @@ for file in "${rtl[@]}" "${bench[@]}" "${models[@]}" tests/bench_2lane/vse_2lane
   fi
 done
 
-# Build with two lanes
+# Build the block as the design description configures it
 mkdir -p "$build/logs"
-echo "bench_2lane: building in $build"
+echo "bench_2lane: building in $build with ${defines[*]}"
 start=$(date +%s)
 if ! verilator --binary --timing -j "$jobs" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
      --x-initial unique --x-assign unique --output-split-cfuncs 1000 \
      -MAKEFLAGS OPT_FAST=-O1 -MAKEFLAGS OPT_GLOBAL=-O1 \
-     -DVSE_LANES=2 --top-module vse_2lane_tb -Mdir "$build/obj" -o vse_2lane_tb \
+     "${defines[@]/#/-D}" --top-module vse_2lane_tb -Mdir "$build/obj" -o vse_2lane_tb \
      "${bench[@]}" "${models[@]}" "${rtl[@]}" tests/bench_2lane/vse_2lane_tb.sv > "$build/logs/build.log" 2>&1; then
   tail -n 30 "$build/logs/build.log"
   echo "bench_2lane: build failed, see $build/logs/build.log" >&2

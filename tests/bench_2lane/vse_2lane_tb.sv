@@ -122,6 +122,22 @@ module vse_2lane_tb;
   always @(posedge clk) cycle <= cycle + 1;
   always @(posedge ring_clk) ring_cycle <= ring_cycle + 1;
 
+  // Count the edges since each reset rose
+  //
+  // Both synchronizers let go at the second edge after their reset rises,
+  // so a value chosen at the edge where the count reads 1 is taken in the
+  // first cycle after the reset.
+  int released_edges = 0;
+  int ring_released_edges = 0;
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n) released_edges <= 0;
+    else if (released_edges < 4) released_edges <= released_edges + 1;
+
+  always @(posedge ring_clk or negedge ring_rst_n)
+    if (!ring_rst_n) ring_released_edges <= 0;
+    else if (ring_released_edges < 4) ring_released_edges <= ring_released_edges + 1;
+
   // Track frames, rows and their limits
   //
   // Edges are counted as the clocked blocks read cycle, and a value chosen
@@ -154,6 +170,7 @@ module vse_2lane_tb;
   row_id_t      rows_due [$];
   request_t     requests_due [$];
   int           frames_planned = 0;
+  int           frames_since_reset = 0;
   int           sof_edge [int];
   int           sol_edge [int];
   int           landed_edge [int];
@@ -199,6 +216,19 @@ module vse_2lane_tb;
     return frame;
   endfunction
 
+  // Send one row on each camera that the block must ignore
+  function automatic void plan_ignored_row(input int start, input int row);
+    int frame;
+
+    frame = frames_planned++;
+    for (int camera = 0; camera < 2; camera++) begin
+      make_row(ROW_SCENE, mix(seed, 32'(row_key(frame, row))), camera, row, row_scratch);
+      camera_rows[camera_key(frame, row, camera)] = row_scratch;
+      camera_plan[camera].push_back('{start: start, frame: frame, row: row, sof: 1'b0});
+    end
+    note($sformatf("row %0d without sof on both cameras, to be ignored", row));
+  endfunction
+
   // Answer both history rows of row 0 in L cycles
   function automatic void slow_row(input int frame, input int sol_delay, input int stalls);
     for (int eye = 0; eye < 2; eye++)
@@ -235,6 +265,7 @@ module vse_2lane_tb;
   cam_row_t     camera_data [2];
   bit           camera_active [2] = '{1'b0, 1'b0};
   int           camera_beat [2] = '{0, 0};
+  bit           start_at_release [2] = '{1'b0, 1'b0};
 
   always @(posedge clk) begin : cameras
     bit         valid [2];
@@ -259,6 +290,16 @@ module vse_2lane_tb;
         camera_data[camera]   = camera_rows[camera_key(camera_row[camera].frame, camera_row[camera].row, camera)];
         camera_active[camera] = 1'b1;
         camera_beat[camera]   = 0;
+
+        // Hold the bench to a beat in the first cycle after the compute reset
+        if (start_at_release[camera]) begin
+          start_at_release[camera] = 1'b0;
+          if (released_edges != 1)
+            fail($sformatf("bench: camera %s row chosen %0d edges after rst_n rose, not in the first cycle",
+                           side(camera), released_edges));
+          else note($sformatf("camera %s %s in the first cycle after the compute reset", side(camera),
+                              camera_row[camera].sof ? "sof" : "beat without sof"));
+        end
       end
 
       if (camera_active[camera]) begin
@@ -271,7 +312,10 @@ module vse_2lane_tb;
         conf[camera]  = camera_data[camera].conf[beat];
         disp[camera]  = camera_data[camera].disp[beat];
         if (beat == 0 && !sol_edge.exists(key)) sol_edge[key] = cycle + 1;
-        if (sof[camera] && !sof_edge.exists(camera_row[camera].frame)) sof_edge[camera_row[camera].frame] = cycle + 1;
+        if (sof[camera] && !sof_edge.exists(camera_row[camera].frame)) begin
+          sof_edge[camera_row[camera].frame] = cycle + 1;
+          frames_since_reset++;
+        end
         camera_beat[camera]++;
         if (camera_beat[camera] == W) begin
           camera_active[camera] = 1'b0;
@@ -324,6 +368,7 @@ module vse_2lane_tb;
   int         right_not_before [int];
   int         request_closes = -1;
   int         answers_done = 0;
+  bit         stray_at_release = 1'b0;
 
   function automatic void take_request(input int eye, input int past_row);
     request_t due;
@@ -392,6 +437,13 @@ module vse_2lane_tb;
     row_now   = 11'(draw(W));
     data_now  = {random_pixel(draw(NEVER)), random_pixel(draw(NEVER))};
 
+    // Drop the answers in flight, as the fabric is reset with the block
+    if (!rst_n) begin
+      jobs.delete();
+      streaming      = 1'b0;
+      request_closes = -1;
+    end
+
     if (live && rst_n && hist_req_valid && hist_req_ready) take_request(hist_req_eye, int'(hist_req_row));
 
     if (!streaming && jobs.size() > 0) begin
@@ -399,7 +451,13 @@ module vse_2lane_tb;
       streaming = 1'b1;
     end
 
-    if (streaming) begin
+    // Send a lone hist_sol in the first cycle after the compute reset
+    if (stray_at_release && rst_n && released_edges == 1) begin
+      valid_now        = 1'b1;
+      sol_now          = 1'b1;
+      stray_at_release = 1'b0;
+      note("lone hist_sol beat in the first cycle after the compute reset");
+    end else if (streaming) begin
       beat = stream.sent;
       if (beat == 0 && cycle + 1 < stream.accepted + stream.answer.sol_delay) begin
         // Wait for hist_sol
@@ -647,6 +705,8 @@ module vse_2lane_tb;
   // Check framing and beat spacing, one beat in every cycle of an eye row
   always @(posedge clk) begin : outputs
     if (!live || !rst_n) begin
+      if (live && (eye_valid || hist_req_valid))
+        fail($sformatf("eye_valid %0d and hist_req_valid %0d during the compute reset", eye_valid, hist_req_valid));
       out_active    = 1'b0;
       right_pending = 1'b0;
     end else if (eye_valid) begin
@@ -668,6 +728,7 @@ module vse_2lane_tb;
 
   always @(posedge ring_clk) begin : ring_monitor
     if (!ring_rst_n) begin
+      if (live && ring_out_valid) fail("ring_out_valid during the ring reset");
       ring_partial.length = 0;
     end else if (ring_out_valid) begin
       if (ring_partial.length < MAX_PACKET) ring_partial.data[ring_partial.length] = ring_out_data;
@@ -675,6 +736,18 @@ module vse_2lane_tb;
     end else if (ring_partial.length > 0) begin
       ring_received.push_back(ring_partial);
       ring_partial.length = 0;
+    end
+  end
+
+  // Hold the bench to a packet in the second ring cycle after the ring reset
+  bit first_ring_packet = 1'b0;
+
+  always @(posedge ring_clk) begin : ring_first_byte
+    if (first_ring_packet && ring_rst_n && ring_in_valid) begin
+      first_ring_packet = 1'b0;
+      if (ring_released_edges != 3)
+        fail($sformatf("bench: first byte after the ring reset taken %0d edges after ring_rst_n rose, not 3",
+                       ring_released_edges));
     end
   end
 
@@ -738,6 +811,24 @@ module vse_2lane_tb;
       end
     end
     fail("the commit handshake stays busy");
+  endtask
+
+  task automatic wait_handshake_idle(input string where);
+    logic [15:0] status;
+
+    for (int tries = 0; tries < 40; tries++) begin
+      read_register(REG_STATUS, status);
+      if (!status[STATUS_BUSY]) return;
+    end
+    fail($sformatf("%s: the commit handshake stays busy", where));
+  endtask
+
+  task automatic expect_register(input int address, input logic [15:0] expected, input string where);
+    logic [15:0] value;
+
+    read_register(address, value);
+    if (value !== expected)
+      fail($sformatf("%s: register %02h reads %04h, expected %04h", where, address, value, expected));
   endtask
 
   task automatic expect_status(input logic [7:0] flags, input string where);
@@ -865,10 +956,211 @@ module vse_2lane_tb;
     wait_rows_out();
   endtask
 
+  // Resets in mid-traffic
+
+  // Wait until both cameras send, an eye row leaves and a history row streams
+  task automatic wait_traffic(input int after);
+    int waited;
+
+    waited = 0;
+    while (!(cycle > after && camera_active[0] && camera_active[1] && eye_valid && streaming &&
+             stream.answer.kind == ANSWER_WHOLE) && waited < TRAFFIC_WAIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited == TRAFFIC_WAIT) fail("bench: the cameras, the gather and the history stream never run together");
+  endtask
+
+  // Wait until both cameras are between rows while an eye row leaves and a history row streams
+  task automatic wait_traffic_between_rows(input int after);
+    int waited;
+
+    waited = 0;
+    while (!(cycle > after && !camera_active[0] && !camera_active[1] && camera_plan[0].size() > 0 && eye_valid &&
+             streaming) && waited < TRAFFIC_WAIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited == TRAFFIC_WAIT) fail("bench: no gap between camera rows while the gather and the history stream run");
+  endtask
+
+  function automatic string traffic_text();
+    return $sformatf("camera beats L %0d R %0d, eye_valid %0d, history beat %0d of eye %s row %0d", camera_beat[0],
+                     camera_beat[1], eye_valid, stream.sent, side(stream.eye), stream.hist_row);
+  endfunction
+
+  // Pulse rst_n between edges and forget what the block loses
+  task automatic compute_reset_pulse(input int edges);
+    int lost;
+
+    @(posedge clk);
+    #0.283;
+    note($sformatf("rst_n falls: %s", traffic_text()));
+    rst_n = 1'b0;
+    #0.047;
+    if (eye_valid || hist_req_valid)
+      fail($sformatf("eye_valid %0d and hist_req_valid %0d stay high after rst_n falls", eye_valid, hist_req_valid));
+
+    lost = rows_due.size() + (out_active || right_pending);
+    camera_plan[0].delete();
+    camera_plan[1].delete();
+    camera_active  = '{1'b0, 1'b0};
+    rows_due.delete();
+    requests_due.delete();
+    out_active     = 1'b0;
+    right_pending  = 1'b0;
+    flags_expected = '0;
+    frames_since_reset = 0;
+    note($sformatf("%0d camera row(s) lost to the compute reset", lost));
+
+    clk_wait(edges);
+    #0.377;
+    rst_n = 1'b1;
+    note("rst_n rises");
+  endtask
+
+  task automatic ring_reset_pulse(input int edges);
+    @(posedge ring_clk);
+    #2.0;
+    note($sformatf("ring_rst_n falls with ring_out_valid %0d: %s", ring_out_valid, traffic_text()));
+    ring_rst_n = 1'b0;
+    #0.1;
+    if (ring_out_valid) fail("ring_out_valid stays high after ring_rst_n falls");
+    ring_wait(edges);
+    #2.0;
+    ring_rst_n = 1'b1;
+    note("ring_rst_n rises");
+  endtask
+
+  task automatic run_compute_reset();
+    coeff_m_t    sets [3];
+    int          start;
+    int          frame;
+    logic [15:0] status;
+
+    sets[0] = history_set(40, 0, 0);
+    sets[1] = history_set(41, 0, 1);
+    sets[2] = history_set(42, 1, 0);
+    program_set(sets[0], "the set of frame 0");
+    start = cycle + 64;
+    void'(plan_frame(sets[0], start, 3, SHORTEST_ROW, 0, RESET_SKEW));
+
+    // Pulse rst_n while row 1 lands, an eye row of row 0 leaves and a history row streams
+    wait_traffic(start + SHORTEST_ROW);
+    compute_reset_pulse(RESET_CYCLES);
+
+    // Start a frame on both cameras in the first cycle after the reset
+    //
+    // The sets hold their reset values until the next commit, so the frame
+    // is rendered with every field 0 and makes no history request. The lone
+    // hist_sol beside it is stray.
+    start = cycle + 1;
+    start_at_release = '{1'b1, 1'b1};
+    stray_at_release = 1'b1;
+    flags_expected[FLAG_HIST_STRAY] = 1'b1;
+    void'(plan_frame(zero_set(), start, 2, SHORTEST_ROW, 0, 0));
+
+    // Read STATUS at once, then commit the next frame's set once the handshake is idle
+    read_register(REG_STATUS, status);
+    note($sformatf("STATUS reads %04h in the first ring cycles after the compute reset", status));
+    wait_handshake_idle("after the compute reset");
+    program_set(sets[1], "the set of frame 2");
+
+    // Answer every history request of frame 2 in the cycle after it is taken
+    start = (start + 2 * SHORTEST_ROW > cycle + 64) ? start + 2 * SHORTEST_ROW : cycle + 64;
+    frame = plan_frame(sets[1], start, 3, SHORTEST_ROW, 0, RESET_SKEW);
+    for (int row = 0; row < 3; row++)
+      for (int eye = 0; eye < 2; eye++)
+        answers[eye_key(frame, row, eye)] = slow_answer(FIRST_SOL_DELAY, 0);
+    note($sformatf("frame %0d: hist_sol in the cycle after each request is taken", frame));
+
+    // Pulse rst_n again between rows 1 and 2, while row 1 leaves and a history row streams
+    wait_traffic_between_rows(start + SHORTEST_ROW + W);
+    compute_reset_pulse(RESET_CYCLES);
+
+    // Send row 2 without sof from the first cycle after the reset, then a frame with the next set
+    start = cycle + 1;
+    start_at_release = '{1'b1, 1'b1};
+    plan_ignored_row(start, 2);
+    wait_handshake_idle("after the second compute reset");
+    program_set(sets[2], "the set of frame 4");
+    frame = plan_frame(sets[2], start + SHORTEST_ROW, 2, SHORTEST_ROW, 1, RESET_SKEW);
+    for (int row = 0; row < 2; row++)
+      for (int eye = 0; eye < 2; eye++)
+        answers[eye_key(frame, row, eye)] = slow_answer(FIRST_SOL_DELAY, 0);
+  endtask
+
+  task automatic run_ring_reset();
+    coeff_m_t    sets [2];
+    coeff_m_t    changed;
+    int          start;
+    logic [15:0] value;
+    int          waited;
+
+    sets[0] = history_set(50, 0, 0);
+    sets[1] = history_set(51, 0, 1);
+    program_set(sets[0], "the set of frame 0");
+    start = cycle + 64;
+    void'(plan_frame(sets[0], start, 4, SHORTEST_ROW, 0, RESET_SKEW));
+
+    // Leave a refused commit and a length error for the ring reset to clear
+    ring_send('{8'h80});
+    ring_send('{8'h80});
+    ring_send('{8'h00, 8'h05});
+    wait_handshake_idle("before the ring reset");
+    read_register(REG_STATUS, value);
+    if (!value[STATUS_REFUSED]) fail("before the ring reset: commit_refused is clear after a commit while busy");
+    expect_register(REG_RING_ERRORS, 16'd1, "before the ring reset");
+
+    // Write the next set without a commit
+    for (int address = 0; address < COEFF_REGISTERS; address++) begin
+      value = coeff_register(sets[1], address);
+      ring_send('{8'h00, 8'(address), value[15:8], value[7:0]});
+    end
+    note("wrote the set of frame 1 into the shadow set, not committed");
+
+    // Pulse ring_rst_n while rows land and gather and a read answer leaves
+    wait_traffic(start + SHORTEST_ROW);
+    ring_send('{8'h40, 8'(REG_FRAME_COUNT), 8'h00, 8'h00});
+    waited = 0;
+    while (!ring_out_valid && waited < 20) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    if (!ring_out_valid) fail("no answer leaves the ring before the ring reset");
+    ring_reset_pulse(RING_RESET_SPAN);
+    ring_received.delete();
+
+    // Leave the first cycle after the reset idle and write in the next one, then commit
+    //
+    // The shadow set keeps the other eleven registers, so frame 1 takes
+    // them with the new G_LL.
+    first_ring_packet = 1'b1;
+    ring_wait(3);
+    changed = sets[1];
+    changed.g[0][0] = (sets[1].g[0][0] >= 0) ? sets[1].g[0][0] - 64 : sets[1].g[0][0] + 64;
+    value = coeff_register(changed, 0);
+    ring_send('{8'h00, 8'h00, value[15:8], value[7:0]});
+    ring_send('{8'h80});
+    note($sformatf("G_LL written as %0d in the second ring cycle after the reset, then committed", changed.g[0][0]));
+    wait_handshake_idle("after the ring reset");
+    for (int address = 0; address < COEFF_REGISTERS; address++)
+      expect_register(address, coeff_register(changed, address), "shadow set after the ring reset");
+
+    // The compute domain keeps its flags, frame count and sets
+    expect_status(flags_expected, "after the ring reset");
+    expect_register(REG_RING_ERRORS, 16'd0, "after the ring reset");
+    expect_register(REG_FRAME_COUNT, 16'(frames_since_reset), "after the ring reset");
+
+    start = (start + 4 * SHORTEST_ROW > cycle + 64) ? start + 4 * SHORTEST_ROW : cycle + 64;
+    void'(plan_frame(changed, start, 2, SHORTEST_ROW, 0, RESET_SKEW));
+  endtask
+
   task automatic finish_run();
     wait_rows_out();
     clk_wait(200);
     expect_status(flags_expected, "end of run");
+    expect_register(REG_FRAME_COUNT, 16'(frames_since_reset), "end of run");
     if (requests_due.size() > 0)
       fail($sformatf("%0d history request(s) never made, the first for frame %0d row %0d eye %s",
                      requests_due.size(), requests_due[0].frame, requests_due[0].row, side(requests_due[0].eye)));
@@ -912,6 +1204,8 @@ module vse_2lane_tb;
       "hist_beyond":      run_hist_beyond();
       "shortest_period":  run_shortest_period();
       "right_short_late": run_right_short_late();
+      "compute_reset":    run_compute_reset();
+      "ring_reset":       run_ring_reset();
       default:            fail($sformatf("unknown run '%s'", test_name));
     endcase
     finish_run();

@@ -19,6 +19,13 @@ package vse_2lane_tb_pkg;
   localparam int SHORT_BEATS    = 600;
   localparam int FAST_SOL_DELAY = 3;
 
+  // Resets in mid-traffic
+  localparam int RESET_SKEW      = 256;
+  localparam int RESET_CYCLES    = 5;
+  localparam int RING_RESET_SPAN = 3;
+  localparam int FIRST_SOL_DELAY = 1;
+  localparam int TRAFFIC_WAIT    = 20000;
+
   typedef enum int {ANSWER_WHOLE, ANSWER_SHORT, ANSWER_LATE} answer_kind_t;
 
   // How the fabric answers one request

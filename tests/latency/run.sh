@@ -7,6 +7,7 @@ cd "$(dirname "$0")/../.."
 
 build=${LATENCY_BUILD:-build/tests/latency}
 lanes=""
+gating=0
 
 while (( $# > 0 )); do
   case $1 in
@@ -14,8 +15,12 @@ while (( $# > 0 )); do
       lanes=$2
       shift 2
       ;;
+    --clock-gating)
+      gating=$2
+      shift 2
+      ;;
     -h|--help)
-      echo "usage: tests/latency/run.sh [--lanes 1|2]"
+      echo "usage: tests/latency/run.sh [--lanes 1|2] [--clock-gating 0|1]"
       echo "Without --lanes the block keeps its own lane count. LATENCY_BUILD moves the build (default build/tests/latency)."
       echo "RTL_DIR takes the RTL from another folder (default rtl)."
       exit 0
@@ -55,6 +60,9 @@ done
 parameters=()
 if [[ -n $lanes ]]; then
   parameters=(-GLANES="$lanes")
+fi
+if [[ $gating == 1 ]]; then
+  parameters+=(-DVSE_CLOCK_GATING=1)
 fi
 
 # Build
