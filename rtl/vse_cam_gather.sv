@@ -46,7 +46,7 @@ module vse_cam_gather
     gain <= gather_gain;
 
   // Disparity window
-  vse_cam_gather_disp #(.LANES(LANES), .CLOCK_GATING(CLOCK_GATING)) u_disp (
+  vse_cam_gather_disp #(.LANES(LANES)) u_disp (
     .clk           (clk),
     .gated_clk     (gated_clk),
     .rst           (rst),

@@ -54,32 +54,8 @@ module vse_cam_gather_color #(
     end
   end
 
-  // Register the read enables a cycle early when the buffers are clock gated
-  // The parity changes only in the cycle of eye_start, before the first read
-  // of the row is decided, so the register sees the parity of that read.
-  if (CLOCK_GATING != 0) begin : g_read_register
-    logic       next_read;
-    logic [1:0] read_enable;
-
-    assign next_read = !rst && (eye_start || (read && address < 9'd9) || step);
-
-    always_ff @(posedge clk) begin
-      read_enable <= {next_read && gather_parity, next_read && !gather_parity};
-    end
-
-    assign rd_en = read_enable;
-
-    // Check the register against the enables it replaces
-    always_ff @(posedge clk) begin
-      if (!rst)
-        assert (read_enable == {read && gather_parity, read && !gather_parity})
-          else $error("color window: the registered read enable differs from the read");
-    end
-  end else begin : g_read_direct
-    assign rd_en[0] = read && !gather_parity;
-    assign rd_en[1] = read && gather_parity;
-  end
-
+  assign rd_en[0] = read && !gather_parity;
+  assign rd_en[1] = read && gather_parity;
   assign rd_addr = address[7:0];
 
   // Track lane_x less the first pixel of the window

@@ -1,7 +1,6 @@
 // Disparity stream window
 module vse_cam_gather_disp #(
-  parameter int LANES = 2,
-  parameter int CLOCK_GATING = 0
+  parameter int LANES = 2
 ) (
   input  logic         clk,
   input  logic         gated_clk,
@@ -83,36 +82,8 @@ module vse_cam_gather_disp #(
   logic macro_read;
 
   assign macro_read = (read && !word[7]) || first_read;
-
-  // Register the regular reads a cycle early when the buffers are clock gated
-  // As in the color window, the parity holds still from eye_start to the
-  // row's last read. The early read of one lane stays direct.
-  if (CLOCK_GATING != 0) begin : g_read_register
-    logic       next_read;
-    logic [7:0] next_word;
-    logic [1:0] read_enable;
-
-    assign next_read = !rst && !eye_start && due;
-    assign next_word = read ? word + 8'd1 : word;
-
-    always_ff @(posedge clk) begin
-      read_enable <= {next_read && !next_word[7] && gather_parity, next_read && !next_word[7] && !gather_parity};
-    end
-
-    assign rd_en[0] = read_enable[0] || (first_read && !gather_parity);
-    assign rd_en[1] = read_enable[1] || (first_read && gather_parity);
-
-    // Check the register against the enables it replaces
-    always_ff @(posedge clk) begin
-      if (!rst)
-        assert (rd_en == {macro_read && gather_parity, macro_read && !gather_parity})
-          else $error("disparity window: the registered read enable differs from the read");
-    end
-  end else begin : g_read_direct
-    assign rd_en[0] = macro_read && !gather_parity;
-    assign rd_en[1] = macro_read && gather_parity;
-  end
-
+  assign rd_en[0] = macro_read && !gather_parity;
+  assign rd_en[1] = macro_read && gather_parity;
   assign rd_addr = {gather_eye, first_read ? 7'd0 : word[6:0]};
 
   // Shift the codes and take in each new word
