@@ -28,11 +28,17 @@ export VSE_KEEP_CHANNELS = 346.842 center history
 # and offsets from the south-west corner, from release 1.0's routed layout.
 export VSE_PIN_TABLE = $(VSE_ROOT)/flow/pins_release10.txt
 
-# Setup margin of the timing repairs
-# The stage balance holds every chain stage's worst setup slack within
-# 141 ps of the worst stage's. With the repairs aiming at 0 ps, sign-off's
-# extraction gave the lanes' stage 3 +28.9 ps and the history lanes'
-# stage 7 +209.6 ps, 180.7 ps apart. Repairing every endpoint to 80 ps
-# lifted the worst stage to +105.5 ps with the flow's extraction and the
-# spread to 84.1 ps.
-export SETUP_SLACK_MARGIN = 80
+# Setup margins of the timing repairs
+# The repairs aim at release 1.0's 0 ps, and only the chain stages that end
+# short of the stage balance band get a margin of their own, as a bound of
+# the period less the margin on their endpoints while the repairs after the
+# clock tree and at global routing run (flow/stage_margin.tcl). With every
+# stage repaired to 0 ps, sign-off's extraction gave release 1.3's lanes'
+# stage 3 +28.9 ps and the history lanes' stage 7 +209.6 ps, 180.7 ps apart.
+# With the clock gates and only stage 3 bounded 80 ps tighter, it gave stage
+# 1 +34.1 ps, stage 5 +39.1 ps, stage 3 +104.3 ps and stage 6 +161.6 ps.
+export SETUP_SLACK_MARGIN = 0
+export VSE_STAGE_MARGINS = 1:40 3:60 5:40
+export PRE_GLOBAL_ROUTE_TCL = $(VSE_ROOT)/flow/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(VSE_ROOT)/flow/grt_post.tcl
+

@@ -1,0 +1,4 @@
+# Global route preparation
+
+source $::env(VSE_ROOT)/flow/stage_margin.tcl
+stage_margins on
