@@ -371,7 +371,7 @@ signoff-command: $(if $(FROM_RTL),,$(BASE_DEF))
 
 signoff-own:
 	@status=0; \
-	for check in $(if $(FROM_RTL),netlist-digests check-floorplan,base-check) scan-shift reset-sim clock-report layout-check hold-cells final-latency final-stage-balance lef-check liberty-check; do \
+	for check in $(if $(FROM_RTL),netlist-digests check-floorplan,base-check) scan-shift reset-sim clock-report layout-check hold-cells final-latency final-stage-balance $(if $(filter 1,$(CLOCK_GATING)),gate-setup) lef-check liberty-check; do \
 	  echo "== $$check"; \
 	  if $(MAKE) --no-print-directory $$check; then echo "== $$check: PASS"; else echo "== $$check: FAIL"; status=1; fi; \
 	done; \
@@ -397,6 +397,13 @@ final-stage-balance: $(call built,$(FINAL_NETLIST) $(FINAL_SPEF_SLOW))
 	  || { grep -E '^endpoints:|rror' $(STAGE_DIR)/sta.log; exit 1; }
 	@grep -E '^endpoints:|^worst slack' $(STAGE_DIR)/sta.log
 	tclsh $(ROOT)/scripts/stage_balance.tcl $(STAGE_DIR)/endpoints_ss.rpt $(STAGE_BAND)
+
+# Setup slack at every clock gate's enable, from the endpoint report that
+# make final-stage-balance writes (the routed design at SS with sign-off's
+# extraction), so that one runs first
+.PHONY: gate-setup
+gate-setup: $(call built,$(FINAL_NETLIST))
+	python3 $(ROOT)/scripts/gate_setup.py --report $(STAGE_DIR)/endpoints_ss.rpt --netlist $(FINAL_NETLIST)
 
 # Table of the register copies: fanout, slack placed and routed at SS with
 # sign-off's extraction, and the chain of each copy
