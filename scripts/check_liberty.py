@@ -37,8 +37,12 @@ EXEMPTIONS = [
 
 # The clock report of run 10 gave 151.1 to 294.6 ps over SS and FF, as late
 # arrivals with the 5% derate and the clock port's driving cell. The model's
-# insertion has neither, so the range reaches lower.
-INSERTION_RANGE = (120.0, 320.0)
+# insertion has neither, so the range reaches lower. The clock-gated
+# derivative's models of run 51 gave 185.7 to 369.8 ps at SS and 119.8 to
+# 239.6 ps at FF, since its macros hang near the root of the tree and its
+# gated groups a gate and a local tree below their branch, so the range
+# reaches from 100 to 400 ps.
+INSERTION_RANGE = (100.0, 400.0)
 
 HELP = """\
 Read the block's timing models as the top-level integrator would, and fail
