@@ -336,7 +336,7 @@ power-row: $(FINAL_DEF) $(FINAL_GDS)
 
 # Power and drop in a gather window at the shortest row period
 power-short: $(FINAL_DEF) $(FINAL_GDS)
-	cd $(ROOT) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff run signoff/$(GRADE_NAME)_short.toml --only power \
+	cd $(ROOT) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff run signoff/$(GRADE_NAME)_short.toml --only power,ir \
 	  -D flow=$(BUILD) --out $(ROOT)/build/signoff/$(GRADE_NAME)_short
 
 # What CI runs of the two-lane derivative: its placed design with the
@@ -371,7 +371,7 @@ signoff-command: $(if $(FROM_RTL),,$(BASE_DEF))
 
 signoff-own:
 	@status=0; \
-	for check in $(if $(FROM_RTL),netlist-digests check-floorplan,base-check) scan-shift reset-sim clock-report layout-check hold-cells final-latency final-stage-balance $(if $(filter 1,$(CLOCK_GATING)),gate-setup) lef-check liberty-check; do \
+	for check in $(if $(FROM_RTL),netlist-digests check-floorplan,base-check) scan-shift reset-sim clock-report layout-check hold-cells final-latency final-stage-balance $(if $(filter 1,$(CLOCK_GATING)),gate-setup equiv-units) lef-check liberty-check; do \
 	  echo "== $$check"; \
 	  if $(MAKE) --no-print-directory $$check; then echo "== $$check: PASS"; else echo "== $$check: FAIL"; status=1; fi; \
 	done; \
@@ -404,6 +404,12 @@ final-stage-balance: $(call built,$(FINAL_NETLIST) $(FINAL_SPEF_SLOW))
 .PHONY: gate-setup
 gate-setup: $(call built,$(FINAL_NETLIST))
 	python3 $(ROOT)/scripts/gate_setup.py --report $(STAGE_DIR)/endpoints_ss.rpt --netlist $(FINAL_NETLIST)
+
+# Sequential equivalence of each clock-gated unit with release 1.3's RTL,
+# unit by unit, with every clock gate modelled as an enable
+.PHONY: equiv-units
+equiv-units:
+	cd $(ROOT) && bash tests/equiv/run.sh --jobs 3
 
 # Table of the register copies: fanout, slack placed and routed at SS with
 # sign-off's extraction, and the chain of each copy
