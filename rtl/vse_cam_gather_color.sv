@@ -82,12 +82,13 @@ module vse_cam_gather_color #(
 
   // Shift in each word as it is read
   // With clock gating the window is clocked only by load, which drops its
-  // hold select.
+  // hold select. Its gate hangs below the gather gate, so a load outside an
+  // eye row still changes nothing, as with the select.
   logic window_clk;
 
   if (CLOCK_GATING != 0) begin : g_window_gate
     vse_clock_gate u_window_gate (
-      .clk         (clk),
+      .clk         (gated_clk),
       .enable      (load),
       .test_enable (scan_en),
       .gated_clk   (window_clk)

@@ -74,11 +74,12 @@ module vse_cam_ingress #(
   // Clock the row state, the color words and the warp while a row lands
   // frame_abandon is in the enable because it clears in_frame and row_busy,
   // possibly in a cycle without a beat or a busy row. The warp ends a row only
-  // while row_busy is set.
+  // while row_busy is set. A color write enable that is set is in it too, so
+  // that it always sees the edge that clears it.
   if (CLOCK_GATING != 0) begin : g_row_gate
     vse_clock_gate u_row_gate (
       .clk         (clk),
-      .enable      (beat_valid | row_busy | frame_abandon | rst),
+      .enable      (beat_valid | row_busy | frame_abandon | rst | color_wr_en[0] | color_wr_en[1]),
       .test_enable (scan_en),
       .gated_clk   (row_clk)
     );
