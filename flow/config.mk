@@ -77,6 +77,11 @@ export PRE_CTS_TCL = $(VSE_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(VSE_ROOT)/flow/cts_post.tcl
 export VSE_FUNC_SDC = $(VSE_ROOT)/constraints/vse_func.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# Slowest edge at a macro's clock cell that a tap may give, in ps, with the
+# placement's wire estimate. Sign-off's limit is the kit's 320 ps, and its
+# extraction gave the cells on the root net 18 to 27 ps more than that.
+export VSE_MACRO_TAP_SLEW = 200
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 
 # Repair margins

@@ -133,29 +133,49 @@ foreach name [lsort [dict keys $::vse_macro_clocks]] {
   $cell setPlacementStatus PLACED
 
   # Try each level of the launcher's clock path
+  # A level whose net is far from the macro gives the clock cell's input a
+  # slow edge: the history macros tapped at the root net reached 347 ps at
+  # SS in sign-off against the kit's 320 ps. Such a level is taken only
+  # when no level keeps the slew within the bound.
   lassign [clock_path [$earliest findITerm CLK]] nets gated
   set outputs [get_fanout -from [get_pins $name/rd_out*] -endpoints_only -flat]
+  set input_pin [get_pins "[$cell getName]/[[$cell_input getMTerm] getName]"]
   set best_level -1
   set best_slack -1e9
+  set steepest_level -1
+  set steepest_slew 1e9
   for {set level [expr {max(1, $gated + 1)}]} {$level < [llength $nets]} {incr level} {
     $cell_input connect [lindex $nets $level]
     estimate_parasitics -placement
+    set slew [get_property $input_pin slew_max]
+    if {$slew < $steepest_slew} {
+      set steepest_slew $slew
+      set steepest_level $level
+    }
     set slack [expr {min([worst_hold $inputs], [worst_hold $outputs])}]
-    if {$slack > $best_slack} {
+    if {$slew <= $::env(VSE_MACRO_TAP_SLEW) && $slack > $best_slack} {
       set best_slack $slack
       set best_level $level
-      set input_slack [worst_hold $inputs]
-      set output_slack [worst_hold $outputs]
-      set macro_arrival [get_property [get_pins $name/clk] arrival_min_rise]
     }
     $cell_input disconnect
   }
+  if {$best_level < 0} {
+    set best_level $steepest_level
+  }
+  $cell_input connect [lindex $nets $best_level]
+  estimate_parasitics -placement
+  set input_slack [worst_hold $inputs]
+  set output_slack [worst_hold $outputs]
+  set macro_arrival [get_property [get_pins $name/clk] arrival_min_rise]
+  set tap_slew [get_property $input_pin slew_max]
+  $cell_input disconnect
   set tap_net [lindex $nets $best_level]
   $cell_input connect $tap_net
   puts [format "Clock tree: %s on %s through %s from %s, %d levels above the leaf of %s (the first of %d\
-    launchers, at %.1f ps), the macro at %.1f ps, hold slack %.1f ps at its inputs and %.1f ps behind it" \
+    launchers, at %.1f ps), the macro at %.1f ps, hold slack %.1f ps at its inputs and %.1f ps behind it,\
+    slew %.1f ps at the clock cell" \
     $name [$net getName] [$cell getName] [$tap_net getName] $best_level [$earliest getName] $launchers \
-    $first_arrival $macro_arrival $input_slack $output_slack]
+    $first_arrival $macro_arrival $input_slack $output_slack $tap_slew]
   incr index
 }
 global_connect
