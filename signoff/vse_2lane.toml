@@ -206,6 +206,14 @@ says = "FAIL  vse_ss history inputs budget: hist_req_ready uses"
 needs = ["build/flow_2lane/views/vse_ss.lib", "build/flow_2lane/views/vse_ff.lib", "build/flow_2lane/views/vse.lef",
          "build/flow_2lane/views/vse.v"]
 
+# A clock gate that drops a needed edge: the camera ingress's row gate
+# without the abandoned frame, which the unit's equivalence proof with
+# release 1.3 must catch
+[[fault]]
+patch = "tests/faults/ingress_abandon_edge.patch"
+command = "bash tests/equiv/run.sh vse_cam_ingress"
+says = "equiv vse_cam_ingress: FAIL"
+
 # Power and static drop in the gather window of camera row 1 of the
 # workload, from the left eye's first output beat to the end of the cycle
 # of the right eye's last (2,071 cycles), where both lanes gather. The
