@@ -8,8 +8,9 @@ show. The table keeps each finding with its failing case, its severity, the
 fix that went into the specification, and the test or run that covers it.
 Bench runs are named by their ``+test`` argument. DR-11 to DR-15 cover the
 plan of release 1.2, the history weight put into the routed layouts by a
-functional ECO, and DR-16 to DR-21 the plan of release 1.3, the two-lane
-derivative ``vse_2lane``. Runs of the derivative's extra testbench
+functional ECO, DR-16 to DR-21 the plan of release 1.3, the two-lane
+derivative ``vse_2lane``, and DR-22 to DR-25 the plan of release 1.4, the
+derivative's power and area recovery by clock gating. Runs of the derivative's extra testbench
 (``tests/bench_2lane``) are named with the prefix ``2lane:``.
 
 .. list-table::
@@ -338,6 +339,64 @@ test or check.
      - the specification's section on the derivative's throughput, and
        ``bench_row_cycles`` (2,071 cycles) against the locked goal of
        2,300 in the derivative's sign-off
+   * - DR-22
+     - The first power plan counted the macros at their 34 mW estimate, but
+       sign-off adds that estimate to the macros' Liberty power, which
+       charges 1.345 pJ at every clock edge whether a macro is accessed or
+       not (2.85 mW a macro on the free clock, 28.5 mW for ten). The
+       macros drew 64.4 of release 1.3's 111.2 mW, and cutting the row
+       average by a tenth would have needed a third of the logic's power.
+     - serious
+     - Each macro's clock is gated by its access, the targets are restated
+       with their basis (73.9 mW averaged over the row, 94.5 mW in the
+       gather window), and the baseline breakdown keeps the macros'
+       estimate apart from their clock-edge power.
+     - the baseline breakdown of run 45 and the release's breakdown, with
+       each lever's expected and measured saving, in the run record of
+       release 1.4 (``scripts/power_breakdown.py``)
+   * - DR-23
+     - A bench cannot count the gated edges inside the block, and sign-off's
+       equivalence compares the netlist with the gated RTL itself. With the
+       ingress row state gated by ``beat_valid | row_busy | rst``, an
+       abandoned provisional frame whose row 0 was dropped leaves
+       ``in_frame`` set, and the ingress then takes ``sol`` beats that
+       release 1.3 ignores. The locked bench never drives that case.
+     - serious
+     - Each gated unit's outputs are proved equal to release 1.3's RTL by
+       sequential equivalence, unit by unit, with each clock gate modelled
+       as an enable, and each gate's activity is taken from the power run's
+       pin activity and compared with the specification.
+     - ``make equiv-units`` (``tests/equiv/run.sh``) in ``make signoff``,
+       seen to fail on the planted faults ``ingress_abandon_edge`` and
+       ``gate_drops_edge``; ``scripts/gate_activity.py`` in the run record
+   * - DR-24
+     - A launcher reaches a macro input in 43 to 45 ps at FF against 63 ps
+       of hold, so a macro tap 25 ps ahead of its launchers leaves 5 to
+       7 ps. The color, disparity and history macros are written by one
+       unit and read by another, and with one of them gated, a write
+       branch that arrives more than about 6 ps early makes up to 266 pins
+       of a 256 x 256 macro miss hold.
+     - minor
+     - Each macro's clock passes through its own gate beside the macro,
+       tapped on the clock path of its earliest launcher at FF, above any
+       gate, at the level that leaves most hold slack at the macro's inputs
+       and at the registers behind its outputs. A macro's write launchers
+       stay under one gate.
+     - the ``Clock tree:`` lines of the clock tree step, and the hold cells
+       at macro inputs per macro against release 1.3's, in the run record
+       of release 1.4
+   * - DR-25
+     - With the units gated, the workload's gather window no longer holds
+       the warps, ingress and history stream. At the shortest row period
+       (2,592 cycles with 512 cycles of skew) the next row lands and its
+       history rows stream through the whole gather, so the workload's
+       window understates the drop of ordinary operation.
+     - minor
+     - The static drop and the power are also taken in a gather window of
+       the locked bench's ``shortest_period`` run (rows every 2,600 cycles,
+       camera R 512 cycles ahead), in a second power configuration.
+     - ``make GRADE=2lane power-short`` (``signoff/vse_2lane_short.toml``,
+       power and drop) in the run record of release 1.4
 
 
 Every bench run named above passes in the bench's runs on the RTL, with one

@@ -697,6 +697,77 @@ static analysis under the derivative. Balance the registers of your side
 to the derivative's mean clock arrival, which its hand-off constraints name
 in their headers.
 
+Release 1.4 of the derivative
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.4 gates the clocks of the derivative's macros and idle register
+groups. Its outline, pins, M7 bands, supply straps, ports, port budgets,
+modes and function are release 1.3's, and its LEF is unchanged. The
+timing models and the power change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3 (run 43)
+     - Release 1.4 (run 54)
+   * - ``clk`` insertion at the registers, SS
+     - 265.2 to 305.9 ps
+     - 314.3 to 364.5 ps
+   * - ``clk`` insertion at the registers, FF
+     - 159.0 to 186.1 ps
+     - 190.5 to 232.7 ps
+   * - ``clk`` insertion in the timing models, SS and FF
+     - within 120 to 320 ps
+     - 190.2 to 342.2 ps and 116.3 to 220.4 ps
+   * - Macros' clock at SS
+     - 270.8 to 305.1 ps
+     - 209.6 to 291.8 ps, each through its own gate
+   * - Port skew at SS
+     - 16.9 ps
+     - 24.5 ps
+   * - Camera inputs, slack at SS (left inside)
+     - 121.9 ps (445 ps)
+     - 147.6 ps, ``cam_l_sof`` (445 ps)
+   * - History inputs, slack at SS (left inside)
+     - 98.4 ps, ``hist_req_ready`` (535 ps)
+     - 43.1 ps, ``hist_req_ready`` (535 ps)
+   * - Eye outputs, slack at SS (left inside)
+     - 235.1 ps, ``eye_data[0]`` (490 ps)
+     - 86.7 ps, ``eye_valid`` (490 ps)
+   * - Setup at SS and hold at FF, flat, ``func``
+     - +98.6 ps and +12.0 ps
+     - +41.1 ps and +12.1 ps
+   * - Power at TT, gather window and row average
+     - 111.2 mW and 92.4 mW
+     - 65.8 mW and 55.5 mW
+   * - Static drop, worst rail, workload's gather window
+     - 2.43% (17.0 mV)
+     - 1.56% (10.9 mV)
+   * - Static drop, worst rail, gather window at the shortest row period
+     - not taken
+     - 1.73% (12.1 mV), at 77.2 mW
+   * - Latency
+     - 8 cycles
+     - 8 cycles
+
+The clock gates add insertion below the tree's branches, so the models'
+range of ``clk`` insertion is wider than release 1.3's, while the registers
+at the ports keep their spread within the port skew above. The history
+inputs keep 43.1 ps of their budget at SS, against 98.4 ps in release 1.3,
+because an input's use counts from the late end of the models' insertion, which the gates moved out. Read the
+models again before you balance your side's registers, and take the mean
+arrival from the hand-off constraints' headers as before. In ``shift``
+mode ``scan_en`` opens every gate, so scan shifts as in release 1.3.
+
+The power falls by about 45 mW (41%) in the gather window and by
+37 mW (40%) averaged over the row, mostly because the macros no longer
+see a clock edge in every cycle. The gather window of the locked bench's
+shortest row period (rows every 2,600 cycles, camera R 512 cycles ahead),
+in which the next row lands and streams through the gather, draws
+77.2 mW with a static drop of 1.73% on the worst rail. Take that window's current
+for your grid's static analysis under the derivative.
+
 Throughput and the history fabric
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 

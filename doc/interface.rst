@@ -465,3 +465,9 @@ these differences at the ports:
 One request is still outstanding at a time, and a request is still closed
 by its row's completion, a short or long row or its deadline 2,048 cycles
 after acceptance. The timing budgets at the ports are those above.
+
+Release 1.4 of the derivative changes nothing at the ports. Its clock gates
+change only when registers and macros inside the block see an edge, and
+every port, register, reset rule and latency above holds. ``scan_en`` also
+opens every clock gate, so that each scan flip-flop shifts in every
+``shift`` cycle.

@@ -886,6 +886,138 @@ with the activity of the gather window only, from the first to the last
 output beat of a camera row of the workload, and the average over the
 whole row is reported beside it for the thermal budget.
 
+Release 1.4 takes the drop and the power also on a gather window of the
+locked testbench's ``shortest_period`` run (rows every 2,600 cycles, camera
+R 512 cycles ahead), in which the next camera row lands and its history
+rows stream through the whole window. With the units clock gated, the
+workload's window no longer holds the ingress, warps and stream, and that
+second window bounds the drop of ordinary operation.
+
+Clock gating
+^^^^^^^^^^^^
+
+Release 1.4 recovers power and area in the derivative with the same
+function, outline, pins, clocks, limits and latency. The macros and the
+register groups that hold their value while the unit is idle get clock
+gates. The gates and their enables sit behind the parameter
+``CLOCK_GATING`` of ``vse``, whose default comes from the define
+``VSE_CLOCK_GATING``. The derivative's design description sets it to 1, so
+that the one-lane netlists stay release 1.2's. Every gate is a
+``vse_clock_gate`` (the kit's integrated clock gate) with ``scan_en`` on its
+test enable, so that every register shifts in ``shift`` mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Enable
+     - Clocks
+     - Enabled in the workload's gather window / in the rest of the row
+   * - each of the ten macros (``u_color_*``, ``u_disp_*``, ``u_hist_*``)
+     - the macro's access, ``wr_en | rd_en``
+     - the macro
+     - a buffer pair's read buffer reads 512 color or 256 disparity words
+       in the gather of its row, the written buffer takes 256 words of the
+       landing row: about 12% (color) and 6% (disparity) of the window and
+       4% of the rest for each macro, averaged over the pair; the history
+       buffers about 9% and 6%
+   * - camera row gate (``u_cam_*.u_front.u_ingress``)
+     - ``beat_valid | row_busy | frame_abandon | rst``, and a set
+       ``color_wr_en``
+     - the ingress row state, the color write launchers and the whole warp,
+       2,166 registers a camera
+     - 0% / about 67% (a row lands and is warped in about 2,060 cycles)
+   * - color window gate (``u_cam_*.u_gather.u_color``), below the
+       camera's gather gate
+     - ``load``
+     - the 2,560-bit color window, which loses its hold select
+     - about 24% / 0%
+   * - stream gate (``u_history.u_stream``)
+     - ``outstanding | accepted | buf_wr_en | rst``
+     - the stream's count, timer, packing register and write launchers,
+       274 registers
+     - 0% / about 52%
+   * - row table gate (``u_history.u_requester``)
+     - ``row_start``
+     - the requester's row table, 224 registers
+     - one cycle a row
+   * - row list and open-row gates (``u_sequencer``)
+     - a camera ``sol``; an open row, a row start or a confirm
+     - the sequencer's row lists and start fields, and the open rows' fields
+     - two cycles a row; while a row is open
+   * - the eight gates of release 1.3 (gather, merge, history lanes, window
+       and output)
+     - ``gather_active | rst``
+     - the lanes, windows, merge and output
+     - 100% / 0%
+
+An enable comes from a register or one level of logic, since the gate's
+clock arrives ahead of its registers'. A register behind a gate that resets
+synchronously sees clock edges during reset, and every event that changes a
+register behind a gate (a ``sof``, a ``sol``, a row start or end, an
+abandoned frame) is in that gate's enable. The write launchers of a macro
+share one gate. The warp's disparity write enable, which was logic in
+release 1.3, is formed a cycle early into a register. The color and
+disparity reads keep release 1.3's enables, one level of logic on the read
+flag and the gather parity, because a register a cycle early would rely on
+the parity changing only at ``eye_start``, which the unit's own inputs do
+not promise. The ``ring_clk`` domain and the synchronizers are not
+gated. Each gated unit's outputs are proved equal to release 1.3's RTL by
+sequential equivalence, with each gate modelled as an enable.
+
+Each macro's gate sits beside the macro's clock pin and is fed from the
+register tree once the tree is built. The tap is sought on the clock path
+of the macro's launcher whose clock arrives first at FF, above any clock
+gate on it, and it is the level that leaves the most hold slack both at the
+macro's inputs and at the registers that take its read data. After the
+tree, each scan chain is put in the order of its flip-flops' leaf clock
+nets, so that no scan neighbor is clocked much later than the flip-flop
+ahead of it.
+
+Power targets and repair
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The derivative's power targets, at TT on the workload and with release
+1.3's window definitions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Bound
+     - Basis
+   * - Power averaged over the 5,120-cycle row period
+     - at most 73.9 mW
+     - 20% below release 1.3's 92.4 mW
+   * - Power in the gather window
+     - at most 94.5 mW
+     - 15% below release 1.3's 111.2 mW
+   * - Cells and cell area after routing
+     - at most 84,670 cells and 13,000.3 um2
+     - release 1.3's
+   * - Every other limit of ``vse_2lane``
+     - as locked, with the stage band (141 ps on sign-off's SS extraction),
+       the SLVT cap and the static drop
+     - release 1.3's
+
+Of release 1.3's power, about 64 mW are the macros': sign-off adds each
+macro's estimate (4 mW or 2.5 mW, 34 mW in all) to its Liberty power, and
+the Liberty charges 1.345 pJ at every clock edge whether the macro is
+accessed or not, about 2.85 mW a macro on the free clock. Gating the macros
+by access saves about 20 of those 29.8 mW in both figures, and gating the
+free-clock units and the color windows another 6 to 10 mW of the row
+average and 11 to 19 mW of the window (estimates from the plan). A slower
+Vt saves almost nothing at TT, since the leakage of the standard cells is
+under 0.1 mW there.
+
+Release 1.3 closed its stage balance by repairing the whole design to an
+80 ps setup margin. Release 1.4 repairs to release 1.0's 0 ps, and only the
+chain stages that end short of the band get a margin of their own, as a
+bound of the period less the margin on their endpoints while the repairs
+after the clock tree and at global routing run: stages 1 and 5 get 40 ps
+and stage 3 60 ps. The bounds come off before any constraint file or view
+is written.
+
 Floorplan
 ---------
 

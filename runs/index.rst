@@ -529,6 +529,139 @@ overflow and the DRC deck's count.
      - 0
      - 84,670
      - 55.7%
+   * - 45
+     - ``3cce102``
+     - 2
+     - ``make signoff GRADE=2lane SIGNOFF_ARGS=--record`` from a clean
+       checkout of ``3cce102``: every check but the new lock passed, figures
+       equal to run 43's
+     - +98.6
+     - 0.0
+     - +12.0
+     - 0
+     - 0
+     - 84,670
+     - 55.7%
+   * - 46
+     - ``9ee72c2``
+     - 2
+     - trial layout: release 1.3's RTL without the 80 ps margin, stage 3
+       bounded 80 ps tighter (flow)
+     - +40
+     - 0.0
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 47
+     - working copy
+     - 2
+     - trial layout: clock gates without the sequencer's, taps three levels
+       above the launchers; sign-off's power and extraction
+     - +30 (flow)
+     - 0.0
+     - +10 (flow)
+     - -
+     - -
+     - 79,859
+     - -
+   * - 48
+     - working copy
+     - 2
+     - trial layout: taps climbed from the earliest launcher, not analysed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 49
+     - working copy
+     - 2
+     - trial layout: taps at a fixed lead, scan chains by leaf clock (flow)
+     - +22.0
+     - 0.0
+     - +13.2
+     - -
+     - -
+     - -
+     - -
+   * - 50
+     - working copy
+     - 2
+     - trial layout: hold-balanced taps, stage margins 1:40 3:60 5:40,
+       sequencer gates (flow)
+     - +27.4
+     - 0.0
+     - +14.1
+     - -
+     - -
+     - 78,528
+     - -
+   * - 51
+     - ``619525d``
+     - 2
+     - clean clone, ``make signoff GRADE=2lane``: the timing-model read-back
+       failed on the insertion range (flow)
+     - +43.3
+     - 0.0
+     - +10.3
+     - 0
+     - -
+     - 77,756
+     - -
+   * - 52
+     - ``8968d82``
+     - 2
+     - the same checkout moved on, ``make signoff GRADE=2lane``: electrical
+       failed on the history macros' gate slew, a fault's build failed
+     - +36.0
+     - 0.0
+     - +12.1
+     - 0
+     - 0
+     - 76,651
+     - 54.5%
+   * - 53
+     - ``91eeabd``
+     - 2
+     - clean clone, ``make final`` and ``make views``: slew-bounded taps,
+       the release's layout and timing models; ``power-row`` and
+       ``power-short`` (flow)
+     - +36.3
+     - 0.0
+     - +12.3
+     - 0
+     - -
+     - 76,976
+     - 54.6%
+   * - 54
+     - ``171d7db``
+     - 2
+     - ``make signoff GRADE=2lane SIGNOFF_ARGS=--record`` from a clean
+       checkout: SIGNOFF PASS, own checks all passing but
+       ``equiv-units`` (the camera front undecided)
+     - +41.1
+     - 0.0
+     - +12.1
+     - 0
+     - 0
+     - 76,976
+     - 54.6%
+   * - 55
+     - ``171d7db``
+     - 2
+     - ``signoff run signoff/vse_2lane.toml --release`` on run 54's
+       checkout and build: @REL_SHORT@
+     - +41.1
+     - 0.0
+     - +12.1
+     - 0
+     - 0
+     - 76,976
+     - 54.6%
 
 Cells after placement include the taps and the buffers that placement adds,
 and from run 07 on the clock tree, hold cells and repair buffers as well.
@@ -546,5 +679,10 @@ sign-off command), ``04_first_full_pass.rst`` (runs 07 to 10),
 15 to 19), ``07_grade_1150.rst`` (the 1.15 GHz grade, runs 20 to 24) and
 ``08_history_weight_eco.rst`` (release 1.2, runs 25 to 32) and
 ``09_two_lane_derivative.rst`` (release 1.3, the two-lane derivative, runs
-33 to 44). Runs 20, 22,
+33 to 44) and ``10_power_recovery.rst`` (release 1.4, the derivative's
+clock gating, runs 45 to 55, with its tables in ``10_power_tables.rst``). Runs 20, 22,
 23, 26, 28, 30 and 32 time the grade at 870 ps.
+
+The release history (``releases.rst``) gives each release from 1.0 to 1.4
+with the runs that signed it off, the figures of releases 1.2 and 1.3 and
+the items that were open at each release.

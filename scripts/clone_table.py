@@ -67,7 +67,7 @@ def main():
         print("clone table: %d copies are in no chain, first %s" % (len(missing), missing[0]), file=sys.stderr)
         return 1
 
-    columns = ["Register", "Fanout", "Copies", "Fanout of each", "Placed before", "Placed after",
+    columns = ["Register", "Fanout", "Copies", "Fanout of each", "At cloning", "Placed before", "Placed after",
                "Routed before", "Routed after", "Chains"]
     rows = []
     copies = 0
@@ -75,7 +75,7 @@ def main():
         names = [member[0] for member in members]
         worst = lambda table: "%.1f" % min(table[copy] for copy in names) if all(copy in table for copy in names) else ""
         rows.append([name, str(fanout), str(len(members)),
-                     " / ".join(str(member[2]) for member in members),
+                     " / ".join(str(member[2]) for member in members), "%.1f" % slack,
                      "%.1f" % placed_before[name] if name in placed_before else "", worst(placed),
                      "%.1f" % before[name] if name in before else "", worst(routed),
                      " / ".join(str(chain_of[copy][0]) for copy in names)])
