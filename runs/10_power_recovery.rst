@@ -871,7 +871,9 @@ ones (sign-off's ``rebuilt``, 3 of 3).
 Run 55 ran ``signoff run signoff/vse_2lane.toml --release`` on the same
 checkout and build::
 
-@RUN55@
+   PASS  faults       16 of 16 items passed, 401 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS vse_2lane: 31 passed; not applicable: frozen, antenna, levels
 
 Figures of run 54:
 

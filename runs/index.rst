@@ -654,7 +654,7 @@ overflow and the DRC deck's count.
      - ``171d7db``
      - 2
      - ``signoff run signoff/vse_2lane.toml --release`` on run 54's
-       checkout and build: @REL_SHORT@
+       checkout and build: SIGNOFF PASS, record 16 of 16
      - +41.1
      - 0.0
      - +12.1

@@ -19,7 +19,7 @@ and 8-cycle latency are release 1.3's. It is commit ``171d7db``. From one
 clean checkout with an empty build folder, ``make signoff GRADE=2lane
 SIGNOFF_ARGS=--record`` gave SIGNOFF PASS at ``vse_2lane`` (30 passed) (run 54), and ``signoff run
 signoff/vse_2lane.toml --release`` on the same checkout and build gave
-@VERDICT55@ (run 55). Every one of the project's own checks passed except ``equiv-units``,
+SIGNOFF PASS with the record's 16 figures within their bars (run 55). Every one of the project's own checks passed except ``equiv-units``,
 whose proof of the camera front against release 1.3 stays undecided, so
 release 1.4 is not signed off in full.
 
