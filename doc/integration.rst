@@ -781,7 +781,9 @@ The derivative still keeps one history request outstanding, and it now
 takes a history row as fast as the fabric can stream it, so the fabric's
 answer time sets the throughput. Let L be the cycles from the accepted
 request to the answer's ``hist_sol`` plus the cycles without ``hist_valid``
-inside the row. Your fabric must keep L within 528 cycles:
+inside the row. The next request is valid at the port 3 cycles after the
+cycle of a row's 1,024th beat, so each request holds the port for
+L + 1,026 cycles. Your fabric must keep L within 528 cycles:
 
 .. list-table::
    :header-rows: 1
@@ -789,8 +791,8 @@ inside the row. Your fabric must keep L within 528 cycles:
    * - L
      - Effect
    * - up to 528 cycles
-     - the right eye of row 0 starts within 32 cycles of the left eye's
-       end, and a row pair takes at most about 2,080 cycles
+     - the right eye of row 0 starts within 33 cycles of the left eye's
+       last beat, and a row pair takes at most about 2,080 cycles
    * - up to 638 cycles
      - row 0's pair stays within 2,300 cycles (2 L + 1,024)
    * - above 638 cycles
@@ -799,8 +801,8 @@ inside the row. Your fabric must keep L within 528 cycles:
        gather
    * - any
      - the shortest camera row period is the larger of 2,592 cycles (the
-       gather time plus 512 cycles of skew) and 2 (1,024 + L) cycles, for
-       example 3,104 cycles at L = 528
+       gather time plus 512 cycles of skew) and 2 (1,026 + L) cycles,
+       3,108 cycles at L = 528
 
 A shorter row period makes the gather fall behind, and rows are then
 dropped at the cameras with ``row_drop``. The latency is 8 cycles from the

@@ -328,8 +328,8 @@ only after writing it. Unused bits read as 0 and are ignored on write.
      - [7:0] ``length_errors``
 
 ``STATUS`` [7:0] and ``FRAME_COUNT`` are copies that the status handshake
-renews every few ring cycles, so they lag the compute domain by up to about
-10 ring cycles. They read 0 after a ring reset until the first copy arrives.
+renews every few ring cycles, so they lag the compute domain by at most 10
+ring cycles. They read 0 after a ring reset until the first copy arrives.
 
 ``CONTROL`` [2:1], ``history_weight``, selects the weight ``w`` of
 history in the temporal blend ``out = rnd4((16 - w) * P + w * h)`` from
@@ -398,9 +398,12 @@ Where requests meet
    * - a camera row that one camera drops and the other lands
      - neither is gathered, and the row's eye rows are missing from the
        output, whose ``eye_row`` tells the rows apart
-   * - a ring write or commit while the commit handshake is busy,
-       including while the compute domain is in reset
+   * - a ring write or commit while the commit handshake is busy, which it
+       is from the commit until the acknowledge is seen low, also during a
+       compute reset
      - refused, ``commit_refused`` is set, the shadow set is unchanged
+   * - a ring write during a compute reset with no commit in flight
+     - performed
    * - a commit completes while a camera ``sof`` arrives
      - the order is free: the frame set takes the old or the new pending set
        whole, never a mix
@@ -445,18 +448,20 @@ these differences at the ports:
    * - Both eyes of a camera row, workload
      - 4,120 cycles, bound 4,400
      - 2,071 cycles, bound 2,300
-   * - Next history request after a row closes
-     - raised once the stream is idle, at the port two cycles after the
-       row's completion cycle
-     - raised in the completion cycle, at the port in the cycle after
+   * - Next history request after a complete row, once the eye's buffer
+       is free
+     - valid at the port 4 cycles after the cycle of the row's 1,024th beat
+     - valid at the port 3 cycles after the cycle of the row's 1,024th
+       beat, so each request holds the port for L + 1,026 cycles
    * - History answer latency plus stalls, L
      - not binding: an eye row takes 2,048 cycles to gather, longer than
        the port needs for the next row
-     - up to 528 cycles keeps the 32-cycle gap at row 0, up to 638 the
-       2,300-cycle bound
+     - up to 528 cycles keeps the right eye of row 0 within 33 cycles of
+       the left eye's last beat, up to 638 the 2,300-cycle bound
    * - Shortest camera row period, with 512 cycles of skew
      - about 4,700 cycles
-     - the larger of 2,592 and 2 (1,024 + L) cycles
+     - the larger of 2,592 and 2 (1,026 + L) cycles, 3,108 cycles at
+       L = 528
    * - Die
      - 351.162 by 176.31 um
      - 375.516 by 176.31 um, the same pin heights west and east and the
@@ -464,7 +469,9 @@ these differences at the ports:
 
 One request is still outstanding at a time, and a request is still closed
 by its row's completion, a short or long row or its deadline 2,048 cycles
-after acceptance. The timing budgets at the ports are those above.
+after acceptance. The timing of the next request holds while the camera row
+of the completed history row can still be gathered. The timing budgets at
+the ports are those above.
 
 Release 1.4 of the derivative changes nothing at the ports. Its clock gates
 change only when registers and macros inside the block see an edge, and

@@ -32,10 +32,11 @@ A camera beat carries one pixel, a 2-bit confidence class and a disparity
 ``D`` in unsigned 6.2 format (``D / 4`` pixels). Code 255 means that the
 pixel has no disparity. ``sof`` marks the first beat of a frame and also
 counts as ``sol``. ``sol`` marks the first beat of a row. A row is exactly
-2,048 valid beats at ``x`` = 0..2047. The two cameras are frame-locked, with
-a skew of at most 512 cycles either way. At least 16 cycles must pass between
-the last beat of a row and the first beat of the next, which any supported
-row period leaves.
+2,048 valid beats at ``x`` = 0..2047. ``cam_l_valid`` and ``cam_r_valid``
+may be low between the beats of a row. The two cameras are frame-locked,
+with a skew of at most 512 cycles either way. At least 16 cycles must pass
+between the last beat of a row and the first beat of the next, which any
+supported row period leaves.
 
 Coefficients
 ------------
@@ -412,13 +413,15 @@ cycles, both within 4,400, so that a camera row of 5,120 cycles at 90 Hz
 with 512 cycles of camera skew is kept up with. With two lanes it is 2,300
 cycles, 40% of an unblanked camera row of 5,751 cycles. The block works with
 any row period down to the gather time plus the skew, about 2,600 cycles
-with two lanes and 4,700 with one.
+with two lanes and 4,700 with one. With two lanes the history answer time
+can set a longer limit (see "History answer budget").
 
 Row sequencing
 --------------
 
 A camera row is accepted from its ``sol``. After a compute reset each camera
-ignores beats until its next ``sof``.
+ignores beats until its next ``sof``. A ``sof`` may come after any number of
+rows. It ends that frame and starts the next.
 
 A ``sof`` that arrives while the other camera has no unmatched ``sof``
 starts the frame provisionally. The other camera's ``sof`` must follow
@@ -437,7 +440,7 @@ what it loaded and ``FRAME_COUNT`` keeps the abandoned frame's count.
   is dropped whole and sets ``row_drop``.
 * A buffer pair is claimed when both cameras have landed the same row ``y``
   in it, and released when the last beat of its right eye row has left the
-  block.
+  block. A ``sol`` in the cycle of that beat or later finds the pair free.
 * A row that either camera drops or abandons is never gathered, even when
   the other camera lands it. The gather only pairs rows with equal numbers,
   counted from ``sof``.
@@ -449,7 +452,10 @@ that row alone, and the rows after it keep their places.
 The gather takes claimed rows in order. Eye L starts when its history row is
 ready or absent, and eye R when the left eye has ended and its own history
 row is ready or absent. Before each eye row the gather spends 16 cycles
-priming its windows (18 with one lane).
+priming its windows (18 with one lane). The first beat of eye L leaves at
+most 46 cycles (one lane) or 43 cycles (two lanes) after the last of three
+events: the later camera's last beat of the row, the completion of eye L's
+history row, and the last beat of the previous right eye row.
 
 History stream
 --------------
@@ -458,9 +464,16 @@ The requester asks for one eye row at a time, in the order (row ``y``,
 eye L), (``y``, eye R), (``y + 1``, eye L) and so on. A request for row
 ``y`` is made after the first ``sol`` of row ``y`` and once the eye's buffer
 is free, that is, once the gather has finished the row that it holds or that
-row can no longer be gathered. Only one request is outstanding at a time.
-``hist_req_valid`` stays high until ``hist_req_ready``, and the request is
-outstanding from that cycle until its row is complete or absent.
+row can no longer be gathered. An eye row rendered with history off holds
+its eye's buffer too, until its gather ends or its row can no longer be
+gathered. A row that can no longer be gathered need not be requested.
+
+Only one request is outstanding at a time. ``hist_req_valid`` stays high
+until ``hist_req_ready``, and the request is outstanding from that cycle
+until its row is complete or absent. After a complete row the next request
+is valid at the port 4 cycles (one lane) or 3 cycles (two lanes) after the
+cycle of the row's 1,024th beat, once the eye's buffer is free. This holds
+while the camera row of the completed history row can still be gathered.
 
 The answer is 1,024 beats of two pixels (pixel ``2k`` in [29:0]), with
 ``hist_sol`` on the first. The beat with ``hist_sol`` also carries the eye
@@ -476,11 +489,14 @@ The answer is 1,024 beats of two pixels (pixel ``2k`` in [29:0]), with
   request of the same eye and row, whose history it holds.
 * A row is complete in the cycle after its 1,024th beat, unless that cycle
   carries a further beat without ``hist_sol``. Such a beat makes the row
-  long: it is absent and sets ``hist_long``.
+  long: it is absent and sets ``hist_long``. That beat does not set
+  ``hist_stray``, and any beat after it does.
 * A ``hist_sol`` before the 1,024th beat makes the row short: it is absent,
-  sets ``hist_short``, and the request is closed.
-* A row that is not complete 2,048 cycles after its request was accepted is
-  late: it is absent and sets ``hist_late``. Its remaining beats are stray.
+  sets ``hist_short``, and the request is closed. That ``hist_sol`` beat is
+  not stray, and the beats after it are.
+* A row whose 1,024th beat comes more than 2,048 cycles after the cycle in
+  which its request was accepted is late: it is absent and sets
+  ``hist_late``. Its remaining beats are stray.
 
 The gather of an eye waits for its own row. An absent row renders its eye row
 with history off.
@@ -513,8 +529,9 @@ the header: ``[7:6]`` the command and ``[5:0]`` a hop count.
 
 The node stores each packet whole and checks its length at the idle cycle
 that ends it. A packet whose length disagrees with its command is dropped and
-counts in ``length_errors``. A good packet is sent on ``ring_out`` after that
-idle cycle, with one idle cycle between packets:
+counts in ``length_errors``. Every byte that is sent leaves on ``ring_out``
+6 ring cycles after it came in on ``ring_in``, so packets keep their order
+and spacing. A good packet is handled as follows:
 
 * a write, read or commit with hop count 0 is for this node. A write or a
   commit is performed and not forwarded. A read is answered by a response
@@ -535,8 +552,9 @@ set into the pending set in the cycle that it sees the level high, and raises
 an acknowledge level, which returns through a two-flop synchronizer. The
 request then falls, and the acknowledge follows it. The handshake is busy
 from the commit until the acknowledge is seen low again. A commit or a
-register write that arrives while it is busy is refused and sets
-``commit_refused``. The shadow set is therefore stable while it is copied.
+register write that arrives while it is busy is refused, the write whatever
+its address, and sets ``commit_refused``. The shadow set is therefore
+stable while it is copied.
 
 Status crosses back by the same kind of handshake, repeated without pause:
 the compute domain captures its flags and frame count, raises a request, and
@@ -568,7 +586,8 @@ Every error sets a sticky flag, which only a reset of its domain clears.
      - a further beat right after a history row's 1,024th
    * - ``hist_late``
      - ``clk``
-     - a history row not complete 2,048 cycles after its request
+     - a history row whose 1,024th beat comes more than 2,048 cycles after
+       its request was accepted
    * - ``hist_stray``
      - ``clk``
      - a history beat outside an outstanding request's row
@@ -818,19 +837,20 @@ L + 1,024 cycles after its request is accepted.
 
 * Row 0 of a frame. The left request waits for the frame set at ``sof``,
   and the right request for the left row, so the right row is complete
-  2 L + 2,048 cycles after ``sof``. The left eye starts once camera row 0 has
-  landed, about 2,048 cycles after ``sof``, and ends about 1,040 cycles
-  later. The right eye starts at most 32 cycles after the left eye ends
-  while L is at most 528 cycles, and the row pair takes about 2 L + 1,024
-  cycles from the left eye's first beat, within the bound of 2,300 while L
-  is at most 638 cycles. With two lanes the next request is raised in the
-  cycle that a row closes, and reaches the port in the cycle after, when
-  the stream is idle.
-* Every row. Two eye rows of a camera row take 2 (1,024 + L) cycles of the
-  history port. The shortest row period is therefore the larger of the
-  gather time plus the camera skew, 2,592 cycles with 512 cycles of skew,
-  and 2 (1,024 + L) cycles. A shorter period makes the gather fall behind,
-  and rows are then dropped at the cameras (``row_drop``).
+  about 2 L + 2,048 cycles after ``sof``. The left eye starts once camera
+  row 0 has landed, about 2,048 cycles after ``sof``, and ends about 1,040
+  cycles later. The right eye starts at most 33 cycles after the left
+  eye's last beat while L is at most 528 cycles, and the row pair takes
+  about 2 L + 1,024 cycles from the left eye's first beat, within the bound
+  of 2,300 while L is at most 638 cycles.
+* Every row. With two lanes the next request is valid at the port 3 cycles
+  after the cycle of a row's 1,024th beat (see History stream), so each
+  request holds the history port for L + 1,026 cycles, and the two eye rows
+  of a camera row take 2 (1,026 + L) cycles of it. The shortest row period
+  is therefore the larger of 2,592 cycles (the gather time plus 512 cycles
+  of camera skew) and 2 (1,026 + L) cycles, 3,108 cycles at L = 528. A
+  shorter period makes the gather fall behind, and rows are then dropped at
+  the cameras (``row_drop``).
 
 The fabric's budget for L is 528 cycles. An answer slower than that is
 still taken until the deadline, 2,048 cycles after the request was
