@@ -273,12 +273,12 @@ test or check.
        row period of 2,592 cycles the port needs 3,448 cycles a camera row.
      - serious
      - The one-request protocol stays. The specification and the
-       integration notes give L's budget (528 cycles for the 32-cycle gap at
-       row 0, 638 for the bound) and the shortest row period as the larger
-       of 2,592 and 2 (1,024 + L) cycles. A slower answer only delays the
+       integration notes give L's budget (528 cycles for a gap of 33 cycles
+       after the left eye's last beat at row 0, 638 for the bound) and the
+       shortest row period as the larger of 2,592 and 2 (1,026 + L) cycles. A slower answer only delays the
        gather until the deadline. With two lanes the next request is raised
-       in the cycle that the row closes, since the first RTL left a gap of
-       33 cycles at L = 528 when every gain is negative.
+       in the cycle that the row closes, which takes a cycle off the gap at
+       L = 528 when every gain is negative.
      - ``2lane:hist_budget`` (L = 528 at row 0, gap at most 32 cycles, pair
        within 2,300), ``2lane:hist_beyond`` (L = 600, 700 and 1,000, taken
        until the deadline), ``2lane:shortest_period`` (2,592 cycles, 512

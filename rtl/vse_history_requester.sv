@@ -104,8 +104,8 @@ module vse_history_requester #(
   // Two lanes take a history row as fast as it streams, so the next request
   // is raised in the cycle that the row closes, a cycle before the stream
   // goes idle; the request reaches the port once the stream is idle. This
-  // keeps the 32-cycle gap between the eyes at row 0 up to the fabric's
-  // budget of 528 cycles when every gain is negative.
+  // keeps the right eye of row 0 within 33 cycles of the left eye's last
+  // beat up to the fabric's budget of 528 cycles when every gain is negative.
   if (LANES == 2) begin : g_close_raise
     assign raise = walk_request && walk_alive && !req_valid && (!stream_busy || close) && !accepted;
   end else begin : g_idle_raise
