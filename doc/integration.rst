@@ -247,7 +247,9 @@ its paths by a 6 ns maximum delay, and the setup arc from ``scan_en`` to
 
 Both resets are low active. Each asserts asynchronously and is released
 through a two-flop synchronizer on its own clock, so you can drive it from
-any domain.
+any domain. Assert both at power-up. The valids are driven by registers,
+which clear at the first edge of their clock after their reset falls, so
+every output changes only at an edge of its own clock.
 
 .. list-table::
    :header-rows: 1
@@ -257,17 +259,19 @@ any domain.
      - Released
      - In the first cycle after the release
    * - ``rst_n``
-     - ``eye_valid`` and ``hist_req_valid`` are low from the cycle it
-       falls, and no camera, history or request transfer is accepted or
-       made. The ring keeps running.
+     - ``eye_valid`` and ``hist_req_valid`` are low from the first rising
+       edge of ``clk`` after it falls, and no camera, history or request
+       transfer is accepted or made. The ring keeps running, and
+       ``STATUS`` [7:0] and ``FRAME_COUNT`` read 0 within 10 ring cycles.
      - at the second rising edge of ``clk`` that samples it high
      - a camera beat is ignored unless it carries ``sof``, a beat with
        ``hist_sol`` is stray, every coefficient set holds its reset value
        (history off) until the next commit, and the flags and frame count
        are 0
    * - ``ring_rst_n``
-     - ``ring_out_valid`` is low from the cycle it falls. The compute
-       domain keeps running with its sets.
+     - ``ring_out_valid`` is low from the first rising edge of
+       ``ring_clk`` after it falls. The compute domain keeps running with
+       its sets.
      - at the second rising edge of ``ring_clk`` that samples it high
      - a ring byte is dropped, because the node waits for an idle cycle
        before it takes a packet. The shadow set keeps its contents.

@@ -329,7 +329,9 @@ only after writing it. Unused bits read as 0 and are ignored on write.
 
 ``STATUS`` [7:0] and ``FRAME_COUNT`` are copies that the status handshake
 renews every few ring cycles, so they lag the compute domain by at most 10
-ring cycles. They read 0 after a ring reset until the first copy arrives.
+ring cycles. They read 0 after a ring reset until the first copy arrives,
+and while ``rst_n`` is low they read 0 from at most 10 ring cycles after its
+fall.
 
 ``CONTROL`` [2:1], ``history_weight``, selects the weight ``w`` of
 history in the temporal blend ``out = rnd4((16 - w) * P + w * h)`` from
@@ -362,8 +364,8 @@ without history. Such a driver must clear the bits above [0] unless it
 means to select a weight.
 
 A coefficient set is used as described under "Coefficient sets" in the
-specification. The gather takes ``history_weight`` with the thresholds when
-the gather of row 0 starts, so a frame is blended with one weight. The sequence for a new frame's coefficients is: write the
+specification. The gather takes ``history_weight`` with the thresholds of
+the set that the frame's warps took, so a frame is blended with one weight. The sequence for a new frame's coefficients is: write the
 registers, send a commit, and wait until ``STATUS`` [9] reads 0 before the
 next write.
 
@@ -411,11 +413,13 @@ Where requests meet
      - returns the new value
    * - ``rst_n`` falls during a camera row, a history row, a request or an
        output row
-     - ``eye_valid`` and ``hist_req_valid`` fall in that cycle, the rows are
-       lost, and nothing is accepted until the reset ends
+     - ``eye_valid`` and ``hist_req_valid`` fall at the next rising edge of
+       ``clk``, the rows are lost, and nothing is accepted until the reset
+       ends
    * - ``ring_rst_n`` falls during a packet
-     - ``ring_out_valid`` falls in that cycle, the packet is lost, and the
-       node drops bytes after the reset until an idle cycle
+     - ``ring_out_valid`` falls at the next rising edge of ``ring_clk``, the
+       packet is lost, and the node drops bytes after the reset until an
+       idle cycle
    * - either reset during the commit handshake
      - the commit is applied whole or not at all; after a compute reset it
        completes once the reset ends

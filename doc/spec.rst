@@ -94,9 +94,10 @@ there each set follows the rows that use it:
 * The history requester takes ``V[e]`` and ``history_enable`` from the frame
   set at the first ``sol`` of each row, and keeps them with the row.
 * The gather takes ``g``, ``K``, ``H``, both thresholds and
-  ``history_weight`` from the frame set when the gather of row 0 starts,
-  and keeps them for the whole frame, so every pixel of a frame is blended
-  with one weight even while the next frame's set is loading.
+  ``history_weight`` of the set that the frame's warps took, when the
+  gather of the frame's first gathered row starts, and keeps them for the
+  whole frame, so every pixel of a frame is blended with one weight even
+  while the next frame's set is loading.
   Whether an eye row uses history follows from its history row alone.
 
 A row near the end of a frame is therefore warped, gathered and reprojected
@@ -439,11 +440,18 @@ what it loaded and ``FRAME_COUNT`` keeps the abandoned frame's count.
 * Row drop: a row whose buffer pair is claimed by the gather at its ``sol``
   is dropped whole and sets ``row_drop``.
 * A buffer pair is claimed when both cameras have landed the same row ``y``
-  in it, and released when the last beat of its right eye row has left the
-  block. A ``sol`` in the cycle of that beat or later finds the pair free.
+  in it, each camera after its own ``sol`` of that row, and released when
+  the last beat of its right eye row has left the block. A ``sol`` in the
+  cycle of that beat or later finds the pair free.
+* A ``sol`` for the same buffer pair finds the pair claimed when it comes
+  17 cycles or more after the later camera's last beat of the row (10
+  cycles when both of that camera's gains are negative, since the row then
+  lands sooner). An earlier ``sol`` overwrites the row in its camera's
+  buffer, so the row is not gathered.
 * A row that either camera drops or abandons is never gathered, even when
   the other camera lands it. The gather only pairs rows with equal numbers,
-  counted from ``sof``.
+  counted from ``sof``, and a landing or failure counts only for the row
+  that its camera's last ``sol`` started.
 
 A row that is not gathered produces no eye rows. Every output beat carries
 its camera row number on ``eye_row``, so a lost row costs the compositor
@@ -611,19 +619,27 @@ Both resets assert asynchronously and are released through a two-flop
 synchronizer in their own domain. Every other flip-flop has a synchronous
 reset or none, because no ASAP7 scan flip-flop has an asynchronous reset.
 
-A compute reset (``rst_n`` low) leaves the ring running. From the cycle that
-``rst_n`` falls, ``eye_valid`` and ``hist_req_valid`` are low, and no camera,
-history or request transfer is accepted or made. Afterwards the cameras wait
-for their next ``sof``, history beats are stray until a request is
-outstanding and its ``hist_sol`` arrives, the coefficient sets hold their
+Assert both resets at power-up.
+
+A compute reset (``rst_n`` low) leaves the ring running. ``eye_valid`` and
+``hist_req_valid`` are registers, which clear at the first rising edge of
+``clk`` after ``rst_n`` falls and stay low while it is low. From that edge no
+camera, history or request transfer is accepted or made. Afterwards the
+cameras wait for their next ``sof``, history beats are stray until a request
+is outstanding and its ``hist_sol`` arrives, the coefficient sets hold their
 reset values, the flags and the frame count are 0, and row buffers count as
-empty. A commit whose handshake is in flight completes after the reset ends.
+empty. The status handshake keeps running, so ``STATUS`` [7:0] and
+``FRAME_COUNT`` read 0 within 10 ring cycles of the fall. A commit whose
+handshake is in flight completes after the reset ends: a set that was
+copied before the reset is kept through it, and a request that was not yet
+copied is copied once the reset ends.
 
 A ring reset (``ring_rst_n`` low) leaves the compute domain running with its
-sets. ``ring_out_valid`` is low from the cycle that ``ring_rst_n`` falls. The
-node, its counters and its copy of the status are cleared, and the shadow
-set keeps its contents. A commit in flight is either applied whole or not at
-all. The node then waits for an idle cycle.
+sets. ``ring_out_valid`` clears at the first rising edge of ``ring_clk``
+after ``ring_rst_n`` falls. The node, its counters and its copy of the
+status are cleared, and the shadow set keeps its contents. A commit in
+flight is either applied whole or not at all. The node then waits for an
+idle cycle.
 
 Pipeline and latency
 --------------------

@@ -480,9 +480,9 @@ module vse
     .err_stray        (hist_err_stray)
   );
 
-  // Force the valids low as soon as the reset asserts
-  assign eye_valid = out_valid & rst_sync_n;
-  assign hist_req_valid = hist_req_valid_q & rst_sync_n;
+  // Drive the valids from their registers, which clear at the first clk edge of the reset
+  assign eye_valid = out_valid;
+  assign hist_req_valid = hist_req_valid_q;
 
   // Sequencer
   vse_sequencer #(.LANES(LANES), .CLOCK_GATING(CLOCK_GATING)) u_sequencer (
@@ -549,6 +549,6 @@ module vse
     .errors         (errors)
   );
 
-  assign ring_out_valid = ring_out_valid_q & ring_rst_sync_n;
+  assign ring_out_valid = ring_out_valid_q;
 
 endmodule

@@ -157,26 +157,25 @@ module vse_cam_ingress #(
   assign ev_landed     = warp_done;
   assign ev_landed_row = row;
 
-  // Report a drop a cycle after an abandon so the two never meet.  The row
-  // register still holds the dropped row when its failure is reported.
+  // Report an abandon with the sol that causes it, so that the sequencer
+  // retires the old row before the new one opens, and a drop a cycle later,
+  // when the row register holds the dropped row. The two never meet, because
+  // a dropped row is not busy.
   logic drop_pending;
+
+  assign ev_failed     = abandon || drop_pending;
+  assign ev_failed_row = row;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       drop_pending <= 1'b0;
-      ev_failed    <= 1'b0;
       err_length   <= 1'b0;
       err_drop     <= 1'b0;
     end else begin
       drop_pending <= drop;
-      ev_failed    <= abandon || drop_pending;
       err_length   <= short_row || long_beat || abandon;
       err_drop     <= drop;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    ev_failed_row <= row;
   end
 
   // Pack eight pixels into a color word.  Every beat is packed, because only

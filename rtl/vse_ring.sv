@@ -19,6 +19,7 @@ module vse_ring
   // Ring clock domain
   coeff_t      shadow;
   logic        commit_request;
+  logic        commit_busy;
   logic        commit_ack_ring;
   logic        status_request_ring;
   logic        status_ack;
@@ -34,6 +35,7 @@ module vse_ring
     .out_data           (out_data),
     .shadow             (shadow),
     .commit_request     (commit_request),
+    .commit_busy        (commit_busy),
     .commit_ack         (commit_ack_ring),
     .status_request     (status_request_ring),
     .status_ack         (status_ack),
@@ -71,19 +73,47 @@ module vse_ring
     .sync_out (status_ack_clk)
   );
 
-  // Copy the shadow set while the commit request is high. A commit still in flight at a
-  // compute reset is copied again once the reset ends, because the acknowledge restarts at 0.
+  logic commit_busy_clk;
+
+  vse_sync u_commit_busy_sync (
+    .clk      (clk),
+    .async_in (commit_busy),
+    .sync_out (commit_busy_clk)
+  );
+
+  // Copy the shadow set when the commit request rises
+  // A copy is taken only outside a compute reset, so a request that is high
+  // in the reset is copied when the reset ends. A copy taken before the reset
+  // is kept through it while the ring is busy, because the ring may already
+  // have dropped its request, and the acknowledge then stays high until the
+  // reset ends. With the ring idle, as at power-up, the reset clears the set.
   coeff_t pending;
+  logic   commit_copy;
+  logic   pending_kept;
+
+  assign commit_copy = commit_request_clk && !commit_ack && !rst;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      commit_ack <= 1'b0;
-      pending <= '0;
-    end else if (commit_request_clk && !commit_ack) begin
+    if (commit_copy) begin
       commit_ack <= 1'b1;
-      pending <= shadow;
-    end else if (!commit_request_clk && commit_ack) begin
+    end else if (!commit_request_clk && (!rst || !commit_busy_clk)) begin
       commit_ack <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (commit_copy) begin
+      pending_kept <= 1'b1;
+    end else if (!commit_ack && !commit_busy_clk) begin
+      pending_kept <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (commit_copy) begin
+      pending <= shadow;
+    end else if (rst && !pending_kept) begin
+      pending <= '0;
     end
   end
 
@@ -115,14 +145,11 @@ module vse_ring
   end
 
   // Offer the status to the ring again as soon as the last copy is acknowledged
+  // The handshake runs through a compute reset, so the ring copies the
+  // cleared flags and count while the reset lasts, and the captured values
+  // change only while no request is out.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      status_request <= 1'b0;
-    end else if (!status_request && !status_ack_clk) begin
-      status_request <= 1'b1;
-    end else if (status_request && status_ack_clk) begin
-      status_request <= 1'b0;
-    end
+    status_request <= !status_ack_clk;
   end
 
   always_ff @(posedge clk) begin

@@ -10,6 +10,7 @@ module vse_ring_node
   output logic [7:0]  out_data,
   output coeff_t      shadow,
   output logic        commit_request,
+  output logic        commit_busy,
   input  logic        commit_ack,
   input  logic        status_request,
   output logic        status_ack,
@@ -215,6 +216,16 @@ module vse_ring_node
       if (check && !length_good && length_errors != 8'd255) begin
         length_errors <= length_errors + 8'd1;
       end
+    end
+  end
+
+  // Register the busy level for the clk domain, which keeps a copied set
+  // through a compute reset until the handshake has ended here
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      commit_busy <= 1'b0;
+    end else begin
+      commit_busy <= busy;
     end
   end
 

@@ -135,24 +135,29 @@ module vse_sequencer
     end
   end
 
-  // Delay landings and failures by one more cycle to line them up with row_start, which the
-  // open rows below take as their start event
+  // Delay landings, failures and sols by one more cycle to line them up with row_start, which
+  // the open rows below take as their start event
   logic        landed_seen     [2];
   logic [10:0] landed_seen_row [2];
   logic        failed_seen     [2];
   logic [10:0] failed_seen_row [2];
+  logic        sol_seen        [2];
+  logic [10:0] sol_seen_row    [2];
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 2; c++) begin
       if (rst) begin
         landed_seen[c] <= 1'b0;
         failed_seen[c] <= 1'b0;
+        sol_seen[c] <= 1'b0;
       end else begin
         landed_seen[c] <= event_landed[c];
         failed_seen[c] <= event_failed[c];
+        sol_seen[c] <= event_sol[c];
       end
       landed_seen_row[c] <= event_landed_row[c];
       failed_seen_row[c] <= event_failed_row[c];
+      sol_seen_row[c] <= event_sol_row[c];
     end
   end
 
@@ -288,19 +293,28 @@ module vse_sequencer
   end
 
   // Rows open in each buffer pair, started and not yet claimed
+  // A camera joins the open row of a pair with its own sol of that row. Only the landings and
+  // failures of a camera that has joined count, since an earlier row of the same number can
+  // still land or fail on a camera after the pair has opened again.
   logic [1:0]  pair_open;
   logic [3:0]  pair_seq    [2];
   logic [10:0] pair_row    [2];
+  logic [1:0]  pair_joined [2];
   logic [1:0]  pair_landed [2];
   logic [1:0]  pair_provisional;
   logic        pair_camera [2];
+  coeff_t      pair_set    [2];
   logic        start_abandoned;
   logic [1:0]  abandon_here;
   logic [1:0]  start_here;
+  logic [1:0]  start_joined;
+  logic [1:0]  sol_here    [2];
+  logic [1:0]  join_here   [2];
+  logic [1:0]  overwrite_here;
+  logic [1:0]  sol_pending;
   logic [1:0]  fail_here;
   logic [1:0]  land_here   [2];
   logic [1:0]  born_dead;
-  logic        failed_at_start;
   logic [1:0]  claim_now;
   logic [1:0]  overtaken;
   logic [1:0]  retire;
@@ -311,44 +325,66 @@ module vse_sequencer
   logic        oldest_claim;
   logic [1:0]  release_mask;
 
-  // A front that drops a row at its sol fails it in the same cycle
-  assign failed_at_start = (failed_seen[0] && failed_seen_row[0] == row_start_y) || (failed_seen[1] && failed_seen_row[1] == row_start_y);
-
   // The last row of an abandoned frame can start in the cycle of the abandon
   assign start_abandoned = row_start_provisional && abandon_seen[row_start_camera];
+
+  // A start joins its own camera, and the other one when both sols of the row meet
+  for (genvar c = 0; c < 2; c++) begin : g_start_joined
+    assign start_joined[c] = sol_seen[c] && sol_seen_row[c] == row_start_y;
+  end
 
   // Match this cycle's events against the open rows
   for (genvar p = 0; p < 2; p++) begin : g_pair
     assign start_here[p] = row_start && row_start_y[0] == p;
 
     for (genvar c = 0; c < 2; c++) begin : g_camera
-      assign land_here[p][c] = landed_seen[c] && pair_open[p] && pair_row[p] == landed_seen_row[c];
+      assign sol_here[p][c] = sol_seen[c] && sol_seen_row[c][0] == p;
+      assign land_here[p][c] = landed_seen[c] && pair_open[p] && pair_joined[p][c] && pair_row[p] == landed_seen_row[c];
+
+      // A later sol of the same row lands it again, so it clears the camera's landing
+      assign join_here[p][c] = sol_here[p][c] && pair_open[p] && pair_row[p] == sol_seen_row[c] && !start_here[p];
     end
 
-    assign fail_here[p] = pair_open[p] && ((failed_seen[0] && pair_row[p] == failed_seen_row[0]) || (failed_seen[1] && pair_row[p] == failed_seen_row[1]));
+    // A camera that has joined the open row and starts another row in the pair overwrites its half
+    assign overwrite_here[p] = pair_open[p] && !start_here[p] &&
+      ((sol_here[p][0] && pair_joined[p][0] && pair_row[p] != sol_seen_row[0]) ||
+       (sol_here[p][1] && pair_joined[p][1] && pair_row[p] != sol_seen_row[1]));
+
+    // A sol taken at a front, or on its way here, claims nothing of its pair. The front then
+    // writes the new row, and the start or the overwrite retires the open row.
+    assign sol_pending[p] = (cam_sol[0] && cam_sol_row[0][0] == p) || (cam_sol[1] && cam_sol_row[1][0] == p) ||
+                            (event_sol[0] && event_sol_row[0][0] == p) || (event_sol[1] && event_sol_row[1][0] == p);
+
+    assign fail_here[p] = pair_open[p] && ((failed_seen[0] && pair_joined[p][0] && pair_row[p] == failed_seen_row[0]) ||
+                                           (failed_seen[1] && pair_joined[p][1] && pair_row[p] == failed_seen_row[1]));
     assign abandon_here[p] = pair_open[p] && pair_provisional[p] && abandon_seen[pair_camera[p]];
-    assign born_dead[p] = start_here[p] && (failed_at_start || start_abandoned);
-    assign claim_now[p] = pair_open[p] && &(pair_landed[p] | land_here[p]) && !fail_here[p] && !start_here[p] && !abandon_here[p] && !claimed[p];
+    assign born_dead[p] = start_here[p] && start_abandoned;
+    assign claim_now[p] = pair_open[p] && &(pair_landed[p] | land_here[p]) && !fail_here[p] && !start_here[p] &&
+                          !overwrite_here[p] && !sol_pending[p] && !(|join_here[p]) && !abandon_here[p] && !claimed[p];
 
     // A row claimed in the other pair ends every older open row, which can no longer land on both cameras
     assign overtaken[p] = claim_now[1-p] && pair_open[p] && !claim_now[p] && pair_seq[p] - pair_seq[1-p] > 4'd7;
 
-    assign retire[p] = pair_open[p] && !claim_now[p] && (start_here[p] || fail_here[p] || overtaken[p] || abandon_here[p]);
+    assign retire[p] = pair_open[p] && !claim_now[p] && (start_here[p] || overwrite_here[p] || fail_here[p] || overtaken[p] || abandon_here[p]);
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pair_open <= '0;
+      pair_joined[0] <= '0;
+      pair_joined[1] <= '0;
       pair_landed[0] <= '0;
       pair_landed[1] <= '0;
     end else begin
       for (int p = 0; p < 2; p++) begin
         if (start_here[p]) begin
           pair_open[p] <= !born_dead[p];
+          pair_joined[p] <= start_joined;
           pair_landed[p] <= '0;
         end else begin
           pair_open[p] <= pair_open[p] && !claim_now[p] && !retire[p];
-          pair_landed[p] <= pair_landed[p] | land_here[p];
+          pair_joined[p] <= pair_joined[p] | join_here[p];
+          pair_landed[p] <= (pair_landed[p] | land_here[p]) & ~join_here[p];
         end
       end
     end
@@ -382,6 +418,12 @@ module vse_sequencer
       if (claim_now[p]) begin
         claim_seq[p] <= pair_seq[p];
         claim_row[p] <= pair_row[p];
+      end
+
+      // Keep the set of the row's own frame, which its warps took at their sofs. A row that
+      // starts in a claimed pair is dropped, and the claimed row keeps its set.
+      if (start_here[p] && !claimed[p]) begin
+        pair_set[p] <= frame_set;
       end
     end
   end
@@ -523,12 +565,12 @@ module vse_sequencer
     end
   end
 
-  // Take the frame set for the whole frame at row 0
+  // Take the set of the row's frame at eye L
   always_ff @(posedge clk) begin
     if (rst) begin
       gather_set <= '0;
-    end else if (launch_left && claim_row[candidate_parity] == 11'd0) begin
-      gather_set <= frame_set;
+    end else if (launch_left) begin
+      gather_set <= pair_set[candidate_parity];
     end
   end
 

@@ -59,6 +59,17 @@ module sequencer_tb;
 
   vse_sequencer #(.LANES(LANES), .CLOCK_GATING(CLOCK_GATING)) dut (.*);
 
+  // Load the frame set from the committed set at each frame start, as the ring does
+  coeff_t pending_set;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      frame_set <= '0;
+    end else if (frame_start) begin
+      frame_set <= pending_set;
+    end
+  end
+
   // Checks
   int passed = 0;
   int failed = 0;
@@ -105,6 +116,8 @@ module sequencer_tb;
   int          sol_cycle [2] = '{NO_CYCLE, NO_CYCLE};
   int          abandon_count [2] = '{0, 0};
   int          abandon_cycle [2] = '{NO_CYCLE, NO_CYCLE};
+  int          claim_count [2] = '{0, 0};
+  logic [1:0]  claimed_before = '0;
 
   function automatic void schedule_error(string what, longint got, longint want);
     schedule_errors++;
@@ -179,7 +192,13 @@ module sequencer_tb;
           abandon_cycle[c] = cycle;
         end
       end
+      for (int p = 0; p < 2; p++) begin
+        if (claimed[p] && !claimed_before[p]) begin
+          claim_count[p]++;
+        end
+      end
     end
+    claimed_before = claimed;
     ready_before = hist_ready;
     ready_seq_before = hist_ready_seq;
     cycle++;
@@ -261,7 +280,8 @@ module sequencer_tb;
   endtask
 
   // Run one claimed row through both eyes with its history rows ready
-  task automatic gather_row_now(input int seq, input int row, input int parity, input string what);
+  task automatic gather_row_now(input int seq, input int row, input int parity, input coeff_t frame_coeffs,
+                                input string what);
     int left_start;
     int right_start;
     hist_ready = 2'b11;
@@ -272,32 +292,34 @@ module sequencer_tb;
     check({what, ": eye L gather_row"}, 64'(gather_row), 64'(row));
     check({what, ": eye L gather_seq"}, 64'(gather_seq), 64'(seq));
     check({what, ": eye L gather_parity"}, 64'(gather_parity), 64'(parity));
+    check_set({what, ": eye L gather_set of the row's frame"}, gather_set, frame_coeffs);
     wait_for_eye_start(LANE_LAST + 100, right_start);
     check({what, ": eye R gather_eye"}, 64'(gather_eye), 1);
     check({what, ": eye R 8 cycles after eye L's lanes"}, 64'(right_start), 64'(left_start + LANE_LAST + 8));
+    check_set({what, ": eye R gather_set of the row's frame"}, gather_set, frame_coeffs);
     wait_for_release(parity, LANE_LAST + 100);
   endtask
 
   // Send abandoned rows on both cameras, the leading camera first
   //
-  // Every row of the list but the last fails one cycle after the next sol, as
-  // the camera front reports it. The last row is full and is neither landed nor
+  // Every row of the list but the last fails with the next sol, as the camera
+  // front reports an abandon. The last row is full and is neither landed nor
   // failed here. Row 0 comes with a sof.
   task automatic short_rows(input int lead, input int lag, input int spacing, input int rows [$]);
     int span;
     int since;
     int index;
 
-    span = (rows.size() - 1) * spacing + lag + 2;
+    span = (rows.size() - 1) * spacing + lag + 1;
     for (int t = 0; t < span; t++) begin
       for (int c = 0; c < 2; c++) begin
         since = t - ((c == lead) ? 0 : lag);
         index = since / spacing;
         if (since >= 0 && since % spacing == 0 && index < rows.size()) begin
           sol(c, rows[index], rows[index] == 0);
-        end
-        if (since > 0 && since % spacing == 1 && index >= 1 && index < rows.size()) begin
-          failed_row(c, rows[index - 1]);
+          if (index >= 1) begin
+            failed_row(c, rows[index - 1]);
+          end
         end
       end
       next_cycle();
@@ -340,7 +362,7 @@ module sequencer_tb;
   // Gather a claimed row, and drop a later row of the same pair on one camera near the end of
   // eye R. The other camera's sol comes after the release, so it lands the row.
   task automatic gather_with_drop(input int seq, input int row, input int parity, input int camera, input int dropped,
-                                  input string what);
+                                  input coeff_t frame_coeffs, input string what);
     int left_start;
     int right_start;
     int start_from;
@@ -353,13 +375,14 @@ module sequencer_tb;
     hist_ready_seq[1] = 4'(seq);
     wait_for_eye_start(100, left_start);
     check({what, ": eye L of the held row"}, 64'(gather_row), 64'(row));
+    check_set({what, ": eye L gather_set of the row's frame"}, gather_set, frame_coeffs);
     wait_for_eye_start(LANE_LAST + 100, right_start);
+    check_set({what, ": eye R gather_set of the row's frame"}, gather_set, frame_coeffs);
     wait_cycles(LANE_LAST - 150);
     check({what, ": pair claimed at the drop"}, 64'(claimed[parity]), 1);
 
-    // Fail the row two cycles after its sol, as the camera front does
+    // Fail the row one cycle after its sol, as the camera front does
     sol(camera, dropped);
-    next_cycle();
     next_cycle();
     failed_row(camera, dropped);
     next_cycle();
@@ -407,6 +430,117 @@ module sequencer_tb;
     return set;
   endfunction
 
+  // Commit a new set, which differs in every field from the one before
+  logic [7:0] set_seed = 8'h40;
+
+  task automatic commit_set(output coeff_t set);
+    set = make_set(set_seed);
+    set_seed += 8'd37;
+    pending_set = set;
+  endtask
+
+  // Start a case from a compute reset, which clears whatever an earlier failure left behind
+  task automatic reset_for_case();
+    rst = 1'b1;
+    pending_set = '0;
+    hist_ready = 2'b00;
+    wait_cycles(3);
+    rst = 1'b0;
+    wait_cycles(10);
+  endtask
+
+  function automatic int seq_of(input int index);
+    return (index < starts.size()) ? int'(starts[index][14:11]) : -1;
+  endfunction
+
+  // Send a sof as the camera front takes it, which drops the row and fails it a cycle later
+  // when its pair is claimed in the sof cycle
+  task automatic front_sof(input int camera, output bit dropped);
+    dropped = claimed[0];
+    sol(camera, 0, 1'b1);
+    next_cycle();
+    if (dropped) begin
+      failed_row(camera, 0);
+    end
+    next_cycle();
+  endtask
+
+  // Land row 0 on both cameras, camera R last in cycle W, and send a sof on one camera in
+  // cycle W + delay. Either the sof finds pair A claimed and the front drops the new row 0,
+  // or the old row 0 is never claimed and dies, and the new one is gathered. A negative
+  // delay is only sent on camera L, because camera R's front restarts its warp at the sof.
+  task automatic sof_after_landing(input int camera, input int delay, output bit found_claimed);
+    coeff_t old_set;
+    coeff_t new_set;
+    int     start_from;
+    int     death_from;
+    int     claim_from;
+    int     landing;
+    int     sof_at;
+    bit     other_dropped;
+    string  what;
+
+    what = $sformatf("camera R lands in W, camera %s's sof in W%s%0d", (camera == 0) ? "L" : "R",
+                     (delay < 0) ? "-" : "+", (delay < 0) ? -delay : delay);
+    $display("sequencer: %s", what);
+    reset_for_case();
+    commit_set(old_set);
+    start_from = starts.size();
+    sol(0, 0, 1'b1);
+    next_cycle();
+    wait_cycles(20);
+    sol(1, 0, 1'b1);
+    next_cycle();
+    wait_cycles(200);
+    landed(0, 0);
+    next_cycle();
+    wait_cycles(20);
+
+    // Race the sof against the claim
+    commit_set(new_set);
+    death_from = deaths.size();
+    claim_from = claim_count[0];
+    found_claimed = 1'b0;
+    for (int t = (delay < 0) ? delay : 0; t <= ((delay > 0) ? delay : 0) + 1; t++) begin
+      if (t == 0) begin
+        landing = cycle;
+        landed(1, 0);
+      end
+      if (t == delay) begin
+        sof_at = cycle;
+        found_claimed = claimed[0];
+        sol(camera, 0, 1'b1);
+      end
+      if (t == delay + 1 && found_claimed) begin
+        failed_row(camera, 0);
+      end
+      next_cycle();
+    end
+    check({what, ": sof in its cycle"}, 64'(sof_at - landing), 64'(delay));
+    wait_cycles(30);
+    front_sof(1 - camera, other_dropped);
+    check({what, ": the other camera's sof finds the same claim"}, 64'(other_dropped), 64'(found_claimed));
+    wait_cycles(DEATH_DELAY);
+    check({what, ": a row_start for each row 0"}, 64'(starts.size() - start_from), 2);
+    check({what, ": one row_dead"}, 64'(deaths.size() - death_from), 1);
+
+    if (found_claimed) begin
+      check({what, ": old row 0 claimed once"}, 64'(claim_count[0] - claim_from), 1);
+      if (deaths.size() - death_from == 1) begin
+        check({what, ": row_dead_seq of the dropped row 0"}, 64'(deaths[death_from]), 64'(seq_of(start_from + 1)));
+      end
+      gather_row_now(seq_of(start_from), 0, 0, old_set, {what, ", old row 0"});
+    end else begin
+      check({what, ": old row 0 never claimed"}, 64'(claim_count[0] - claim_from), 0);
+      if (deaths.size() - death_from == 1) begin
+        check({what, ": row_dead_seq of the old row 0"}, 64'(deaths[death_from]), 64'(seq_of(start_from)));
+      end
+      wait_cycles(100);
+      land_both(0, 0, 0, {what, ", new row 0"});
+      gather_row_now(seq_of(start_from + 1), 0, 0, new_set, {what, ", new row 0"});
+    end
+  endtask
+
   int left_start;
   int right_start;
   int ready_cycle;
@@ -414,13 +548,23 @@ module sequencer_tb;
   int start_mark;
   int death_mark;
   int abandon_mark [2];
+  int claim_mark [2];
   int first_sof;
   int seq;
+  int landing_cycle;
+  int claim_delay [2];
+  bit found_claimed [8];
+  bit dropped;
 
   initial begin
     coeff_t set_a;
     coeff_t set_b;
     coeff_t set_c;
+    coeff_t set_short_end;
+    coeff_t set_kept;
+    coeff_t set_clean;
+    coeff_t set_early;
+    coeff_t set_late;
 
     set_a = make_set(8'h31);
     set_b = make_set(8'hC6);
@@ -437,7 +581,7 @@ module sequencer_tb;
       ready_seq_before[c] = '0;
     end
     hist_ready = '0;
-    frame_set = '0;
+    pending_set = '0;
     eye_done = 1'b0;
 
     $display("sequencer: LANES=%0d, reset", LANES);
@@ -451,7 +595,7 @@ module sequencer_tb;
     check_set("gather_set after reset", gather_set, '0);
 
     $display("sequencer: frame start and row start");
-    frame_set = set_a;
+    pending_set = set_a;
     sol(0, 0, 1'b1);
     #1;
     check("frame_start at camera L's sof", 64'(frame_start), 1);
@@ -483,7 +627,9 @@ module sequencer_tb;
     hist_ready_seq[1] = 4'd0;
     wait_cycles(30);
     check("no eye_start with another row's history", 64'(eyes.size()), 0);
-    frame_set = set_b;
+
+    // Commit in mid-frame, which the frame set takes only at the next frame start
+    pending_set = set_b;
     hist_ready_seq[0] = 4'd0;
     ready_cycle = cycle;
     wait_for_eye_start(10, left_start);
@@ -492,10 +638,10 @@ module sequencer_tb;
     check("eye L of row 0: gather_parity", 64'(gather_parity), 0);
     check("eye L of row 0: gather_seq", 64'(gather_seq), 0);
     check("eye L of row 0: gather_row", 64'(gather_row), 0);
-    check_set("gather_set loads at eye L of row 0", gather_set, set_b);
-    frame_set = set_c;
+    check_set("gather_set loads at eye L of row 0", gather_set, set_a);
+    pending_set = set_c;
     next_cycle();
-    check_set("gather_set holds after eye_start", gather_set, set_b);
+    check_set("gather_set holds after eye_start", gather_set, set_a);
 
     $display("sequencer: next row lands while row 0 is gathered");
     wait_cycles(200);
@@ -517,13 +663,16 @@ module sequencer_tb;
 
     $display("sequencer: row dropped in a claimed pair");
     wait_cycles(50);
+    check("pair A claimed at camera L's sol of row 2", 64'(claimed[0]), 1);
     sol(0, 2);
-    failed_row(0, 2);
     next_cycle();
+    failed_row(0, 2);
     next_cycle();
     expect_row_start(2, 2, "row 2");
     wait_cycles(40);
+    check("pair A claimed at camera R's sol of row 2", 64'(claimed[0]), 1);
     sol(1, 2);
+    next_cycle();
     failed_row(1, 2);
     next_cycle();
     wait_cycles(DEATH_DELAY);
@@ -537,7 +686,7 @@ module sequencer_tb;
     check("eye R 8 cycles after eye L's last lane cycle", 64'(right_start), 64'(left_start + LANE_LAST + 8));
     check("eye R of row 0: gather_eye", 64'(gather_eye), 1);
     check("eye R of row 0: gather_seq", 64'(gather_seq), 0);
-    check_set("gather_set holds through eye R", gather_set, set_b);
+    check_set("gather_set holds through eye R", gather_set, set_a);
     wait_for_release(0, LANE_LAST + 100);
 
     $display("sequencer: row 1 waits for its history rows");
@@ -551,7 +700,7 @@ module sequencer_tb;
     check("eye L of row 1: gather_parity", 64'(gather_parity), 1);
     check("eye L of row 1: gather_seq", 64'(gather_seq), 1);
     check("eye L of row 1: gather_row", 64'(gather_row), 1);
-    check_set("gather_set holds for row 1", gather_set, set_b);
+    check_set("gather_set holds for row 1", gather_set, set_a);
     wait_cycles(LANE_LAST + 30);
     check("no eye R before its history row", 64'(eyes.size()), 64'(eye_count + 1));
     hist_ready_seq[1] = 4'd1;
@@ -608,10 +757,10 @@ module sequencer_tb;
     if (deaths.size() == 3) begin
       check("row_dead_seq of row 4", 64'(deaths[2]), 4);
     end
-    gather_row_now(5, 5, 1, "row 5");
+    gather_row_now(5, 5, 1, set_a, "row 5");
 
     $display("sequencer: next frame with both sofs in one cycle and two rows queued");
-    frame_set = set_c;
+    pending_set = set_c;
     hist_ready = 2'b00;
     sol(0, 0, 1'b1);
     sol(1, 0, 1'b1);
@@ -623,7 +772,7 @@ module sequencer_tb;
     check("frame_start only in the sof cycle", 64'(frame_start), 0);
     next_cycle();
     check("one row_start for row 0 of frame 2", 64'(row_start), 0);
-    frame_set = set_a;
+    pending_set = set_a;
     wait_cycles(100);
     sol(0, 1);
     next_cycle();
@@ -640,11 +789,11 @@ module sequencer_tb;
     landed(0, 1);
     wait_cycles(3);
     check("both rows of frame 2 claimed", 64'(claimed), 2'b11);
-    frame_set = set_c;
-    gather_row_now(6, 0, 0, "row 0 of frame 2");
+    pending_set = set_b;
+    gather_row_now(6, 0, 0, set_c, "row 0 of frame 2");
     check_set("gather_set loads at row 0 of frame 2", gather_set, set_c);
-    frame_set = set_a;
-    gather_row_now(7, 1, 1, "row 1 of frame 2");
+    pending_set = set_a;
+    gather_row_now(7, 1, 1, set_c, "row 1 of frame 2");
     check_set("gather_set holds for row 1 of frame 2", gather_set, set_c);
 
     $display("sequencer: compute reset in mid-gather");
@@ -658,7 +807,10 @@ module sequencer_tb;
     hist_ready_seq[0] = 4'd8;
     wait_for_eye_start(10, left_start);
     wait_cycles(100);
+
+    // Clear the committed set with the reset, as the ring does while idle
     rst = 1'b1;
+    pending_set = '0;
     next_cycle();
     check("claimed in reset", 64'(claimed), 0);
     check("gather_active in reset", 64'(gather_active), 0);
@@ -680,7 +832,7 @@ module sequencer_tb;
     landed(0, 0);
     landed(1, 0);
     next_cycle();
-    gather_row_now(0, 0, 0, "row 0 after reset");
+    gather_row_now(0, 0, 0, '0, "row 0 after reset");
 
     // Rows of four beats can come 20 cycles apart, so within the skew one
     // camera can be several rows ahead of the other
@@ -695,9 +847,10 @@ module sequencer_tb;
     landed(1, 7);
     wait_cycles(3);
     check("row 7 claimed after six abandoned rows", 64'(claimed), 2'b10);
-    gather_row_now(7, 7, 1, "row 7 after six abandoned rows");
+    gather_row_now(7, 7, 1, '0, "row 7 after six abandoned rows");
 
     $display("sequencer: camera R runs into the next frame through abandoned rows");
+    commit_set(set_short_end);
     start_mark = starts.size();
     death_mark = deaths.size();
     short_rows(1, 70, 20, '{8, 9, 10, 11, 0});
@@ -708,13 +861,14 @@ module sequencer_tb;
     landed(0, 0);
     wait_cycles(3);
     check("row 0 of the next frame claimed after a short frame end", 64'(claimed), 2'b01);
-    gather_row_now(12, 0, 0, "row 0 after a short frame end");
+    gather_row_now(12, 0, 0, set_short_end, "row 0 after a short frame end");
 
     $display("sequencer: camera R's sof in the 512th cycle after camera L's keeps the frame");
     start_mark = starts.size();
     death_mark = deaths.size();
     abandon_mark = abandon_count;
     hist_ready = 2'b00;
+    commit_set(set_kept);
     wait_cycles(100);
     sol(0, 0, 1'b1);
     #1;
@@ -734,7 +888,7 @@ module sequencer_tb;
     check("no row_dead in a kept frame", 64'(deaths.size() - death_mark), 0);
     wait_cycles(1500);
     land_both(0, 0, 0, "row 0 of a kept frame");
-    gather_row_now(seq, 0, 0, "row 0 of a kept frame");
+    gather_row_now(seq, 0, 0, set_kept, "row 0 of a kept frame");
 
     $display("sequencer: camera R's sof in the 513th cycle is too late for camera L's frame");
     eye_count = eyes.size();
@@ -771,8 +925,8 @@ module sequencer_tb;
     check("nothing claimed from abandoned frames", 64'(claimed), 0);
     check("no eye row from abandoned frames", 64'(eyes.size()), 64'(eye_count));
 
-    // Short rows 32 cycles apart, each failed a cycle after the next sol, and the last one
-    // starting in the 512th cycle, just before the frame is abandoned
+    // Short rows 32 cycles apart, each failed with the next sol, and the last one starting
+    // in the 512th cycle, just before the frame is abandoned
     $display("sequencer: camera L's sof alone never gets a partner");
     start_mark = starts.size();
     death_mark = deaths.size();
@@ -788,7 +942,6 @@ module sequencer_tb;
         next_cycle();
       end
       sol(0, row);
-      next_cycle();
       failed_row(0, row - 1);
       next_cycle();
     end
@@ -809,6 +962,7 @@ module sequencer_tb;
     death_mark = deaths.size();
     abandon_mark = abandon_count;
     eye_count = eyes.size();
+    commit_set(set_clean);
     wait_cycles(2000);
     sol(1, 0, 1'b1);
     #1;
@@ -828,7 +982,7 @@ module sequencer_tb;
     check("no frame_abandon on camera L in the clean frame", 64'(abandon_count[0] - abandon_mark[0]), 0);
     check("no frame_abandon on camera R in the clean frame", 64'(abandon_count[1] - abandon_mark[1]), 0);
     check("no row_dead in the clean frame", 64'(deaths.size() - death_mark), 0);
-    gather_row_now(seq, 0, 0, "row 0 of the clean frame");
+    gather_row_now(seq, 0, 0, set_clean, "row 0 of the clean frame");
 
     $display("sequencer: rows 1 and 2 of the clean frame");
     for (int row = 1; row <= 2; row++) begin
@@ -842,10 +996,10 @@ module sequencer_tb;
     end
 
     $display("sequencer: camera R drops row 3 while row 1 holds its pair");
-    gather_with_drop((seq + 1) % 16, 1, 1, 1, 3, "row 3 dropped by camera R only");
+    gather_with_drop((seq + 1) % 16, 1, 1, 1, 3, set_clean, "row 3 dropped by camera R only");
 
     $display("sequencer: camera L drops row 4 while row 2 holds its pair");
-    gather_with_drop((seq + 2) % 16, 2, 0, 0, 4, "row 4 dropped by camera L only");
+    gather_with_drop((seq + 2) % 16, 2, 0, 0, 4, set_clean, "row 4 dropped by camera L only");
 
     $display("sequencer: row 5 keeps its place after the dropped rows");
     start_mark = starts.size();
@@ -860,7 +1014,263 @@ module sequencer_tb;
     if (starts.size() - start_mark == 1) begin
       check("row_start_seq of row 5", 64'(starts[start_mark][14:11]), 64'((seq + 5) % 16));
     end
-    gather_row_now((seq + 5) % 16, 5, 1, "row 5 after the dropped rows");
+    gather_row_now((seq + 5) % 16, 5, 1, set_clean, "row 5 after the dropped rows");
+
+    $display("sequencer: camera R cuts row 0 short, and row 1 takes the frame's set");
+    reset_for_case();
+    commit_set(set_early);
+    start_mark = starts.size();
+    death_mark = deaths.size();
+    claim_mark = claim_count;
+    sol(0, 0, 1'b1);
+    next_cycle();
+    wait_cycles(30);
+    sol(1, 0, 1'b1);
+    next_cycle();
+    wait_cycles(300);
+    landed(0, 0);
+    next_cycle();
+    wait_cycles(100);
+
+    // Report the short row 0 with camera R's sol of row 1, as its front does
+    sol(1, 1);
+    failed_row(1, 0);
+    next_cycle();
+    wait_cycles(20);
+    sol(0, 1);
+    next_cycle();
+    wait_cycles(DEATH_DELAY);
+    check("a row_start for rows 0 and 1", 64'(starts.size() - start_mark), 2);
+    check("row_dead for row 0 cut short on camera R", 64'(deaths.size() - death_mark), 1);
+    if (deaths.size() - death_mark == 1) begin
+      check("row_dead_seq of row 0 cut short", 64'(deaths[death_mark]), 64'(seq_of(start_mark)));
+    end
+    wait_cycles(300);
+    landed(1, 1);
+    next_cycle();
+    wait_cycles(10);
+    landed(0, 1);
+    wait_cycles(3);
+    check("row 1 claimed after row 0 was cut short", 64'(claimed), 2'b10);
+    check("row 0 cut short never claimed", 64'(claim_count[0] - claim_mark[0]), 0);
+    gather_row_now(seq_of(start_mark + 1), 1, 1, set_early, "row 1 after row 0 was cut short");
+
+    $display("sequencer: row 0 gathered after the next frame's sof keeps its own set");
+    reset_for_case();
+    commit_set(set_early);
+    start_mark = starts.size();
+    sol(0, 0, 1'b1);
+    next_cycle();
+    wait_cycles(30);
+    sol(1, 0, 1'b1);
+    next_cycle();
+    wait_cycles(300);
+    land_both(0, 0, 0, "row 0 held for the next frame's sof");
+    commit_set(set_late);
+    wait_cycles(100);
+    death_mark = deaths.size();
+    front_sof(0, dropped);
+    check("camera L's next sof finds pair A claimed", 64'(dropped), 1);
+    wait_cycles(30);
+    front_sof(1, dropped);
+    check("camera R's next sof finds pair A claimed", 64'(dropped), 1);
+    wait_cycles(DEATH_DELAY);
+    check("row_dead for the dropped row 0 of the next frame", 64'(deaths.size() - death_mark), 1);
+    if (deaths.size() - death_mark == 1) begin
+      check("row_dead_seq of the dropped row 0", 64'(deaths[death_mark]), 64'(seq_of(start_mark + 1)));
+    end
+    gather_row_now(seq_of(start_mark), 0, 0, set_early, "row 0 after the next frame's sof");
+    sol(0, 1);
+    next_cycle();
+    wait_cycles(30);
+    sol(1, 1);
+    next_cycle();
+    wait_cycles(300);
+    land_both(1, 1, 1, "row 1 of the frame whose row 0 was dropped");
+    gather_row_now(seq_of(start_mark + 2), 1, 1, set_late, "row 1 of the frame whose row 0 was dropped");
+
+    $display("sequencer: a sof restarts row 0 after a short row 0");
+    reset_for_case();
+    commit_set(set_early);
+    start_mark = starts.size();
+    death_mark = deaths.size();
+    sol(0, 0, 1'b1);
+    next_cycle();
+    wait_cycles(20);
+    sol(1, 0, 1'b1);
+    next_cycle();
+    wait_cycles(100);
+    commit_set(set_late);
+
+    // Report each short row 0 with the sof that restarts it, as the fronts do
+    sol(0, 0, 1'b1);
+    failed_row(0, 0);
+    next_cycle();
+    wait_cycles(20);
+    sol(1, 0, 1'b1);
+    failed_row(1, 0);
+    next_cycle();
+    wait_cycles(DEATH_DELAY);
+    check("a row_start for each row 0", 64'(starts.size() - start_mark), 2);
+    check("row_dead for the short row 0", 64'(deaths.size() - death_mark), 1);
+    if (deaths.size() - death_mark == 1) begin
+      check("row_dead_seq of the short row 0", 64'(deaths[death_mark]), 64'(seq_of(start_mark)));
+    end
+    wait_cycles(100);
+    land_both(0, 0, 0, "restarted row 0");
+    gather_row_now(seq_of(start_mark + 1), 0, 0, set_late, "restarted row 0");
+
+    $display("sequencer: camera R abandons row 1 with its sol of row 2");
+    reset_for_case();
+    commit_set(set_early);
+    start_mark = starts.size();
+    sol(0, 0, 1'b1);
+    next_cycle();
+    wait_cycles(20);
+    sol(1, 0, 1'b1);
+    next_cycle();
+    wait_cycles(200);
+    land_both(0, 0, 0, "row 0 before the abandoned row 1");
+    gather_row_now(seq_of(start_mark), 0, 0, set_early, "row 0 before the abandoned row 1");
+    death_mark = deaths.size();
+    claim_mark = claim_count;
+    sol(0, 1);
+    next_cycle();
+    wait_cycles(20);
+    sol(1, 1);
+    next_cycle();
+    wait_cycles(200);
+    landed(0, 1);
+    next_cycle();
+    wait_cycles(50);
+    sol(1, 2);
+    failed_row(1, 1);
+    next_cycle();
+    wait_cycles(20);
+    sol(0, 2);
+    next_cycle();
+    wait_cycles(DEATH_DELAY);
+    check("row_dead for row 1 abandoned on camera R", 64'(deaths.size() - death_mark), 1);
+    if (deaths.size() - death_mark == 1) begin
+      check("row_dead_seq of the abandoned row 1", 64'(deaths[death_mark]), 64'(seq_of(start_mark + 1)));
+    end
+    wait_cycles(200);
+    land_both(1, 2, 0, "row 2 after an abandoned row 1");
+    check("abandoned row 1 never claimed", 64'(claim_count[1] - claim_mark[1]), 0);
+    gather_row_now(seq_of(start_mark + 2), 2, 0, set_early, "row 2 after an abandoned row 1");
+
+    $display("sequencer: camera R lands the old row 0 after camera L's next sof");
+    reset_for_case();
+    commit_set(set_early);
+    start_mark = starts.size();
+    sol(0, 0, 1'b1);
+    next_cycle();
+    wait_cycles(20);
+    sol(1, 0, 1'b1);
+    next_cycle();
+    wait_cycles(200);
+    landed(0, 0);
+    next_cycle();
+    wait_cycles(50);
+    commit_set(set_late);
+    death_mark = deaths.size();
+    claim_mark = claim_count;
+    sol(0, 0, 1'b1);
+    next_cycle();
+    wait_cycles(20);
+    landed(1, 0);
+    next_cycle();
+    wait_cycles(30);
+    landed(0, 0);
+    next_cycle();
+    wait_cycles(30);
+    check("no claim from camera R's landing of the old row 0", 64'(claim_count[0] - claim_mark[0]), 0);
+    check("row_dead for the old row 0", 64'(deaths.size() - death_mark), 1);
+    if (deaths.size() - death_mark == 1) begin
+      check("row_dead_seq of the old row 0", 64'(deaths[death_mark]), 64'(seq_of(start_mark)));
+    end
+    sol(1, 0, 1'b1);
+    next_cycle();
+    wait_cycles(30);
+    check("no claim at camera R's own sof of the new row 0", 64'(claim_count[0] - claim_mark[0]), 0);
+    landed(1, 0);
+    wait_cycles(3);
+    check("new row 0 claimed once camera R lands it", 64'(claimed), 2'b01);
+    gather_row_now(seq_of(start_mark + 1), 0, 0, set_late, "new row 0 after camera R's old landing");
+
+    $display("sequencer: camera L's sof the cycle after camera R lands row 2");
+    reset_for_case();
+    commit_set(set_early);
+    start_mark = starts.size();
+    sol(0, 0, 1'b1);
+    next_cycle();
+    wait_cycles(20);
+    sol(1, 0, 1'b1);
+    next_cycle();
+    wait_cycles(200);
+    land_both(0, 0, 0, "row 0 before the race");
+    gather_row_now(seq_of(start_mark), 0, 0, set_early, "row 0 before the race");
+    sol(0, 1);
+    next_cycle();
+    wait_cycles(20);
+    sol(1, 1);
+    next_cycle();
+    wait_cycles(200);
+    land_both(0, 1, 1, "row 1 before the race");
+    gather_row_now(seq_of(start_mark + 1), 1, 1, set_early, "row 1 before the race");
+    sol(0, 2);
+    next_cycle();
+    wait_cycles(20);
+    sol(1, 2);
+    next_cycle();
+    wait_cycles(200);
+    landed(0, 2);
+    next_cycle();
+    wait_cycles(30);
+    commit_set(set_late);
+    death_mark = deaths.size();
+    claim_mark = claim_count;
+    landing_cycle = cycle;
+    landed(1, 2);
+    next_cycle();
+    check("camera L's sof in the cycle after camera R's landing", 64'(cycle - landing_cycle), 1);
+    front_sof(0, dropped);
+    check("camera L's sof finds pair A free", 64'(dropped), 0);
+    wait_cycles(30);
+    front_sof(1, dropped);
+    check("camera R's sof finds pair A free", 64'(dropped), 0);
+    wait_cycles(DEATH_DELAY);
+    check("row 2 never claimed", 64'(claim_count[0] - claim_mark[0]), 0);
+    check("row_dead for row 2", 64'(deaths.size() - death_mark), 1);
+    if (deaths.size() - death_mark == 1) begin
+      check("row_dead_seq of row 2", 64'(deaths[death_mark]), 64'(seq_of(start_mark + 2)));
+    end
+    check("a row_start for row 0 after the race", 64'(starts.size() - start_mark), 4);
+    if (starts.size() - start_mark == 4) begin
+      check("row_start_y of row 0 after the race", 64'(starts[start_mark + 3][10:0]), 0);
+    end
+    wait_cycles(100);
+    land_both(1, 0, 0, "row 0 after the race");
+    gather_row_now(seq_of(start_mark + 3), 0, 0, set_late, "row 0 after the race");
+
+    // Find the first delay at which a sof sees the claim of the row just landed
+    for (int camera = 0; camera < 2; camera++) begin
+      claim_delay[camera] = NO_CYCLE;
+      for (int delay = (camera == 0) ? -2 : 0; delay <= 5; delay++) begin
+        sof_after_landing(camera, delay, found_claimed[delay + 2]);
+        if (found_claimed[delay + 2] && claim_delay[camera] == NO_CYCLE) begin
+          claim_delay[camera] = delay;
+        end
+      end
+      $display("sequencer: a sof of camera %s finds pair A claimed from %0d cycles after the later landing",
+               (camera == 0) ? "L" : "R", claim_delay[camera]);
+      check("a sof finds the claim within 5 cycles", 64'(claim_delay[camera] != NO_CYCLE), 1);
+      for (int delay = (camera == 0) ? -2 : 0; delay <= 5; delay++) begin
+        check("claim seen by every later sof", 64'(found_claimed[delay + 2]),
+              64'(claim_delay[camera] != NO_CYCLE && delay >= claim_delay[camera]));
+      end
+    end
+    check("same claim delay for both cameras", 64'(claim_delay[1]), 64'(claim_delay[0]));
 
     wait_cycles(20);
     check("schedule errors", 64'(schedule_errors), 0);
