@@ -31,13 +31,17 @@ CLK_PERIOD := 943
 STAGE_BAND := 141.0
 FLOW_CONFIG := $(ROOT)/flow/config_2lane.mk
 override LANES := 2
-FROM_RTL := 1
 # Clock gates of the units and macros (release 1.4), which the design
 # description sets with the define VSE_CLOCK_GATING
 CLOCK_GATING := 1
 else
 $(error GRADE is empty for release 1.0, 1150 for the 1.15 GHz grade or 2lane for the two-lane derivative, not '$(GRADE)')
 endif
+# Every configuration is placed and routed from the RTL. Release 1.2's
+# functional ECO on the routed layouts of releases 1.0 and 1.1 (the bases
+# below and tools/eco.mk) is kept for its commit, 4a49d73, and no target of
+# the build or of CI reaches it.
+FROM_RTL := 1
 BUILD ?= $(ROOT)/build/$(subst vse,flow,$(GRADE_NAME))
 # A relative BUILD would give the rules the same names that CHECK_ONLY=1
 # gives the inputs of a check, and make would rebuild them

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Clock-gated units against release 1.3
+# Clock-gated units against their ungated RTL
 
 set -uo pipefail
 
@@ -43,7 +43,8 @@ while (( $# > 0 )); do
       ;;
     -h|--help)
       echo "usage: tests/equiv/run.sh [--rtl DIR] [--jobs N] [UNIT ...]"
-      echo "Without units, every module of DIR (default rtl) with more clock gates than in release 1.3 is proved,"
+      echo "Without units, every module of DIR (default rtl) with more clock gates than in release 1.3 is proved against"
+      echo "its own RTL without clock gates (CLOCK_GATING = 0),"
       echo "with the parents that its gated clocks reach. Up to N units (1 to 4, default 4) run at once."
       echo "EQUIV_TIMEOUT limits each step in seconds (default 600), EQUIV_REPLAY_TIMEOUT the replay of a"
       echo "counterexample (default 180), and EQUIV_BUILD names the build folder (default build/equiv)."
@@ -170,7 +171,7 @@ prove_unit() {
     lemmas=$(grep -v '^\s*\(#\|$\)' "$here/lemmas/$unit" | sed 's/^/equiv_lemma /')
   fi
   {
-    read_version "$release_rtl" gold "-G LANES=2"
+    read_version "$rtl" gold "-G LANES=2 -G CLOCK_GATING=0"
     read_version "$rtl" gate "-G LANES=2 -G CLOCK_GATING=1 -D VSE_CLOCK_GATING=1"
     cat <<EOF
 design -copy-from gold -as gold gold
