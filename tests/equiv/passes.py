@@ -224,6 +224,14 @@ class EquivAlignPorts(ys.Pass):
         def ports(module):
             return {idstr(wire.name): wire for wire in module.wires_.values() if wire.port_input or wire.port_output}
 
+        def passes_input(module, wire):
+            sigmap = SigMap(module)
+            inputs = set()
+            for port in module.wires_.values():
+                if port.port_input:
+                    inputs |= sigmap(ys.SigSpec(port))
+            return sigmap(ys.SigSpec(wire)) <= inputs
+
         gold_ports, gate_ports = ports(gold), ports(gate)
         for name in sorted(set(gold_ports) | set(gate_ports)):
             a, b = gold_ports.get(name), gate_ports.get(name)
@@ -232,6 +240,12 @@ class EquivAlignPorts(ys.Pass):
                     ys.log_error("equiv_align_ports: port %s differs in width or direction\n" % name)
                 continue
             present, missing = (a, gate) if a is not None else (b, gold)
+            if present.port_output and a is not None and passes_input(gold, a):
+                # The ungated clock that the other version's gate left out
+                a.port_output = False
+                gold.fixup_ports()
+                ys.log("equiv_align_ports: output %s of %s only repeats an input and is left out\n" % (name, idstr(gold.name)))
+                continue
             if present.port_output:
                 ys.log_error("equiv_align_ports: output %s is only in %s\n" % (name, idstr(present.module.name)))
             wire = missing.addWire(ys.IdString(name), present.width)
