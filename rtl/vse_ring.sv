@@ -74,6 +74,7 @@ module vse_ring
   );
 
   logic commit_busy_clk;
+  logic ring_rst_clk;
 
   vse_sync u_commit_busy_sync (
     .clk      (clk),
@@ -81,12 +82,19 @@ module vse_ring
     .sync_out (commit_busy_clk)
   );
 
+  vse_sync u_ring_rst_sync (
+    .clk      (clk),
+    .async_in (ring_rst),
+    .sync_out (ring_rst_clk)
+  );
+
   // Copy the shadow set when the commit request rises
   // A copy is taken only outside a compute reset, so a request that is high
   // in the reset is copied when the reset ends. A copy taken before the reset
-  // is kept through it while the ring is busy, because the ring may already
-  // have dropped its request, and the acknowledge then stays high until the
-  // reset ends. With the ring idle, as at power-up, the reset clears the set.
+  // is kept through it while the ring was still busy when the reset fell,
+  // because the ring may already have dropped its request. Only a ring reset
+  // clears that mark in a compute reset, so both resets together, as at
+  // power-up, clear the set.
   coeff_t pending;
   logic   commit_copy;
   logic   pending_kept;
@@ -96,7 +104,7 @@ module vse_ring
   always_ff @(posedge clk) begin
     if (commit_copy) begin
       commit_ack <= 1'b1;
-    end else if (!commit_request_clk && (!rst || !commit_busy_clk)) begin
+    end else if (!commit_request_clk) begin
       commit_ack <= 1'b0;
     end
   end
@@ -104,7 +112,7 @@ module vse_ring
   always_ff @(posedge clk) begin
     if (commit_copy) begin
       pending_kept <= 1'b1;
-    end else if (!commit_ack && !commit_busy_clk) begin
+    end else if (rst ? ring_rst_clk : !commit_ack && !commit_busy_clk) begin
       pending_kept <= 1'b0;
     end
   end

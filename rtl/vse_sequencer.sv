@@ -112,6 +112,7 @@ module vse_sequencer
 
   // Register the row events, which come from the camera channels
   logic        event_sol        [2];
+  logic        event_sof        [2];
   logic [10:0] event_sol_row    [2];
   logic        event_landed     [2];
   logic [10:0] event_landed_row [2];
@@ -122,10 +123,12 @@ module vse_sequencer
     for (int c = 0; c < 2; c++) begin
       if (rst) begin
         event_sol[c] <= 1'b0;
+        event_sof[c] <= 1'b0;
         event_landed[c] <= 1'b0;
         event_failed[c] <= 1'b0;
       end else begin
         event_sol[c] <= cam_sol[c];
+        event_sof[c] <= cam_sof[c];
         event_landed[c] <= cam_landed[c];
         event_failed[c] <= cam_failed[c];
       end
@@ -174,6 +177,7 @@ module vse_sequencer
   logic        sol_match_l;
   logic        sol_match_r;
   logic        sol_pair;
+  logic [1:0]  sol_joins;
   logic        start_l;
   logic        start_r;
   logic        start;
@@ -188,8 +192,8 @@ module vse_sequencer
   assign sol_match_l = event_sol[0] && sol_unmatched[1] && !abandon_event[1] && sol_oldest_row[1] == event_sol_row[0];
   assign sol_match_r = event_sol[1] && sol_unmatched[0] && !abandon_event[0] && sol_oldest_row[0] == event_sol_row[1];
   assign sol_pair = event_sol[0] && event_sol[1] && event_sol_row[0] == event_sol_row[1];
-  assign start_l = event_sol[0] && !sol_match_l;
-  assign start_r = event_sol[1] && !sol_match_r && !start_l;
+  assign start_l = event_sol[0] && !sol_match_l && !sol_joins[0];
+  assign start_r = event_sol[1] && !sol_match_r && !sol_joins[1] && !start_l;
   assign start = start_l || start_r;
   assign start_row = start_l ? event_sol_row[0] : event_sol_row[1];
   assign start_camera = !start_l;
@@ -331,6 +335,19 @@ module vse_sequencer
   // A start joins its own camera, and the other one when both sols of the row meet
   for (genvar c = 0; c < 2; c++) begin : g_start_joined
     assign start_joined[c] = sol_seen[c] && sol_seen_row[c] == row_start_y;
+  end
+
+  // A sol that its list does not match still joins an open row of its number that its camera
+  // has not joined, also one that starts in this cycle, since the other camera's list can miss
+  // a row after an abandoned one. A sof joins only through the lists, which follow the frames.
+  for (genvar c = 0; c < 2; c++) begin : g_sol_joins
+    logic join_parity;
+
+    assign join_parity = event_sol_row[c][0];
+    assign sol_joins[c] = event_sol[c] && !event_sof[c] &&
+      ((row_start && row_start_y == event_sol_row[c] && !start_joined[c]) ||
+       (!start_here[join_parity] && pair_open[join_parity] && pair_row[join_parity] == event_sol_row[c] &&
+        !pair_joined[join_parity][c]));
   end
 
   // Match this cycle's events against the open rows

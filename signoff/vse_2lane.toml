@@ -41,11 +41,13 @@ from = ["ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous ring reset, released through a two-flop synchronizer"
 
-# The commit and status handshakes and the commit busy level cross through two-flop synchronizers
+# The commit and status handshakes, the commit busy level and the ring reset cross through
+# two-flop synchronizers
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.commit_ack", "u_ring.status_request", "u_ring.u_node.commit_request", "u_ring.u_node.commit_busy", "u_ring.u_node.status_ack"]
-reason = "request and acknowledge levels of the four-phase commit and status handshakes, and the ring's commit busy level, which keeps a copied set through a compute reset"
+from = ["u_ring.commit_ack", "u_ring.status_request", "u_ring.u_node.commit_request", "u_ring.u_node.commit_busy", "u_ring.u_node.status_ack",
+        "u_ring_rst_sync.rst_n_out"]
+reason = "request and acknowledge levels of the four-phase commit and status handshakes, and the ring's busy level and reset, which decide whether a copied set is kept through a compute reset"
 
 # The shadow set is copied in the cycle that the synchronized commit request is seen
 [[crossing]]
