@@ -6,8 +6,10 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 build=${BUILD_DIR:-build/tb}
+design=design.json
 jobs=4
 rtl=()
+defines=()
 macros=()
 selected=()
 
@@ -17,13 +19,18 @@ while (( $# > 0 )); do
       IFS=', ' read -ra rtl <<< "$2"
       shift 2
       ;;
+    --design)
+      design=$2
+      shift 2
+      ;;
     --jobs)
       jobs=$2
       shift 2
       ;;
     -h|--help)
-      echo "usage: tb/run.sh [--rtl \"FILE ...\"] [--jobs N] [all | RUN ...]"
-      echo "The RTL list comes from --rtl, else from design.json. BUILD_DIR moves the build (default build/tb)."
+      echo "usage: tb/run.sh [--design FILE] [--rtl \"FILE ...\"] [--jobs N] [all | RUN ...]"
+      echo "The RTL list comes from --rtl, else from the design description (default design.json),"
+      echo "which also gives the defines. BUILD_DIR moves the build (default build/tb)."
       exit 0
       ;;
     *)
@@ -55,22 +62,27 @@ named_runs=(
 )
 period_ns=0.943
 
-if [[ -f design.json ]]; then
-  mapfile -t design < <(python3 -c '
-import json
-design = json.load(open("design.json"))
+if [[ -f $design ]]; then
+  mapfile -t described < <(python3 -c '
+import json, sys
+design = json.load(open(sys.argv[1]))
 clocks = design.get("clocks") or []
 print(" ".join(design.get("files") or []))
 print(clocks[0]["period_ns"] if clocks else "")
 print(" ".join(design.get("macros") or []))
-')
-  if (( ${#rtl[@]} == 0 )); then read -ra rtl <<< "${design[0]}"; fi
-  if [[ -n ${design[1]} ]]; then period_ns=${design[1]}; fi
-  read -ra macros <<< "${design[2]}"
+print(" ".join(design.get("defines") or []))
+' "$design")
+  if (( ${#rtl[@]} == 0 )); then read -ra rtl <<< "${described[0]}"; fi
+  if [[ -n ${described[1]} ]]; then period_ns=${described[1]}; fi
+  read -ra macros <<< "${described[2]}"
+  read -ra defines <<< "${described[3]}"
+elif [[ $design != design.json ]]; then
+  echo "run.sh: no design description $design" >&2
+  exit 2
 fi
 
 if (( ${#rtl[@]} == 0 )); then
-  echo "run.sh: no RTL files (no design.json and no --rtl)" >&2
+  echo "run.sh: no RTL files (no design description and no --rtl)" >&2
   exit 2
 fi
 for file in "${rtl[@]}" "${bench_files[@]}"; do
@@ -127,11 +139,11 @@ EOF
 done
 
 # Build
-echo "building the testbench in $build"
+echo "building the testbench in $build${defines[*]:+ with ${defines[*]}}"
 start=$(date +%s)
 if ! verilator --binary --timing -j "$jobs" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
      --x-initial unique --x-assign unique --output-groups "$jobs" --output-split-cfuncs 1000 \
-     -MAKEFLAGS OPT_FAST=-O1 -MAKEFLAGS OPT_GLOBAL=-O1 \
+     -MAKEFLAGS OPT_FAST=-O1 -MAKEFLAGS OPT_GLOBAL=-O1 "${defines[@]/#/-D}" \
      --top-module vse_tb -Mdir "$build/obj" -o vse_tb \
      "${bench_files[@]:0:1}" "${models[@]}" "${rtl[@]}" "${bench_files[@]:1}" > "$build/logs/build.log" 2>&1; then
   tail -n 30 "$build/logs/build.log"

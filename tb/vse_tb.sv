@@ -93,9 +93,15 @@ module vse_tb;
   endfunction
 
   // Progress and errors
-  int cycle = 0;
-  int ring_cycle = 0;
-  int errors = 0;
+  //
+  // Each phase of a run shows its own first 40 errors, so that the errors of
+  // one phase do not hide those of the next.
+  int    cycle = 0;
+  int    ring_cycle = 0;
+  int    errors = 0;
+  int    phase_errors = 0;
+  string phase_name = "opening";
+  string failed_phases [$];
 
   function automatic void note(input string text);
     $display("[%8d] %s", cycle, text);
@@ -103,8 +109,16 @@ module vse_tb;
 
   function automatic void fail(input string text);
     errors++;
-    if (errors <= 40) $display("[%8d] ERROR %s", cycle, text);
-    if (errors == 40) $display("[%8d] ERROR further errors are counted but not shown", cycle);
+    phase_errors++;
+    if (phase_errors == 1) failed_phases.push_back(phase_name);
+    if (phase_errors <= 40) $display("[%8d] ERROR %s", cycle, text);
+    if (phase_errors == 40) $display("[%8d] ERROR further errors of this phase are counted but not shown", cycle);
+  endfunction
+
+  function automatic void begin_phase(input string name);
+    phase_name   = name;
+    phase_errors = 0;
+    note($sformatf("phase: %s", name));
   endfunction
 
   function automatic int unsigned draw(input int unsigned range);
@@ -250,6 +264,26 @@ module vse_tb;
   int        rows_dropped = 0;
   bit        row_dropped [int];
   int        rows_abandoned = 0;
+  int        open_frame [2];
+  bit        row_lost [int];
+
+  // A sol that comes within CLAIM_WINDOW cycles of the later camera's last
+  // beat of the row held in its buffer pair may find the pair claimed or
+  // overwrite the row, so the bench keeps both outcomes open until the next
+  // eye row shows which one the design took.
+  localparam int CLAIM_WINDOW = 24;
+
+  int        claim_cycle [2];
+  bit        claim_settled [2];
+  bit        contest_open = 1'b0;
+  int        contest_parity = 0;
+  gather_t   contest_claim;
+  gather_t   contest_new;
+  bit        contest_camera [2];
+  bit        contest_counting [2];
+  int        contest_beats [2];
+  int        contests_claimed = 0;
+  int        contests_overwritten = 0;
 
   function automatic int row_key(input int frame, input int row, input int camera);
     return (frame * 4096 + row) * 2 + camera;
@@ -263,6 +297,15 @@ module vse_tb;
     return (index == 0) ? "L" : "R";
   endfunction
 
+  // Note a camera row that can no longer be gathered
+  function automatic void lose_row(input int frame, input int row);
+    row_lost[frame * 4096 + row] = 1'b1;
+  endfunction
+
+  function automatic bit lost(input int frame, input int row);
+    return row_lost.exists(frame * 4096 + row);
+  endfunction
+
   function automatic void clear_tracking();
     for (int camera = 0; camera < 2; camera++) begin
       track_accepting[camera] = 1'b0;
@@ -271,7 +314,9 @@ module vse_tb;
       for (int parity = 0; parity < 2; parity++)
         landed_valid[camera][parity] = 1'b0;
       claim_valid[camera] = 1'b0;
+      contest_counting[camera] = 1'b0;
     end
+    contest_open       = 1'b0;
     provisional_camera = -1;
     first_sol_frame    = -1;
     first_sol_row      = -1;
@@ -354,9 +399,11 @@ module vse_tb;
     // Claim the pair once both cameras hold the same row
     if (landed_valid[1 - camera][parity] && landed_frame[1 - camera][parity] == frame &&
         landed_row[1 - camera][parity] == row) begin
-      claim_valid[parity] = 1'b1;
-      claim_frame[parity] = frame;
-      claim_row[parity]   = row;
+      claim_valid[parity]   = 1'b1;
+      claim_frame[parity]   = frame;
+      claim_row[parity]     = row;
+      claim_cycle[parity]   = cycle;
+      claim_settled[parity] = 1'b0;
       gather_queue.push_back('{frame: frame, row: row});
     end
   endfunction
@@ -371,6 +418,10 @@ module vse_tb;
     note($sformatf("camera %s's frame %0d is abandoned, since camera %s sent no sof within %0d cycles",
                    side(camera), track_frame[camera], side(1 - camera), SOF_WINDOW));
     if (track_open[camera]) note($sformatf("camera %s's row %0d is discarded", side(camera), track_row[camera]));
+    if (track_open[camera]) lose_row(open_frame[camera], track_row[camera]);
+    for (int parity = 0; parity < 2; parity++)
+      if (landed_valid[camera][parity] && landed_frame[camera][parity] == track_frame[camera])
+        lose_row(landed_frame[camera][parity], landed_row[camera][parity]);
     track_accepting[camera] = 1'b0;
     track_open[camera]      = 1'b0;
     track_full[camera]      = 1'b0;
@@ -379,6 +430,81 @@ module vse_tb;
         landed_valid[camera][parity] = 1'b0;
     provisional_camera = -1;
     frames_abandoned++;
+  endfunction
+
+  // Keep a row that meets a freshly claimed pair both dropped and landing
+  function automatic void contest_row(input int camera, input int parity);
+    if (!contest_open) begin
+      contest_open   = 1'b1;
+      contest_parity = parity;
+      contest_claim  = '{frame: claim_frame[parity], row: claim_row[parity]};
+      contest_camera = '{1'b0, 1'b0};
+      contest_beats  = '{0, 0};
+    end
+    contest_camera[camera]   = 1'b1;
+    contest_counting[camera] = 1'b1;
+    contest_beats[camera]    = 0;
+    contest_new = '{frame: track_frame[camera], row: track_row[camera]};
+    rows_bank_id[row_key(track_frame[camera], track_row[camera], camera)] = camera_row[camera].bank;
+    note($sformatf("camera %s row %0d of frame %0d comes %0d cycles after frame %0d row %0d claimed pair %s, so it may be dropped or overwrite the pair",
+                   side(camera), track_row[camera], track_frame[camera], cycle - claim_cycle[parity],
+                   claim_frame[parity], claim_row[parity], (parity == 0) ? "A" : "B"));
+  endfunction
+
+  // Settle a contested pair from the eye row that leaves next
+  function automatic void resolve_contest();
+    bit claimed_first;
+    bit front_claim;
+    int parity;
+
+    parity = contest_parity;
+    front_claim = gather_queue.size() > 0 && gather_queue[0].frame == contest_claim.frame &&
+                  gather_queue[0].row == contest_claim.row;
+    if (!front_claim && eye_row != 11'(contest_new.row)) return;
+
+    contest_open = 1'b0;
+    claim_settled[parity] = 1'b1;
+    claimed_first = front_claim && eye_row == 11'(contest_claim.row);
+    if (!claimed_first && eye_row == 11'(contest_new.row) && contest_camera[0] && contest_camera[1] &&
+        contest_beats[0] >= W && contest_beats[1] >= W) begin
+      note($sformatf("frame %0d row %0d overwrote pair %s before it was claimed, so frame %0d row %0d is lost",
+                     contest_new.frame, contest_new.row, (parity == 0) ? "A" : "B", contest_claim.frame,
+                     contest_claim.row));
+      foreach (gather_queue[i])
+        if (gather_queue[i].frame == contest_claim.frame && gather_queue[i].row == contest_claim.row) begin
+          gather_queue.delete(i);
+          break;
+        end
+      lose_row(contest_claim.frame, contest_claim.row);
+      claim_frame[parity] = contest_new.frame;
+      claim_row[parity]   = contest_new.row;
+      for (int camera = 0; camera < 2; camera++) begin
+        landed_valid[camera][parity] = 1'b1;
+        landed_frame[camera][parity] = contest_new.frame;
+        landed_row[camera][parity]   = contest_new.row;
+      end
+      gather_queue.push_back(contest_new);
+      contests_overwritten++;
+      return;
+    end
+
+    if (!claimed_first)
+      fail($sformatf("eye row with eye_row %0d after frame %0d row %0d met frame %0d row %0d in pair %s, expected %0d (pair claimed first) or %0d (later row landed on both cameras and overwrote it)",
+                     eye_row, contest_new.frame, contest_new.row, contest_claim.frame, contest_claim.row,
+                     (parity == 0) ? "A" : "B", contest_claim.row, contest_new.row));
+    else
+      note($sformatf("frame %0d row %0d claimed pair %s first, so frame %0d row %0d is dropped on every camera that sent it",
+                     contest_claim.frame, contest_claim.row, (parity == 0) ? "A" : "B", contest_new.frame,
+                     contest_new.row));
+    for (int camera = 0; camera < 2; camera++)
+      if (contest_camera[camera]) begin
+        expect_flag(FLAG_ROW_DROP_L + camera, 1'b1);
+        rows_dropped++;
+        row_dropped[row_key(contest_new.frame, contest_new.row, camera)] = 1'b1;
+        if (!drops_allowed) fail($sformatf("camera %s row %0d dropped", side(camera), contest_new.row));
+      end
+    lose_row(contest_new.frame, contest_new.row);
+    contests_claimed++;
   endfunction
 
   function automatic void track_cameras(input bit valid [2], input bit sof [2], input bit sol [2]);
@@ -421,12 +547,14 @@ module vse_tb;
       if (!track_accepting[camera] && !starts[camera]) continue;
 
       if (sol[camera] || starts[camera]) begin
+        contest_counting[camera] = 1'b0;
         if (track_open[camera]) begin
           if (track_beats[camera] >= 16)
             note($sformatf("camera %s abandons row %0d after %0d beats", side(camera), track_row[camera],
                            track_beats[camera]));
           expect_flag(FLAG_CAM_LENGTH_L + camera, 1'b1);
           rows_abandoned++;
+          lose_row(open_frame[camera], track_row[camera]);
         end
         if (starts[camera]) begin
           track_accepting[camera] = 1'b1;
@@ -442,20 +570,30 @@ module vse_tb;
           first_sol(track_frame[camera], track_row[camera]);
 
         parity = track_row[camera] & 1;
-        if (claim_valid[parity]) begin
+        if (claim_valid[parity] && !claim_settled[parity] &&
+            (cycle - claim_cycle[parity] < CLAIM_WINDOW || (contest_open && contest_parity == parity))) begin
+          contest_row(camera, parity);
+        end else if (claim_valid[parity]) begin
           note($sformatf("camera %s row %0d of frame %0d meets a claimed buffer pair and is dropped",
                          side(camera), track_row[camera], track_frame[camera]));
           expect_flag(FLAG_ROW_DROP_L + camera, 1'b1);
           rows_dropped++;
           row_dropped[row_key(track_frame[camera], track_row[camera], camera)] = 1'b1;
+          lose_row(track_frame[camera], track_row[camera]);
           if (!drops_allowed) fail($sformatf("camera %s row %0d dropped", side(camera), track_row[camera]));
         end else begin
+          // Overwrite the row that the buffer holds, which the other camera has not landed
+          if (landed_valid[camera][parity])
+            lose_row(landed_frame[camera][parity], landed_row[camera][parity]);
           track_open[camera]  = 1'b1;
           track_beats[camera] = 0;
+          open_frame[camera]  = track_frame[camera];
           landed_valid[camera][parity] = 1'b0;
           rows_bank_id[row_key(track_frame[camera], track_row[camera], camera)] = camera_row[camera].bank;
         end
       end
+
+      if (contest_counting[camera]) contest_beats[camera]++;
 
       if (track_open[camera]) begin
         track_beats[camera]++;
@@ -595,13 +733,21 @@ module vse_tb;
     hist_plan_t   plan;
     hist_job_t    job;
     int           source;
+    bit           matched;
 
+    // Take the oldest row that asks for it and can still be gathered, else the oldest
     found = -1;
     foreach (request_queue[i]) begin
-      if (found >= 0) break;
+      matched = 1'b0;
       if (request_queue[i].eye != eye) continue;
       for (int j = 0; j < request_queue[i].count; j++)
-        if (request_queue[i].rows[j] == past_row) found = i;
+        if (request_queue[i].rows[j] == past_row) matched = 1'b1;
+      if (!matched) continue;
+      if (found < 0) found = i;
+      if (!lost(request_queue[i].frame, request_queue[i].row)) begin
+        found = i;
+        break;
+      end
     end
 
     plan = '{kind: HIST_NORMAL, ready_delay: 0, start_delay: 1 + int'(draw(fabric_delay_max))};
@@ -879,6 +1025,54 @@ module vse_tb;
     end
   endfunction
 
+  // Find a set that explains a row which differs from the model
+  //
+  // Each candidate is tried for the whole row and for the gather alone, with
+  // the warps keeping the gains of the frame's own set.
+  function automatic string explain_mismatch(input int frame, input int row, input int eye, input coeff_m_t own);
+    cam_row_t cams [2];
+    coeff_m_t others [$];
+    string    names [$];
+    int       gains [2];
+    int       key;
+    bit       present;
+    pixel_t   hist [W];
+    pixel_t   rendered [W];
+    bit       same;
+
+    others.push_back(zero_set());
+    names.push_back("the reset set");
+    foreach (frame_set_a[other])
+      if (other != frame && other >= frame - 2 && other <= frame + 2 && !same_set(frame_set_a[other], own)) begin
+        others.push_back(frame_set_a[other]);
+        names.push_back($sformatf("frame %0d's set", other));
+      end
+
+    cams[0] = row_bank[rows_bank_id[row_key(frame, row, 0)]];
+    cams[1] = row_bank[rows_bank_id[row_key(frame, row, 1)]];
+    key = eye_row_key(frame, row, eye);
+    present = 1'b0;
+    for (int x = 0; x < W; x++) hist[x] = '0;
+    if (hist_records.exists(key)) begin
+      present = hist_records[key].present;
+      hist    = hist_records[key].data;
+    end
+
+    foreach (others[i])
+      for (int whole = 0; whole < 2; whole++) begin
+        for (int camera = 0; camera < 2; camera++)
+          gains[camera] = (whole != 0) ? others[i].g[camera][eye] : own.g[camera][eye];
+        render_eye(cams, gains, others[i], eye, present, hist, rendered);
+        same = 1'b1;
+        for (int x = 0; x < W && same; x++)
+          if (received[x] !== rendered[x]) same = 1'b0;
+        if (same)
+          return (whole != 0) ? $sformatf("the row matches %s throughout", names[i]) :
+                                $sformatf("the row matches the frame's own gains in the warps and %s in the gather", names[i]);
+      end
+    return "";
+  endfunction
+
   function automatic int history_ready_cycle(input int frame, input int row, input int eye, input int set_index);
     int key;
 
@@ -903,6 +1097,7 @@ module vse_tb;
       if (right_pending) fail($sformatf("left eye row follows the left eye of frame %0d row %0d", out_entry.frame,
                                         out_entry.row));
       right_pending = 1'b0;
+      if (contest_open) resolve_contest();
       if (gather_queue.size() == 0) begin
         fail($sformatf("left eye row with eye_row %0d that no landed camera row explains", eye_row));
         out_known = 1'b0;
@@ -993,6 +1188,7 @@ module vse_tb;
     int       past_row;
     int       key;
     string    history;
+    string    explanation;
     int       level;
 
     forever begin
@@ -1011,6 +1207,9 @@ module vse_tb;
       if (bad_count[best] > 0) begin
         fail($sformatf("frame %0d row %0d eye %s: %0d of %0d pixels differ", judge_frame, judge_row,
                        side(judge_eye), bad_count[best], W));
+        explanation = explain_mismatch(judge_frame, judge_row, judge_eye, candidate_set(judge_frame, expected_index[best]));
+        if (explanation != "") fail($sformatf("  frame %0d row %0d eye %s: %s, not the frame's own set", judge_frame,
+                                              judge_row, side(judge_eye), explanation));
         for (int i = 0; i < bad_count[best] && i < 4; i++)
           fail($sformatf("  frame %0d row %0d eye %s x %0d: got %08h, expected %08h", judge_frame, judge_row,
                          side(judge_eye), bad_x[best][i], bad_got[best][i], expected[best][bad_x[best][i]]));
@@ -1058,10 +1257,19 @@ module vse_tb;
   //
   // The first eye row after the start sets the lane count: its second beat
   // in the next cycle means two lanes, in the cycle after that one lane.
+  //
+  // In the compute reset the valids are read at every rising edge but the
+  // first, since the register that drives them clears at that edge.
+  int reset_edges = 0;
+
   always @(posedge clk) begin : outputs
+    if (!rst_n) reset_edges++;
+    else reset_edges = 0;
     if (!rst_n || released_edges < 2) begin
-      if (reset_checks && (eye_valid || hist_req_valid))
-        fail($sformatf("eye_valid %0d and hist_req_valid %0d during the compute reset", eye_valid, hist_req_valid));
+      if (reset_checks && (eye_valid || hist_req_valid) && reset_edges != 1)
+        fail($sformatf("eye_valid %0d and hist_req_valid %0d %s, expected low from the first rising edge of clk after rst_n falls",
+                       eye_valid, hist_req_valid, rst_n ? "as the compute reset ends" :
+                       $sformatf("after rising edge %0d of clk in the compute reset", reset_edges - 1)));
       if (out_active || right_pending) note("eye row lost to the compute reset");
       out_active    = 1'b0;
       right_pending = 1'b0;
@@ -1112,14 +1320,42 @@ module vse_tb;
     end
   end
 
+  // Check that the valids change only at a rising edge of their own clock
+  //
+  // Each is driven by a register at the port, so a change between edges,
+  // such as a fall straight from a reset, fails.
+  realtime clk_rise = 0.0;
+  realtime ring_rise = 0.0;
+
+  always @(posedge clk) clk_rise = $realtime;
+  always @(posedge ring_clk) ring_rise = $realtime;
+
+  always @(eye_valid or hist_req_valid) begin : clk_valid_edges
+    if (reset_checks && $realtime - clk_rise > 0.0005)
+      fail($sformatf("eye_valid and hist_req_valid change to %0d and %0d %0.3f ns after the rising edge of clk, with rst_n %0d, expected changes only at a rising edge",
+                     eye_valid, hist_req_valid, $realtime - clk_rise, rst_n));
+  end
+
+  always @(ring_out_valid) begin : ring_valid_edges
+    if (ring_checks && $realtime - ring_rise > 0.0005)
+      fail($sformatf("ring_out_valid changes to %0d %0.3f ns after the rising edge of ring_clk, with ring_rst_n %0d, expected changes only at a rising edge",
+                     ring_out_valid, $realtime - ring_rise, ring_rst_n));
+  end
+
   // Ring master
   packet_t ring_received [$];
   packet_t ring_partial;
   bit      ring_checks = 1'b0;
 
+  int ring_reset_edges = 0;
+
   always @(posedge ring_clk) begin : ring_monitor
+    if (!ring_rst_n) ring_reset_edges++;
+    else ring_reset_edges = 0;
     if (!ring_rst_n) begin
-      if (ring_checks && ring_out_valid) fail("ring_out_valid during the ring reset");
+      if (ring_checks && ring_out_valid && ring_reset_edges != 1)
+        fail($sformatf("ring_out_valid high after rising edge %0d of ring_clk in the ring reset, expected low from the first",
+                       ring_reset_edges - 1));
       ring_partial.length = 0;
     end else if (ring_out_valid) begin
       if (ring_partial.length < MAX_PACKET) ring_partial.data[ring_partial.length] = ring_out_data;
@@ -1145,6 +1381,10 @@ module vse_tb;
   // Wait until the run's own frames have started, the opening frame aside
   task automatic wait_frames(input int count);
     while (next_frame_id < frame_base + count) @(posedge clk);
+  endtask
+
+  task automatic wait_frame_start(input int frame);
+    while (next_frame_id <= frame) @(posedge clk);
   endtask
 
   // Send one burst and the idle cycle that ends it
@@ -1291,24 +1531,39 @@ module vse_tb;
   endtask
 
   // Resets
-  task automatic compute_reset_assert();
-    bit eye_before;
-    bit request_before;
+  //
+  // rst_n falls 0.3 of a cycle after the edge, unless the caller has placed
+  // the fall itself (in_place).
+  bit eye_at_reset = 1'b0;
+  bit request_at_reset = 1'b0;
+  bit ring_out_at_reset = 1'b0;
 
-    #(period_ns * 0.3);
-    eye_before     = eye_valid;
-    request_before = hist_req_valid;
+  task automatic compute_reset_assert(input bit in_place = 1'b0);
+    if (!in_place) #(period_ns * 0.3);
+    eye_at_reset     = eye_valid;
+    request_at_reset = hist_req_valid;
     rst_n = 1'b0;
-    #(period_ns * 0.05);
-    if (eye_valid || hist_req_valid)
-      fail($sformatf("eye_valid %0d and hist_req_valid %0d stay high after rst_n falls", eye_valid, hist_req_valid));
     pending_sets.delete();
     pending_sets.push_back(zero_set());
     flags_expected = '0;
     flags_possible = '0;
     frames_started = 0;
     compute_reset_ring = ring_cycle;
-    note($sformatf("rst_n falls with eye_valid %0d and hist_req_valid %0d", eye_before, request_before));
+    note($sformatf("rst_n falls %0.3f ns after the rising edge of clk, with eye_valid %0d and hist_req_valid %0d",
+                   $realtime - clk_rise, eye_at_reset, request_at_reset));
+  endtask
+
+  // Find a point 0.3 of a cycle after an edge where eye_valid and hist_req_valid are both high
+  task automatic wait_valids_high();
+    int waited;
+
+    waited = 0;
+    do begin
+      @(posedge clk);
+      #(period_ns * 0.3);
+      waited++;
+    end while (!(eye_valid && hist_req_valid) && waited < 20000);
+    if (!(eye_valid && hist_req_valid)) fail("bench: eye_valid and hist_req_valid were never high together");
   endtask
 
   task automatic compute_reset_release();
@@ -1319,13 +1574,9 @@ module vse_tb;
   endtask
 
   task automatic ring_reset_assert();
-    bit out_before;
-
     #2.0;
-    out_before = ring_out_valid;
+    ring_out_at_reset = ring_out_valid;
     ring_rst_n = 1'b0;
-    #0.1;
-    if (ring_out_valid) fail("ring_out_valid stays high after ring_rst_n falls");
     refused_expected       = 1'b0;
     length_errors_expected = 0;
     if (commit_open) begin
@@ -1333,7 +1584,8 @@ module vse_tb;
       commit_open = 1'b0;
       note("ring reset during the commit handshake, so either set may follow");
     end
-    note($sformatf("ring_rst_n falls with ring_out_valid %0d", out_before));
+    note($sformatf("ring_rst_n falls %0.3f ns after the rising edge of ring_clk, with ring_out_valid %0d",
+                   $realtime - ring_rise, ring_out_at_reset));
   endtask
 
   // Leave the node idle until its synchronizer has let go and it has seen an idle cycle
@@ -1442,6 +1694,24 @@ module vse_tb;
     camera_plan[camera][index].gap_from = gap_from;
   endfunction
 
+  // Plan one camera row of a scene, for frames that plan_frame cannot shape
+  function automatic void plan_row(input int camera, input int start, input bit sof, input int beats,
+                                   input int unsigned row_seed);
+    row_plan_t plan;
+
+    plan.start    = start;
+    plan.sof      = sof;
+    plan.beats    = beats;
+    plan.gap_pct  = 0;
+    plan.gap_from = 0;
+    plan.kind     = ROW_SCENE;
+    plan.seed     = row_seed;
+    plan.bank     = row_bank_next++;
+    make_row(ROW_SCENE, row_seed, camera, 0, row_scratch);
+    row_bank[plan.bank] = row_scratch;
+    camera_plan[camera].push_back(plan);
+  endfunction
+
   function automatic coeff_m_t history_set(input int unsigned key, input set_style_t style, input int v_left,
                                            input int v_right);
     coeff_m_t set;
@@ -1523,6 +1793,134 @@ module vse_tb;
       clk_wait(300);
       program_set(sets[frame], $sformatf("the set of frame %0d", frame));
     end
+
+    one_row_overwritten();
+    gather_set_row_lost();
+    gather_set_after_sof();
+  endtask
+
+  // Start a phase from a compute reset, so that it does not depend on the rows before it
+  task automatic reset_for_phase(input string name);
+    wait_rows_out();
+    begin_phase(name);
+    compute_reset_assert();
+    clk_wait(8);
+    compute_reset_release();
+  endtask
+
+  // Restart a one-row frame on camera L before camera R has landed its row 0
+  //
+  // Camera L's second sof comes 16 idle cycles after its row, so it overwrites
+  // the first frame's row 0 before camera R lands it. The next frame's row 0
+  // may then be gathered only once both cameras have landed it. The history
+  // rows of the lost row start 600 cycles after their requests, so that eye
+  // R's request is still outstanding at the second sof.
+  task automatic one_row_overwritten();
+    int start;
+    int first;
+
+    reset_for_phase("camera L sends a one-row frame's successor before camera R lands row 0");
+    program_set(history_set(14, SET_MILD, 0, 0), "the set of the one-row frame and the next");
+    if (hist_plans.size() > 0) fail("bench: history plans left over from an earlier phase");
+    hist_plans.push_back('{kind: HIST_NORMAL, ready_delay: 0, start_delay: 600});
+    hist_plans.push_back('{kind: HIST_NORMAL, ready_delay: 0, start_delay: 600});
+    first = next_frame_id;
+    start = plan_frame(cycle + 64, 1, W + 16, 0, 378, ROW_SCENE);
+    void'(plan_frame(start, 2, W + 16, 0, 378, ROW_SCENE));
+    wait_rows_out();
+    if (!lost(first, 0)) fail("bench: row 0 of the one-row frame was not overwritten");
+    check_status("after the one-row frame and the next");
+    check_counters("after the one-row frame and the next");
+  endtask
+
+  // Lose row 0 of a frame whose set differs from the frame before
+  //
+  // Rows 1 to 3 are warped with set b, and the gather must use set b too.
+  task automatic gather_set_row_lost();
+    coeff_m_t sets [2];
+    int       start;
+    int       first;
+
+    reset_for_phase("the gather takes the frame's own set when row 0 is lost");
+    sets[0] = history_set(15, SET_MILD, 0, 0);
+    sets[1] = history_set(16, SET_MILD, 1, 0);
+    for (int camera = 0; camera < 2; camera++)
+      for (int eye = 0; eye < 2; eye++) begin
+        sets[0].g[camera][eye] = -128;
+        sets[1].g[camera][eye] = 127;
+      end
+    sets[1].history_weight = (sets[0].history_weight + 1) % 3;
+    program_set(sets[0], "set a, every gain -128");
+    first = next_frame_id;
+    start = plan_frame(cycle + 64, 2, shortest_period(), 0, 256, ROW_SCENE);
+    void'(plan_frame(start, 4, shortest_period(), 0, 256, ROW_SCENE));
+    shape_row(1, 3, 1000, 0, 0);
+    wait_frame_start(first);
+    clk_wait(300);
+    program_set(sets[1], "set b, every gain 127, for the frame whose row 0 camera R cuts to 1,000 beats");
+    wait_rows_out();
+    check_status("after a frame without row 0");
+  endtask
+
+  // Gather a one-row frame after the next frame's sof has loaded another set
+  //
+  // The first frame has two rows 2,064 cycles apart, and eye R's history row
+  // of its row 1 starts 1,000 cycles after its request, so that its row 1 is
+  // still gathered when the one-row frame lands. Set b is committed 20 cycles after
+  // the one-row frame's sof, and the next frame's sof, 40 cycles after camera
+  // R's last beat, loads it. That frame's row 0 meets the claimed pair A and
+  // is dropped.
+  task automatic gather_set_after_sof();
+    coeff_m_t sets [2];
+    int       first;
+    int       start;
+    int       next;
+    int       waited;
+
+    reset_for_phase("a one-row frame gathered after the next frame's sof keeps its own set");
+    drops_allowed = 1'b1;
+    sets[0] = history_set(17, SET_MILD, 0, 0);
+    sets[1] = history_set(18, SET_MILD, 0, 0);
+    for (int camera = 0; camera < 2; camera++)
+      for (int eye = 0; eye < 2; eye++) begin
+        sets[0].g[camera][eye] = 40 + 20 * camera + 10 * eye;
+        sets[1].g[camera][eye] = -sets[0].g[camera][eye];
+      end
+    sets[1].history_weight = (sets[0].history_weight + 1) % 3;
+    program_set(sets[0], "set a");
+    write_set(sets[1]);
+    if (hist_plans.size() > 0) fail("bench: history plans left over from an earlier phase");
+    for (int i = 0; i < 3; i++) hist_plans.push_back('{kind: HIST_NORMAL, ready_delay: 0, start_delay: 2});
+    hist_plans.push_back('{kind: HIST_NORMAL, ready_delay: 0, start_delay: 1000});
+
+    first = next_frame_id;
+    void'(plan_frame(cycle + 64, 2, W + 16, 0, 64, ROW_SCENE));
+    waited = 0;
+    while (!(out_active && out_known && out_entry.frame == first && out_entry.row == 1) &&
+           waited < 4 * eye_pair_cycles()) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited == 4 * eye_pair_cycles()) fail($sformatf("row 1 of frame %0d never started to leave", first));
+
+    // Send the one-row frame once row 0 has released pair A, and the next frame after it
+    start = cycle + 8;
+    next  = start + 64 + W - 1 + 40;
+    void'(plan_frame(start, 1, 0, 0, 64, ROW_SCENE));
+    plan_row(0, next, 1'b1, W, mix(seed, 32'h5e70));
+    plan_row(1, next + 64, 1'b1, W, mix(seed, 32'h5e70));
+    wait_cycle(start + 20);
+    note("committing set b 20 cycles after the one-row frame's sof");
+    commit_shadow();
+    wait_commit_done();
+
+    wait_rows_out();
+    if (!frame_last_left.exists(first + 1) || !frame_start_cycle.exists(first + 2))
+      fail("bench: the one-row frame never left, or the next frame never started");
+    else if (frame_last_left[first + 1] <= frame_start_cycle[first + 2])
+      fail("bench: the one-row frame was gathered before the next frame's sof");
+    check_status("after the one-row frame gathered after the next sof");
+    drops_allowed = 1'b0;
   endtask
 
   task automatic run_history_stream();
@@ -1632,9 +2030,9 @@ module vse_tb;
     write_set(sets[2]);
     wait_cycle(start + period);
     fabric_hold = 1'b1;
-    while (!(hist_req_valid && eye_valid)) @(posedge clk);
-    note("pulsing rst_n while a history request waits, with a commit as it ends");
-    compute_reset_assert();
+    wait_valids_high();
+    note("pulsing rst_n in mid cycle while a history request waits and a beat leaves, with a commit as it ends");
+    compute_reset_assert(1'b1);
     fabric_hold = 1'b0;
     stray_at_release = 1'b1;
     commit_shadow();
@@ -1696,6 +2094,82 @@ module vse_tb;
     program_set(sets[0], "the set of the next frame");
     wait_cycle(first + 400 + SOF_WINDOW + 100);
     if (frames_abandoned != 2) fail($sformatf("bench: %0d frame(s) abandoned, expected 2", frames_abandoned));
+
+    status_in_reset();
+    commit_across_reset();
+  endtask
+
+  // Read STATUS and FRAME_COUNT while rst_n is held low for 300 ring cycles
+  //
+  // Both must read 0 once the status copy has caught up, long before the
+  // reset ends. A frame start on four-beat rows and a stray history beat
+  // give each a value to clear. The reset falls at four points spread over
+  // one round of the status handshake, which the ports do not show.
+  task automatic status_in_reset();
+    int offsets [4];
+    int fell;
+
+    offsets = '{0, 17, 34, 51};
+    foreach (offsets[i]) begin
+      wait_rows_out();
+      begin_phase($sformatf("STATUS and FRAME_COUNT read 0 in a long compute reset (%0d cycles later in the handshake)",
+                            offsets[i]));
+      plan_row(0, cycle + 16, 1'b1, 4, mix(seed, 32'h57a0 + i));
+      plan_row(1, cycle + 20, 1'b1, 4, mix(seed, 32'h57a0 + i));
+      while (!cameras_idle()) @(posedge clk);
+      inject_stray(1);
+      while (streaming || fabric_jobs.size() > 0) @(posedge clk);
+      check_status("before a long compute reset");
+      check_counters("before a long compute reset");
+      if (frames_started == 0 || flags_expected == 0) fail("bench: no flag or frame count for the reset to clear");
+
+      clk_wait(offsets[i]);
+      note("holding rst_n low for 300 ring cycles");
+      compute_reset_assert();
+      fell = ring_cycle;
+      check_status("30 ring cycles into the compute reset");
+      check_counters("30 ring cycles into the compute reset");
+      while (ring_cycle < fell + 250) @(posedge ring_clk);
+      check_status("250 ring cycles into the compute reset");
+      check_counters("250 ring cycles into the compute reset");
+      while (ring_cycle < fell + 300) @(posedge ring_clk);
+      @(posedge clk);
+      compute_reset_release();
+    end
+  endtask
+
+  // Assert rst_n 2.5, 4 and 5.5 ring cycles after a commit's idle cycle
+  //
+  // The compute domain has taken the commit by then, and the handshake is
+  // still busy. The commit must complete after the reset, so the frame that
+  // follows uses the committed set, not the reset set.
+  task automatic commit_across_reset();
+    real      delays [3];
+    coeff_m_t set;
+
+    delays = '{2.5, 4.0, 5.5};
+    foreach (delays[i]) begin
+      wait_rows_out();
+      begin_phase($sformatf("a commit completes after a compute reset %0.1f ring cycles after its idle cycle",
+                            delays[i]));
+      set = history_set(35 + i, SET_MILD, 0, 0);
+      for (int camera = 0; camera < 2; camera++)
+        for (int eye = 0; eye < 2; eye++)
+          if (set.g[camera][eye] == 0) set.g[camera][eye] = 50;
+      write_set(set);
+
+      // The idle cycle of the commit is sampled half a ring cycle after ring_send returns
+      commit_shadow();
+      #(5.0 + delays[i] * 10.0);
+      compute_reset_assert(1'b1);
+      clk_wait(20);
+      compute_reset_release();
+      wait_commit_done();
+      note($sformatf("committed across the reset: %s", set_text(set)));
+      void'(plan_frame(cycle + 64, 1, 0, 0, 128, ROW_SCENE));
+      wait_rows_out();
+      check_status("after a commit across a compute reset");
+    end
   endtask
 
   task automatic run_ring_reset();
@@ -1737,6 +2211,7 @@ module vse_tb;
         ring_reset_release(1'b0);
       end
     join
+    if (!ring_out_at_reset) fail("bench: ring_out_valid was low when ring_rst_n fell");
     ring_wait(2);
     ring_received.delete();
     expect_register(8, shadow[8], "write cut by the ring reset");
@@ -2078,6 +2553,82 @@ module vse_tb;
     if (!row_dropped.exists(row_key(frame, 3, 0)) || row_dropped.exists(row_key(frame, 3, 1)))
       fail($sformatf("bench: row 3 of frame %0d was not dropped by camera L alone", frame));
     else note($sformatf("camera L dropped row 3 of frame %0d and camera R landed it, so neither may leave", frame));
+
+    restart_row_zero();
+    claim_sweep();
+  endtask
+
+  // Restart row 0 on camera L with a second sof
+  //
+  // Camera L sends a sof and a short row 0, then after some idle cycles a
+  // sof and a whole row 0. Both sofs start a frame, and row 0 of the second
+  // must be gathered once camera R has landed it too.
+  task automatic restart_row_zero();
+    int first_beats [2];
+    int idle [2];
+    int lag [2];
+    int start;
+    int second;
+
+    first_beats = '{1, 400};
+    idle        = '{16, 80};
+    lag         = '{0, 511};
+    foreach (lag[i]) begin
+      reset_for_phase($sformatf("camera L restarts row 0 after %0d beats and %0d idle cycles, camera R %0d cycles later",
+                                first_beats[i], idle[i], lag[i]));
+      program_set(history_set(103 + i, SET_MILD, 0, 0), "the set of the restarted frame");
+      start  = cycle + 64;
+      second = start + first_beats[i] + idle[i];
+      plan_row(0, start, 1'b1, first_beats[i], mix(seed, 32'h4e50 + 4 * i));
+      for (int row = 0; row < 2; row++)
+        for (int camera = 0; camera < 2; camera++)
+          plan_row(camera, second + row * shortest_period() + ((camera == 1) ? lag[i] : 0), row == 0, W,
+                   mix(seed, 32'h4e51 + 4 * i + row));
+      wait_rows_out();
+      check_status("after camera L restarted row 0");
+      check_counters("after camera L restarted row 0");
+    end
+  endtask
+
+  // Send the next frame's sof around the cycle at which row 2 claims pair A
+  //
+  // Rows 0 and 1 are four beats long, so row 2 is the first to land. Camera
+  // R runs 1 to 3 cycles behind camera L, and camera L's sof comes 14 to 17
+  // cycles after camera R's last beat of row 2, at least 16 idle cycles after
+  // its own. Each point starts from a compute reset, so that its row_drop
+  // flags stand alone, and keeps the reset set, so that the gather takes the
+  // same set whichever row it starts the frame with.
+  task automatic claim_sweep();
+    int lags [6];
+    int gaps [6];
+    int start;
+    int next;
+    int settled;
+
+    lags = '{3, 2, 2, 2, 1, 1};
+    gaps = '{14, 15, 16, 17, 16, 17};
+    foreach (gaps[i]) begin
+      reset_for_phase($sformatf("camera L's sof %0d cycles after camera R's last beat of the row that claims pair A, camera R %0d cycle(s) behind",
+                                gaps[i], lags[i]));
+      settled = contests_claimed + contests_overwritten;
+      start = cycle + 64;
+      for (int row = 0; row < 3; row++)
+        for (int camera = 0; camera < 2; camera++)
+          plan_row(camera, start + 20 * row + ((camera == 1) ? lags[i] : 0), row == 0, (row == 2) ? W : 4,
+                   mix(seed, 32'hc1a0 + 8 * i + row));
+      next = start + 40 + lags[i] + W - 1 + gaps[i];
+      for (int camera = 0; camera < 2; camera++)
+        plan_row(camera, next + ((camera == 1) ? lags[i] : 0), 1'b1, W, mix(seed, 32'hc1a0 + 8 * i + 3));
+      wait_rows_out();
+      if (contest_open)
+        fail($sformatf("no eye row showed whether frame %0d row %0d or frame %0d row %0d took pair A",
+                       contest_claim.frame, contest_claim.row, contest_new.frame, contest_new.row));
+      else if (contests_claimed + contests_overwritten == settled)
+        fail("bench: no row met the pair while it was being claimed");
+      check_status("after a sof against a pair being claimed");
+    end
+    note($sformatf("the pair was claimed first %0d time(s) and overwritten %0d time(s)", contests_claimed,
+                   contests_overwritten));
   endtask
 
   task automatic run_history_weight();
@@ -2226,8 +2777,11 @@ module vse_tb;
       @(posedge clk);
       waited++;
     end
-    if (gather_queue.size() > 0 || out_active || right_pending)
+    if (gather_queue.size() > 0 || out_active || right_pending) begin
       fail($sformatf("%0d landed camera row(s) never left the block", gather_queue.size() + right_pending));
+      gather_queue.delete();
+      right_pending = 1'b0;
+    end
   endtask
 
   task automatic finish_run();
@@ -2243,6 +2797,7 @@ module vse_tb;
       fail($sformatf("a row pair took %0d cycles, over the bound of %0d for %0d lane(s)", row_cycles_max,
                      row_cycles_bound(), lanes));
     if (report_figure) $display("FIGURE row_cycles %0d", row_cycles_max);
+    foreach (failed_phases[i]) note($sformatf("errors in phase: %s", failed_phases[i]));
     note($sformatf("%0d lane(s), longest row pair %0d cycles, longest gap before a right eye %0d cycles", lanes,
                    row_cycles_max, right_gap_max));
     note($sformatf("eye_data and eye_row held in %0d cycles without a beat", eye_data_idle_cycles));
@@ -2267,7 +2822,7 @@ module vse_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     rng = mix(seed, 32'h7e57);
-    watchdog_ns = 150000.0;
+    watchdog_ns = 300000.0;
     $display("[%8d] run %s, seed %0d", 0, test_name, seed);
 
     // Reset both domains
@@ -2285,6 +2840,7 @@ module vse_tb;
     ring_checks  = 1'b1;
 
     find_lanes();
+    begin_phase(test_name);
 
     case (test_name)
       "workload":        run_workload();
