@@ -444,10 +444,11 @@ what it loaded and ``FRAME_COUNT`` keeps the abandoned frame's count.
   the last beat of its right eye row has left the block. A ``sol`` in the
   cycle of that beat or later finds the pair free.
 * A ``sol`` for the same buffer pair finds the pair claimed when it comes
-  17 cycles or more after the later camera's last beat of the row (10
-  cycles when both of that camera's gains are negative, since the row then
-  lands sooner). An earlier ``sol`` overwrites the row in its camera's
-  buffer, so the row is not gathered.
+  17 cycles or more after the later camera's last beat of the row, and is
+  then dropped. A ``sol`` that comes before the claim overwrites the row in
+  its camera's buffer, so the row is not gathered. With negative gains the
+  row lands sooner, and a ``sol`` can find the pair claimed from 10 cycles
+  after that beat.
 * A row that either camera drops or abandons is never gathered, even when
   the other camera lands it. The gather only pairs rows with equal numbers,
   counted from ``sof``, and a landing or failure counts only for the row
