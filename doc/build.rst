@@ -14,14 +14,14 @@ Every target builds the 943 ps block (``vse``) in ``build/flow``. With
 ``GRADE=1150`` it builds the 1.15 GHz grade in ``build/flow_1150`` instead,
 and ``make signoff GRADE=1150`` signs it off with
 ``signoff/vse_1150.toml``. With ``GRADE=2lane`` it builds the two-lane
-derivative in ``build/flow_2lane`` from the RTL with ``LANES`` = 2 and the
-clock gates of release 1.4 (``CLOCK_GATING`` = 1, which the derivative's
-design description sets with the define ``VSE_CLOCK_GATING``). There is no
-base and no ECO for the derivative: ``make final`` runs the stock flow with
-the timing ECO, and ``make signoff GRADE=2lane`` signs it off with
-``signoff/vse_2lane.toml``. Its own checks add the floorplan check, whose
-pins it holds to ``flow/pins_release10.txt``, and the one-lane netlist
-digests.
+derivative in ``build/flow_2lane`` with ``LANES`` = 2 and the clock gates
+of release 1.4 (``CLOCK_GATING`` = 1, which the derivative's design
+description sets with the define ``VSE_CLOCK_GATING``). Every configuration
+is placed and routed from the RTL: ``make final`` runs the stock flow with
+the timing ECO at 8 threads (``THREADS``), and ``make signoff`` signs the
+layout off. The own checks of every configuration include the floorplan
+check and the one-lane netlist digests, and the derivative's floorplan
+check holds its pins to ``flow/pins_release10.txt``.
 
 Only one make runs at a time in a build folder. A second one stops with a
 message, since both would write the same stamps.
@@ -38,41 +38,21 @@ It also places the 1.15 GHz grade and runs its floorplan check, its early
 sign-off and its lock and design checks (``make ci-grade``), places the
 two-lane derivative with its floorplan check and early sign-off and runs its
 extra testbench and its lock and design checks (``make ci-2lane``), and
-holds both grades' one-lane netlists to release 1.2's digests (``make
+holds both grades' one-lane netlists to release 1.5's digests (``make
 netlist-digests``).
 
 Release 1.2's ECO
 -----------------
 
-Release 1.2's layouts of ``vse`` and ``vse_1150`` come from a functional
-ECO on each release's routed layout, its base. ``make final`` (and so
-``make signoff``) rebuilds the base first where it is missing. ``make
-base`` takes the files of the release commit (``7b10551``, or ``849f057``
-with ``GRADE=1150``) from the repository's history into
-``build/base/NAME/src``, runs that commit's own flow into
-``build/base/NAME/flow`` at 8 threads and sign-off's extraction and slack
-checks into ``build/base/NAME/signoff``, and ``make base-check`` holds the
-base's cells, setup and hold slack and wire length to its release's. The
-bases are never committed. The ECO's steps:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Target
-     - What it does
-   * - ``make eco-changed``
-     - the registers whose next state the new RTL changes, by equivalence
-       of the release's synthesized netlist with the new one
-   * - ``make eco-trial``
-     - the patched cones placed, tapped and stitched into the base, timed
-       at SS and FF with the base's sign-off extraction
-   * - ``make eco-timing``
-     - stage 8 and the other changed registers before the ECO, in the
-       trial and after the route
-   * - ``make final``
-     - the ECO's steps (cones, placement, clock taps and chains, route and
-       repair, in ``build/flow/results/asap7/vse/base/eco_*.odb``), the
-       final report and the GDS
+Release 1.2 put the history weight into the routed layouts of releases 1.0
+and 1.1 by a functional ECO on each, its base. From release 1.5 on every
+configuration is placed and routed from the RTL, and no target of the build
+or of CI reaches the ECO. Its rules (``make base``, ``base-check``,
+``eco-changed``, ``eco-trial``, ``eco-timing`` in ``Makefile`` and
+``tools/eco.mk``), scripts (``flow/eco*.tcl``, ``scripts/eco_*.py``,
+``scripts/frozen_except.py``) and faults stay in the tree for the record,
+and they run at commit ``4a49d73``, where ``make final`` still builds
+release 1.2's layouts of ``vse`` and ``vse_1150`` that way.
 
 Targets
 -------

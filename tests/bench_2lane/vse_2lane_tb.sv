@@ -106,9 +106,17 @@ module vse_2lane_tb;
   endfunction
 
   // Run clk at 943 ps
+  //
+  // Each generator notes the time of its rising edge before it makes the
+  // edge, so a check that runs in the same time step finds the new time.
+  realtime clk_rose = 0.0;
+  realtime ring_clk_rose = 0.0;
+
   initial begin : compute_clock
     forever begin
-      #0.472 clk = 1'b1;
+      #0.472;
+      clk_rose = $realtime;
+      clk = 1'b1;
       #0.471 clk = 1'b0;
     end
   end
@@ -116,7 +124,12 @@ module vse_2lane_tb;
   // Start the ring clock out of phase, since it is asynchronous to clk
   initial begin : ring_clock
     #3.31;
-    forever #5.0 ring_clk = ~ring_clk;
+    forever begin
+      #5.0;
+      ring_clk_rose = $realtime;
+      ring_clk = 1'b1;
+      #5.0 ring_clk = 1'b0;
+    end
   end
 
   always @(posedge clk) cycle <= cycle + 1;
@@ -705,8 +718,6 @@ module vse_2lane_tb;
   // Check framing and beat spacing, one beat in every cycle of an eye row
   always @(posedge clk) begin : outputs
     if (!live || !rst_n) begin
-      if (live && (eye_valid || hist_req_valid))
-        fail($sformatf("eye_valid %0d and hist_req_valid %0d during the compute reset", eye_valid, hist_req_valid));
       out_active    = 1'b0;
       right_pending = 1'b0;
     end else if (eye_valid) begin
@@ -722,13 +733,68 @@ module vse_2lane_tb;
     end
   end
 
+  // Allow the valids to change only at a rising edge of their own clock
+  //
+  // The simulator reports the initial values as a change at time 0, which is
+  // skipped.
+  int      valid_changes = 0;
+  realtime eye_valid_changed;
+  realtime hist_req_valid_changed;
+  realtime ring_out_valid_changed;
+
+  always @(eye_valid) begin : eye_valid_timing
+    eye_valid_changed = $realtime;
+    if (eye_valid_changed > 0.0) valid_changes++;
+    if (eye_valid_changed > 0.0 && eye_valid_changed != clk_rose)
+      fail($sformatf("eye_valid changes to %0d at %0.3f ns, %0.3f ns after the last rising edge of clk", eye_valid,
+                     eye_valid_changed, eye_valid_changed - clk_rose));
+  end
+
+  always @(hist_req_valid) begin : hist_req_valid_timing
+    hist_req_valid_changed = $realtime;
+    if (hist_req_valid_changed > 0.0) valid_changes++;
+    if (hist_req_valid_changed > 0.0 && hist_req_valid_changed != clk_rose)
+      fail($sformatf("hist_req_valid changes to %0d at %0.3f ns, %0.3f ns after the last rising edge of clk",
+                     hist_req_valid, hist_req_valid_changed, hist_req_valid_changed - clk_rose));
+  end
+
+  always @(ring_out_valid) begin : ring_out_valid_timing
+    ring_out_valid_changed = $realtime;
+    if (ring_out_valid_changed > 0.0) valid_changes++;
+    if (ring_out_valid_changed > 0.0 && ring_out_valid_changed != ring_clk_rose)
+      fail($sformatf("ring_out_valid changes to %0d at %0.3f ns, %0.3f ns after the last rising edge of ring_clk",
+                     ring_out_valid, ring_out_valid_changed, ring_out_valid_changed - ring_clk_rose));
+  end
+
+  // Hold the valids low after every edge inside a reset
+  //
+  // A check at an edge sees the value that the previous edge left, so a
+  // valid can still be high at the first edge after the reset falls. The
+  // value that the last edge inside the reset leaves is checked at the first
+  // edge after the reset rises, and it holds until then because the valids
+  // change only at edges.
+  bit clk_edge_in_reset = 1'b0;
+  bit ring_edge_in_reset = 1'b0;
+
+  always @(posedge clk) begin : compute_reset_valids
+    if (clk_edge_in_reset && (eye_valid || hist_req_valid))
+      fail($sformatf("eye_valid %0d and hist_req_valid %0d after a rising edge of clk with rst_n low", eye_valid,
+                     hist_req_valid));
+    clk_edge_in_reset = !rst_n;
+  end
+
+  always @(posedge ring_clk) begin : ring_reset_valid
+    if (ring_edge_in_reset && ring_out_valid)
+      fail("ring_out_valid 1 after a rising edge of ring_clk with ring_rst_n low");
+    ring_edge_in_reset = !ring_rst_n;
+  end
+
   // Collect ring packets
   packet_t ring_received [$];
   packet_t ring_partial;
 
   always @(posedge ring_clk) begin : ring_monitor
     if (!ring_rst_n) begin
-      if (live && ring_out_valid) fail("ring_out_valid during the ring reset");
       ring_partial.length = 0;
     end else if (ring_out_valid) begin
       if (ring_partial.length < MAX_PACKET) ring_partial.data[ring_partial.length] = ring_out_data;
@@ -995,11 +1061,8 @@ module vse_2lane_tb;
 
     @(posedge clk);
     #0.283;
-    note($sformatf("rst_n falls: %s", traffic_text()));
+    note($sformatf("rst_n falls with hist_req_valid %0d: %s", hist_req_valid, traffic_text()));
     rst_n = 1'b0;
-    #0.047;
-    if (eye_valid || hist_req_valid)
-      fail($sformatf("eye_valid %0d and hist_req_valid %0d stay high after rst_n falls", eye_valid, hist_req_valid));
 
     lost = rows_due.size() + (out_active || right_pending);
     camera_plan[0].delete();
@@ -1024,8 +1087,6 @@ module vse_2lane_tb;
     #2.0;
     note($sformatf("ring_rst_n falls with ring_out_valid %0d: %s", ring_out_valid, traffic_text()));
     ring_rst_n = 1'b0;
-    #0.1;
-    if (ring_out_valid) fail("ring_out_valid stays high after ring_rst_n falls");
     ring_wait(edges);
     #2.0;
     ring_rst_n = 1'b1;
@@ -1165,6 +1226,8 @@ module vse_2lane_tb;
       fail($sformatf("%0d history request(s) never made, the first for frame %0d row %0d eye %s",
                      requests_due.size(), requests_due[0].frame, requests_due[0].row, side(requests_due[0].eye)));
     if (eye_rows_checked == 0) fail("no eye row was checked");
+    note($sformatf("%0d changes of eye_valid, hist_req_valid and ring_out_valid timed against their clocks",
+                   valid_changes));
     note($sformatf("%0d row pairs out, %0d eye rows checked, longest gap %0d, longest pair %0d cycles, %0d error(s)",
                    pairs_out, eye_rows_checked, gap_max, pair_max, errors));
     if (errors == 0) $display("BENCH PASS");
