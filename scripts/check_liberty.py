@@ -40,9 +40,11 @@ EXEMPTIONS = [
 # insertion has neither, so the range reaches lower. The clock-gated
 # derivative's models of run 51 gave 185.7 to 369.8 ps at SS and 119.8 to
 # 239.6 ps at FF, since its macros hang near the root of the tree and its
-# gated groups a gate and a local tree below their branch, so the range
-# reaches from 100 to 400 ps.
-INSERTION_RANGE = (100.0, 400.0)
+# gated groups a gate and a local tree below their branch. Release 1.5's
+# one-lane models at FF (run 56) start at 98.5 ps (vse) and 88.9 ps
+# (vse_1150), with their macros tapped near the root as well, so the range
+# reaches from 80 to 400 ps.
+INSERTION_RANGE = (80.0, 400.0)
 
 HELP = """\
 Read the block's timing models as the top-level integrator would, and fail
