@@ -3,6 +3,8 @@
 # Buffer each reset port whose net reaches a synchronizer directly
 # Port buffering left ring_rst_n of release 1.5's vse without one (sign-off's
 # electrical check, port_buffers), so a reset pin would sit on the port net.
+# The new buffer is kept from the repairs, which took an unmarked one out at
+# the clock tree.
 foreach port {rst_n ring_rst_n} {
   set net [[ord::get_db_block] findNet $port]
   set buffered 0
@@ -13,7 +15,10 @@ foreach port {rst_n ring_rst_n} {
   }
   if {!$buffered} {
     insert_buffer -net $port -buffer_cell BUFx2_ASAP7_75t_R -buffer_name ${port}_port_buffer -net_name ${port}_buffered
-    puts "Reset port $port buffered"
+    foreach iterm [$net getITerms] {
+      [$iterm getInst] setDoNotTouch 1
+    }
+    puts "Reset port $port buffered, buffer kept from the repairs"
   }
 }
 

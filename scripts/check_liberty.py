@@ -41,7 +41,7 @@ EXEMPTIONS = [
 # derivative's models of run 51 gave 185.7 to 369.8 ps at SS and 119.8 to
 # 239.6 ps at FF, since its macros hang near the root of the tree and its
 # gated groups a gate and a local tree below their branch. Release 1.5's
-# one-lane models at FF (run 56) start at 98.5 ps (vse) and 88.9 ps
+# one-lane models at FF (run 56) start at 98.8 ps (vse) and 88.9 ps
 # (vse_1150), with their macros tapped near the root as well, so the range
 # reaches from 80 to 400 ps.
 INSERTION_RANGE = (80.0, 400.0)
