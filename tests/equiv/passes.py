@@ -258,7 +258,7 @@ class EquivAlignPorts(ys.Pass):
 # Assumptions of the miter
 class EquivConstrain(ys.Pass):
     def __init__(self):
-        super().__init__("equiv_constrain", "assume held inputs, a reset in the first cycle and equal initial registers")
+        super().__init__("equiv_constrain", "tie held inputs, force a reset in the first cycle and start registers equal")
 
     def execute(self, args, design):
         held, resets = [], []
@@ -276,10 +276,6 @@ class EquivConstrain(ys.Pass):
         module = design.top_module()
         wires = {idstr(wire.name): wire for wire in module.wires_.values()}
         initstate = module.Initstate(new_name("initstate"))
-
-        def assume(condition, text):
-            module.addAssume(new_name("assume"), condition, ys.SigSpec(True))
-            ys.log("equiv_constrain: assume %s\n" % text)
 
         def input_port(name):
             wire = wires.get("\\in_" + name)
@@ -310,13 +306,18 @@ class EquivConstrain(ys.Pass):
                     cell.setPort(ys.IdString("\\A"), checked)
             ys.log("equiv_constrain: outputs compared from the second cycle on\n")
 
-        # Reset in the first cycle
+        # Force the reset in the first cycle
+        # An OR with the first cycle instead of an assumption lets signal
+        # correspondence see the reset in an induction state of the first cycle.
         for name in resets:
-            done = ys.SigSpec(module.addWire(new_name("reset_done"), 1))
-            not_init = ys.SigSpec(module.addWire(new_name("not_init"), 1))
-            module.addLogicNot(new_name("not"), initstate, not_init)
-            module.addLogicOr(new_name("or"), not_init, input_port(name), done)
-            assume(done, "%s = 1 in the first cycle" % name)
+            port = input_port(name).as_wire()
+            module.rename(port, ys.IdString("\\%s_forced" % name))
+            port.port_input = False
+            free = module.addWire(ys.IdString("\\in_" + name), port.width)
+            free.port_input = True
+            module.fixup_ports()
+            module.addOr(new_name("or"), ys.SigSpec(free), initstate, ys.SigSpec(port))
+            ys.log("equiv_constrain: %s forced to 1 in the first cycle\n" % name)
 
         # Registers of the same name start equal
         #
@@ -408,6 +409,93 @@ class EquivQualify(ys.Pass):
 equiv_qualify_pass = EquivQualify()
 
 
+# Cells that share_cone copies, all without state
+COMBINATIONAL_TYPES = {
+    "$not", "$pos", "$neg", "$and", "$or", "$xor", "$xnor", "$reduce_and", "$reduce_or", "$reduce_xor",
+    "$reduce_xnor", "$reduce_bool", "$logic_not", "$logic_and", "$logic_or", "$shl", "$shr", "$sshl",
+    "$sshr", "$shift", "$shiftx", "$lt", "$le", "$eq", "$ne", "$ge", "$gt", "$add", "$sub", "$mul",
+    "$mux", "$pmux", "$bmux", "$demux",
+}
+
+
+def share_cone(module, register, leaves):
+    # The copy is the register's own logic, so its next value is unchanged in
+    # every state. ABC can merge the copy with gold's logic, where SAT runs out
+    # of conflicts on a multiplier whose inputs agree only under a condition.
+    sigmap = SigMap(module)
+    wire = module.wire(ys.IdString("\\gate." + register))
+    if wire is None:
+        raise Failure("miter has no wire gate.%s" % register)
+    targets = sigmap(ys.SigSpec(wire))
+
+    # Gold bit of each gate leaf bit
+    gold_bits = {}
+    same = ys.SigSpec()
+    for leaf in leaves:
+        gate_leaf = module.wire(ys.IdString("\\gate." + leaf))
+        gold_leaf = module.wire(ys.IdString("\\gold." + leaf))
+        if gate_leaf is None or gold_leaf is None or gate_leaf.width != gold_leaf.width:
+            raise Failure("leaf %s missing or of another width in gold or gate" % leaf)
+        for gate_bit, gold_bit in zip(ys.SigSpec(gate_leaf).to_sigbit_vector(), ys.SigSpec(gold_leaf).to_sigbit_vector()):
+            gold_bits[sigmap.find(bit_key(gate_bit))] = gold_bit
+        equal = ys.SigSpec(module.addWire(new_name("leaf_same"), 1))
+        module.addEq(new_name("eq"), ys.SigSpec(gold_leaf), ys.SigSpec(gate_leaf), equal)
+        same.append(equal)
+    agree = ys.SigSpec(module.addWire(new_name("leaves_agree"), 1))
+    module.addReduceAnd(new_name("and"), same, agree)
+
+    # Driver of each bit
+    drivers = {}
+    registers = []
+    for cell in module.cells_.values():
+        for name, sig in cell.connections().items():
+            if cell.output(name):
+                for index, bit in enumerate(sig.to_sigbit_vector()):
+                    if bit.wire is not None:
+                        drivers[sigmap.find(bit_key(bit))] = (cell, name, index)
+        if cell.is_builtin_ff() and sigmap(cell.getPort(ys.IdString("\\Q"))) & targets:
+            registers.append(cell)
+    if not registers:
+        raise Failure("no register drives gate.%s" % register)
+
+    # Copy the combinational cells between the register and its leaves
+    copies = {}
+
+    def copy_signal(sig):
+        result = ys.SigSpec()
+        for bit in sig.to_sigbit_vector():
+            key = sigmap.find(bit_key(bit)) if bit.wire is not None else None
+            if key in gold_bits:
+                result.append(ys.SigSpec(gold_bits[key], 1))
+                continue
+            driver = drivers.get(key)
+            if driver is None or idstr(driver[0].type) not in COMBINATIONAL_TYPES:
+                result.append(ys.SigSpec(bit, 1))
+                continue
+            cell, port_name, index = driver
+            if cell.name.str() not in copies:
+                copy = module.addCell(new_name("share"), cell)
+                outputs = {}
+                for name, port_sig in cell.connections().items():
+                    if cell.output(name):
+                        outputs[name.str()] = ys.SigSpec(module.addWire(new_name("share"), port_sig.size()))
+                        copy.setPort(name, outputs[name.str()])
+                copies[cell.name.str()] = outputs
+                for name, port_sig in cell.connections().items():
+                    if not cell.output(name):
+                        copy.setPort(name, copy_signal(port_sig))
+            result.append(copies[cell.name.str()][port_name.str()].extract(index, 1))
+        return result
+
+    # Take the copy while the leaves agree
+    for cell in registers:
+        data = cell.getPort(ys.IdString("\\D"))
+        shared = ys.SigSpec(module.addWire(new_name("shared"), data.size()))
+        module.addMux(new_name("share"), data, copy_signal(data), agree, shared)
+        cell.setPort(ys.IdString("\\D"), shared)
+    return len(copies)
+
+
 # auxiliary lemmas that strengthen the induction
 class EquivLemma(ys.Pass):
     def __init__(self):
@@ -468,6 +556,16 @@ class EquivLemma(ys.Pass):
                     count += 1
                 position += 3
 
+            # Gate register fed from its own logic on gold's leaves while they agree
+            elif kind == "-share" and position + 2 < len(args):
+                try:
+                    cells = share_cone(module, args[position + 1], args[position + 2].split(","))
+                except Failure as failure:
+                    ys.log_error("equiv_lemma: %s\n" % failure)
+                ys.log("equiv_lemma: %s fed from %d copied cells while %s agree\n"
+                       % (args[position + 1], cells, args[position + 2].replace(",", " ")))
+                position += 3
+
             # One of the literals holds in every cycle
             elif kind == "-clause" and position + 1 < len(args):
                 holds = ys.SigSpec(ys.Const(0, 1))
@@ -480,7 +578,7 @@ class EquivLemma(ys.Pass):
                 position += 2
 
             else:
-                ys.log_error("usage: equiv_lemma [-when LITERAL REGISTER,...] [-clause LITERAL,...]\n")
+                ys.log_error("usage: equiv_lemma [-when LITERAL REGISTER,...] [-clause LITERAL,...] [-share REGISTER LEAF,...]\n")
         ys.log("equiv_lemma: %d lemmas\n" % count)
 
 

@@ -210,7 +210,9 @@ EOF
     return
   fi
   grep -h '^equiv_qualify:' "$work/miter.log" | sort -u | sed 's/^equiv_qualify: //' > "$work/qualified"
-  grep -h '^equiv_\(constrain\|align_ports\)\|^equiv_lemma: [0-9]\|^gates_to_enables: [0-9]' "$work/miter.log" | sed "s/^/equiv $unit: /" >&2
+  grep -h '^equiv_\(constrain\|align_ports\)\|^equiv_lemma: .* fed from\|^gates_to_enables: [0-9]' "$work/miter.log" | sed "s/^/equiv $unit: /" >&2
+  awk '/^equiv_lemma: [0-9]+ lemmas/ { count += $2 } END { if (count) print "equiv_lemma: " count " lemmas asserted" }' "$work/miter.log" |
+    sed "s/^/equiv $unit: /" >&2
   sed "s/^/equiv $unit: /" "$work/qualified" >&2
 
   # Prove the miter by signal correspondence and induction
@@ -262,6 +264,10 @@ EOF
   local trace outputs
   trace=$(ls "$work"/trace/engine_*/trace*.vcd 2> /dev/null | head -1)
   outputs=$([ -n "$trace" ] && python3 "$here/differing_outputs.py" "$trace")
+  if [ "$outputs" = "none found in the trace" ] && [ -f "$here/lemmas/$unit" ]; then
+    finish FAIL "a lemma fails in cycle $frame, no output differs yet${trace:+, trace $trace}"
+    return
+  fi
   finish FAIL "outputs differ in cycle $frame: ${outputs:-trace not replayed}${trace:+, trace $trace}"
 }
 
