@@ -120,7 +120,7 @@ needs = ["build/flow/views-work/vse_raw.lef", "build/flow/views-work/m7_bands.tx
 
 [[fault]]
 patch = "tests/faults/macro_unmirrored.patch"
-build = "python3 tests/faults/macro_unmirrored.py"
+build = "env VSE_FAULT_BUILD=build/flow python3 tests/faults/macro_unmirrored.py"
 command = "make CHECK_ONLY=1 check-floorplan"
 says = "FAIL  orientation u_disp_r_b"
 needs = ["build/flow/results/asap7/vse/base/3_place.def", "build/flow/reports/asap7/vse/base/3_clones.txt"]
@@ -141,7 +141,7 @@ needs = ["build/flow/results/asap7/vse/base/6_final.v", "build/flow/results/asap
 
 [[fault]]
 patch = "tests/faults/clone_left_out.patch"
-build = "python3 tests/faults/clone_left_out.py"
+build = "env VSE_FAULT_BUILD=build/flow python3 tests/faults/clone_left_out.py"
 command = "make CHECK_ONLY=1 check-floorplan"
 says = "FAIL  register copies"
 needs = ["build/flow/results/asap7/vse/base/3_place.def", "build/flow/reports/asap7/vse/base/3_clones.txt"]
@@ -156,7 +156,7 @@ needs = ["build/flow/views/vse_ss.lib", "build/flow/views/vse_ff.lib", "build/fl
 
 [[fault]]
 patch = "tests/faults/clone_input_moved.patch"
-build = "python3 tests/faults/clone_input_moved.py"
+build = "env VSE_FAULT_BUILD=build/flow python3 tests/faults/clone_input_moved.py"
 command = "make CHECK_ONLY=1 clone-check"
 says = "merge clones: FAIL"
 needs = ["build/flow/results/asap7/vse/base/3_place.v"]
