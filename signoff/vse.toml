@@ -156,10 +156,10 @@ needs = ["build/flow/views/vse_ss.lib", "build/flow/views/vse_ff.lib", "build/fl
 
 [[fault]]
 patch = "tests/faults/clone_input_moved.patch"
-build = "env VSE_FAULT_BUILD=build/flow python3 tests/faults/clone_input_moved.py"
+build = "env VSE_FAULT_BUILD=build/flow VSE_FAULT_COPY=first python3 tests/faults/clone_input_moved.py"
 command = "make CHECK_ONLY=1 clone-check"
 says = "merge clones: FAIL"
-needs = ["build/flow/results/asap7/vse/base/3_place.v"]
+needs = ["build/flow/results/asap7/vse/base/3_place.v", "build/flow/reports/asap7/vse/base/3_clones.txt"]
 
 [[fault]]
 patch = "tests/faults/row_ends_early.patch"
