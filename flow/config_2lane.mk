@@ -37,8 +37,11 @@ export VSE_PIN_TABLE = $(VSE_ROOT)/flow/pins_release10.txt
 # stage 3 +28.9 ps and the history lanes' stage 7 +209.6 ps, 180.7 ps apart.
 # With the clock gates and only stage 3 bounded 80 ps tighter, it gave stage
 # 1 +34.1 ps, stage 5 +39.1 ps, stage 3 +104.3 ps and stage 6 +161.6 ps.
+# Release 1.5's layout without a bound on stage 7 gave the history lanes'
+# stage 7 +30.1 ps and stage 6 +176.9 ps, 146.8 ps apart (run 59); with 40 ps
+# on stage 7 the stages span +80.8 to +167.4 ps.
 export SETUP_SLACK_MARGIN = 0
-export VSE_STAGE_MARGINS = 1:40 3:60 5:40
+export VSE_STAGE_MARGINS = 1:40 3:60 5:40 7:40
 export PRE_GLOBAL_ROUTE_TCL = $(VSE_ROOT)/flow/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(VSE_ROOT)/flow/grt_post.tcl
 
