@@ -28,16 +28,16 @@ vse_1150,synth_cells,61037
 vse_1150,timed_endpoints,80798
 vse_1150,wire_length_um,655161
 vse_2lane,bench_row_cycles,2071
-vse_2lane,cell_area_um2,12244.5
+vse_2lane,cell_area_um2,12365.2
 vse_2lane,core_area_um2,51359.7
 vse_2lane,die_area_um2,66207.2
-vse_2lane,excepted_endpoints,33292
+vse_2lane,excepted_endpoints,33668
 vse_2lane,exceptions,11
-vse_2lane,hold_slack_ns,0.012059
+vse_2lane,hold_slack_ns,0.012087
 vse_2lane,max_delays_ns,6.943
 vse_2lane,period_ns,0.943
-vse_2lane,power_mw,65.8162
-vse_2lane,setup_slack_ns,0.041073
-vse_2lane,synth_cells,69503
-vse_2lane,timed_endpoints,86050
-vse_2lane,wire_length_um,746855
+vse_2lane,power_mw,65.3104
+vse_2lane,setup_slack_ns,0.035977
+vse_2lane,synth_cells,70328
+vse_2lane,timed_endpoints,86978
+vse_2lane,wire_length_um,764328
