@@ -9,10 +9,10 @@ south edge. The compute clock ``clk`` runs at 943 ps and the register ring
 on its own clock ``ring_clk``. The ports and registers are described in the
 interface document and the processing in the specification.
 
-The figures in this guide come from run 16, a whole sign-off run from a
-clean checkout, whose layout runs 18 and 19 signed off as release 1.0,
-unless another run is named
-(``runs/index.rst`` lists the runs).
+The figures in this guide come from run 57, the sign-off run of release
+1.5's layout from a clean checkout, whose build run 61 signed off with
+``--release``, unless another run is named (``runs/index.rst`` lists the
+runs).
 
 Views
 -----
@@ -151,7 +151,7 @@ M7 is reserved for the top's camera and display buses over a third of the
 core's width. The reserve is split among the five macro columns in
 proportion to their widths, and each band is centred on its column and runs
 the full height of the die (y 0 to 176.31 um). No wire of the block lies in
-a band (layout check of run 16), and the LEF leaves the bands free of M7
+a band (layout check of run 57), and the LEF leaves the bands free of M7
 obstructions, so your router can cross the block on M7 there and nowhere
 else. The bands are:
 
@@ -215,23 +215,23 @@ Clocks, modes and resets
    * - ``clk``
      - 943 ps
      - 10 ns
-     - 252.0 to 300.7 ps
-     - 147.9 to 181.2 ps
+     - 289.6 to 331.1 ps
+     - 171.5 to 203.7 ps
    * - ``ring_clk``
      - 10 ns, asynchronous to ``clk``
      - 10 ns
-     - 124.3 to 129.4 ps
-     - 71.7 to 78.2 ps
+     - 157.7 to 164.6 ps
+     - 97.4 to 100.9 ps
 
 The insertion is the spread of the register arrivals in the clock report
-of run 16, with sign-off's extraction, the 5% late derate and the BUFx4
+of run 57, with sign-off's extraction, the 5% late derate and the BUFx4
 that the constraints put in front of each clock pin. The ten macros are
-clocked 245.0 to 265.5 ps after ``clk`` at SS. The timing models give the
+clocked 167.6 to 285.3 ps after ``clk`` at SS. The timing models give the
 tree from the pin without derate (``min_clock_tree_path`` and
 ``max_clock_tree_path``), which a clock tree tool at the top reads as the
-block's insertion. Read at a 20 ps clock transition, they give 224.0 to
-283.3 ps at SS and 126.7 to 172.1 ps at FF for ``clk``, and 95.7 to
-104.3 ps and 59.7 to 67.6 ps for ``ring_clk``.
+block's insertion. Read at a 20 ps clock transition, they give 153.3 to
+311.8 ps at SS and 98.8 to 193.4 ps at FF for ``clk``, and 129.5 to
+140.0 ps and 83.6 to 90.0 ps for ``ring_clk``.
 
 The block has two modes:
 
@@ -320,47 +320,47 @@ LVT library drives every input and that every output drives 10 fF.
    * - ``cam_*``
      - input 470 ps
      - 445 ps
-     - 161.4 ps (``cam_r_sof``)
-     - 302.6 ps
+     - 183.5 ps (``cam_r_rgb[2]``)
+     - 301.1 ps
    * - ``hist_valid``, ``hist_sol``, ``hist_eye``, ``hist_row``,
        ``hist_data``, ``hist_req_ready``
      - input 380 ps
      - 535 ps
-     - 57.3 ps (``hist_req_ready``)
-     - 294.8 ps
+     - 77.9 ps (``hist_req_ready``)
+     - 292.8 ps
    * - ``hist_req_valid``, ``hist_req_eye``, ``hist_req_row``
      - output 380 ps
      - 535 ps
-     - 204.9 ps (``hist_req_valid``)
-     - 339.5 ps
+     - 141.3 ps (``hist_req_valid``)
+     - 338.6 ps
    * - ``eye_*``
      - output 425 ps
      - 490 ps
-     - 183.2 ps (``eye_valid``)
-     - 308.9 ps
+     - 150.5 ps (``eye_data[58]``)
+     - 319.0 ps
    * - ``ring_in_*``
      - input 4.0 ns of 10 ns
      - 5,972 ps
-     - 5,836.2 ps
-     - 5,897.9 ps
+     - 5,745.1 ps
+     - 5,851.8 ps
    * - ``ring_out_*``
      - output 4.0 ns of 10 ns
      - 5,972 ps
-     - 5,648.4 ps
-     - 5,814.5 ps
+     - 5,683.6 ps
+     - 5,840.1 ps
    * - ``scan_*`` in ``shift``
      - 4.0 ns of 10 ns
      - 5,972 ps
      -
      -
 
-The slack is that of ``make liberty-check`` on the timing models of run 16.
+The slack is that of ``make liberty-check`` on the timing models of run 57.
 The check adds the late end of the model's insertion to an input's setup
 arc, and subtracts the early end from an output's clock-to-output arc, at a
 20 ps transition and a 10 fF load. The worst port of each group is named.
 
-Run 16 timed the block flat with sign-off's extraction at SS, TT and FF in
-both modes. Setup had +34.1 ps at SS and hold +8.9 ps at FF in ``func``,
+Run 57 timed the block flat with sign-off's extraction at SS, TT and FF in
+both modes. Setup had +45.9 ps at SS and hold +12.7 ps at FF in ``func``,
 with no negative slack in any mode or corner.
 
 ``rst_n`` and ``ring_rst_n`` have setup arcs and no hold arcs in the
@@ -373,7 +373,7 @@ Static IR drop
 --------------
 
 The static drop inside the block, from its M9 pins to the cells, was
-measured by sign-off's IR check in run 16. The limit of 3% holds for each rail from the supply to the
+measured by sign-off's IR check in run 57. The limit of 3% holds for each rail from the supply to the
 cells, and the drop in your grid and package adds to the block's, so the
 remainder is yours:
 
@@ -385,11 +385,11 @@ remainder is yours:
      - Worst place
      - Left for the levels above
    * - ``VDD``
-     - 1.35% (9.46 mV)
+     - 1.35% (9.43 mV)
      - ``u_hist_a.u_ram``
-     - 1.65% (about 11.5 mV)
+     - 1.65% (about 11.6 mV)
    * - ``VSS``
-     - 1.39% (9.72 mV)
+     - 1.39% (9.71 mV)
      - ``u_hist_a.u_ram``
      - 1.61% (about 11.3 mV)
 
@@ -400,14 +400,14 @@ Latency and stage balance
 
 An output beat leaves the output register 9 cycles after its pixel's
 disparities were read from the warped disparity row, the same for every
-pixel (run 16, ``tests/latency/run.sh``). The delay from a camera row to
+pixel (run 57, ``tests/latency/run.sh``). The delay from a camera row to
 its eye rows is not fixed, because a row is gathered only once both cameras
 have landed it. Both eyes of one camera row take 4,120 cycles on the bench
-workload (run 16).
+workload (run 57).
 
 The eight stages of that chain are balanced to within 141 ps (15% of the
 period) of the worst stage. At setup on SS with sign-off's extraction
-(run 16, ``make final-stage-balance``):
+(run 57, ``make final-stage-balance``):
 
 .. list-table::
    :header-rows: 1
@@ -418,47 +418,47 @@ period) of the worst stage. At setup on SS with sign-off's extraction
      - Above the worst stage (ps)
    * - 1
      - 61
-     - 55.3
-     - 21.2
+     - 72.3
+     - 26.4
    * - 2
-     - 564
-     - 130.8
-     - 96.7
+     - 538
+     - 181.0
+     - 135.1
    * - 3
      - 252
-     - 34.1
+     - 45.9
      - 0.0
    * - 4
-     - 80
-     - 66.5
-     - 32.4
+     - 79
+     - 86.9
+     - 41.0
    * - 5
      - 133
-     - 35.1
-     - 1.0
+     - 66.8
+     - 20.9
    * - 6
      - 101
-     - 85.5
-     - 51.4
+     - 136.1
+     - 90.2
    * - 7
      - 64
-     - 36.2
-     - 2.1
+     - 129.8
+     - 83.9
    * - 8
      - 76
-     - 120.3
-     - 86.2
+     - 116.4
+     - 70.5
 
 Scan
 ----
 
-The block has 16 scan chains with 15,073 scan flip-flops, the 52 register
+The block has 16 scan chains with 15,224 scan flip-flops, the 3 register
 copies of the layout included. Chain ``k``
 runs from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 are clocked by
 ``clk`` and chain 15 by ``ring_clk``, and ``scan_en`` enables all of them.
 The synchronizers are kept out of the chains. On an inverted chain,
 ``scan_out[k]`` gives the complement of the bit shifted in. The lengths and
-polarities of the netlist of run 16 are:
+polarities of the netlist of run 57 are:
 
 .. list-table::
    :header-rows: 1
@@ -467,20 +467,20 @@ polarities of the netlist of run 16 are:
      - Clock
      - Length
      - Polarity
-   * - 0, 1, 3, 4, 6, 7, 9, 10, 12 and 13
+   * - 0 to 3, 5 to 8 and 10 to 13
      - ``clk``
-     - 991
+     - 1,001
      - inverted
-   * - 2, 5, 8, 11 and 14
+   * - 4, 9 and 14
      - ``clk``
-     - 992
+     - 1,002
      - true
    * - 15
      - ``ring_clk``
-     - 203
-     - inverted
+     - 206
+     - true
 
-All 16 chains shift through in the gate-level simulation of run 16. That
+All 16 chains shift through in the gate-level simulation of run 57. That
 simulation has no delays, so the shift timing rests on sign-off's
 ``shift`` mode alone.
 
@@ -488,84 +488,83 @@ The 1.15 GHz grade
 ------------------
 
 The 1.15 GHz grade is the same block with ``clk`` at 870 ps, for a slot
-that release 1.0 fills at 943 ps. Build its views with ``make views
+that the block fills at 943 ps. Build its views with ``make views
 GRADE=1150``, which writes the same files as above to
 ``build/flow_1150/views``. The grade has its own layout, built from the same
 RTL with the period of 870 ps from synthesis on, so its netlist, SPEF, GDS
 and timing models are its own. Its timing models are committed as
 ``views/vse_1150_ss.lib`` and ``views/vse_1150_ff.lib``. They name the same
-libraries (``vse_ss``, ``vse_ff``) and cell (``vse``) as release 1.0's, so
-read one grade's models at a time.
+libraries (``vse_ss``, ``vse_ff``) and cell (``vse``) as the 943 ps
+block's, so read one grade's models at a time.
 
 Nothing that your floorplan sees has changed. The grade's LEF equals
-``views/vse.lef`` byte for byte, and its sign-off compares its routed
-layout with release 1.0's and finds no change in the pins' shapes, their
-order along each edge, or the die and core outline. The pins, the five M7
-bands, the M9 supply pins and the strap pitch above therefore hold as they
-are, and so do the modes, resets, ring, scan ports and port budgets outside
-the block.
+``views/vse.lef`` byte for byte, which its sign-off checks on every run,
+so the pins' shapes, their order along each edge and the die and core
+outline are those of the 943 ps block. The pins, the five M7 bands, the M9
+supply pins and the strap pitch above therefore hold as they are, and so
+do the modes, resets, ring, scan ports and port budgets outside the block.
 
-What differs is timing, power and drop. The figures are from run 20, the
-grade's first whole sign-off run, whose layout runs 22 and 23 signed off
-as release 1.1:
+What differs is timing, power and drop. The figures are from run 58, a
+whole sign-off run of the grade from a clean checkout, beside run 57's at
+943 ps:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Release 1.0
-     - 1.15 GHz grade
+     - 943 ps (run 57)
+     - 1.15 GHz grade (run 58)
    * - ``clk`` in ``func``
      - 943 ps
      - 870 ps
    * - ``clk`` insertion at the registers, SS
-     - 252.0 to 300.7 ps
-     - 253.4 to 289.1 ps
+     - 289.6 to 331.1 ps
+     - 298.6 to 353.8 ps
    * - ``clk`` insertion at the registers, FF
-     - 147.9 to 181.2 ps
-     - 149.8 to 182.4 ps
+     - 171.5 to 203.7 ps
+     - 180.4 to 220.2 ps
    * - ``clk`` insertion in the timing models, SS and FF
-     - 224.0 to 283.3 ps and 126.7 to 172.1 ps
-     - 213.6 to 271.9 ps and 127.3 to 173.1 ps
+     - 153.3 to 311.8 ps and 98.8 to 193.4 ps
+     - 133.6 to 322.6 ps and 88.9 to 204.3 ps
    * - Macros' clock at SS
-     - 245.0 to 265.5 ps
-     - 234.7 to 271.8 ps
+     - 167.6 to 285.3 ps
+     - 157.4 to 273.6 ps
    * - Camera inputs, slack at SS (left inside)
-     - 161.4 ps (445 ps)
-     - 73.4 ps, ``cam_r_rgb[2]`` (372 ps)
+     - 183.5 ps, ``cam_r_rgb[2]`` (445 ps)
+     - 88.9 ps, ``cam_r_rgb[8]`` (372 ps)
    * - History inputs, slack at SS (left inside)
-     - 57.3 ps (535 ps)
-     - 51.1 ps, ``hist_req_ready`` (462 ps)
+     - 77.9 ps, ``hist_req_ready`` (535 ps)
+     - 27.3 ps, ``hist_req_ready`` (462 ps)
    * - History requests, slack at SS (left inside)
-     - 204.9 ps (535 ps)
-     - 169.4 ps, ``hist_req_valid`` (462 ps)
+     - 141.3 ps, ``hist_req_valid`` (535 ps)
+     - 52.2 ps, ``hist_req_row[3]`` (462 ps)
    * - Eye outputs, slack at SS (left inside)
-     - 183.2 ps (490 ps)
-     - 146.0 ps, ``eye_valid`` (417 ps)
+     - 150.5 ps, ``eye_data[58]`` (490 ps)
+     - 20.1 ps, ``eye_row[9]`` (417 ps)
    * - Setup at SS and hold at FF, flat, ``func``
-     - +34.1 ps and +8.9 ps
-     - +27.8 ps and +12.7 ps
+     - +45.9 ps and +12.7 ps
+     - +29.8 ps and +11.8 ps
    * - Power at TT on the workload
-     - 93.8 mW
-     - 99.4 mW
+     - 94.2 mW
+     - 99.7 mW
    * - Static drop, ``VDD`` and ``VSS``
-     - 1.35% and 1.39%
+     - 1.35% (9.4 mV) and 1.39% (9.7 mV), at ``u_hist_a.u_ram``
      - 1.40% (9.8 mV) and 1.44% (10.1 mV), at ``u_hist_a.u_ram``
    * - Stage balance at SS (limit)
-     - spread 96.7 ps (141 ps)
-     - spread 85.1 ps (130.5 ps), worst stage 3 at +27.8 ps
+     - spread 135.1 ps (141 ps), worst stage 3 at +45.9 ps
+     - spread 101.3 ps (130.5 ps), worst stage 3 at +33.1 ps
    * - Cells placed and routed, SLVT share
-     - 65,757, 2.8%
-     - 66,995, 3.8%
+     - 67,558, 3.3%
+     - 67,988, 3.9%
    * - Scan chains
-     - 15,073 flip-flops, longest 992
-     - 15,055 flip-flops, longest 991
+     - 15,224 flip-flops, longest 1,002
+     - 15,259 flip-flops, longest 1,004
 
-The port slack is that of ``make GRADE=1150 liberty-check``. The drop
-leaves 1.60% of ``VDD`` and 1.56% of ``VSS`` for the levels above, a little
-less than release 1.0 leaves, because the grade draws more power. The
-latency is 9 cycles as in release 1.0, and the grade's stage table and
-chain lengths are in ``runs/07_grade_1150.rst``. Balance the registers of
+The port slack is that of ``make GRADE=1150 liberty-check`` in run 58. The
+drop leaves 1.60% of ``VDD`` and 1.56% of ``VSS`` for the levels above, a
+little less than the 943 ps block leaves, because the grade draws more
+power. The latency is 9 cycles as at 943 ps, and the grade's stage table is in
+``runs/11_repairs.rst``. Balance the registers of
 your side to the grade's mean clock arrival, which the hand-off constraints
 of the grade name in their headers.
 
@@ -573,13 +572,14 @@ Release 1.2
 -----------
 
 Release 1.2 adds ``history_weight`` (``CONTROL`` [2:1], see Register ring)
-to both grades by a functional ECO on the routed layouts of releases 1.0
-and 1.1. Every cell of those layouts but the replaced gates stays where it
-is, so the pins, their order, the outline, the M7 bands and the supply pins
-are unchanged, and ``views/vse.lef`` is the LEF of both grades as before.
-The timing models of both grades were written again from the ECO layouts
-and committed. The figures below come from runs 29 (943 ps) and 30
-(870 ps):
+to both grades. From release 1.5 on every configuration is placed and
+routed from the RTL, so the field is in both grades' layouts from synthesis
+on. Release 1.2's functional ECO on the routed layouts of releases 1.0 and
+1.1 is kept for the record and runs at commit ``4a49d73``. The pins, their
+order, the outline, the M7 bands and the supply pins are unchanged, and
+``views/vse.lef`` is the LEF of both grades as before. The timing models of
+both grades are written from the new layouts and committed. The figures
+below come from runs 57 (943 ps) and 58 (870 ps):
 
 .. list-table::
    :header-rows: 1
@@ -588,19 +588,19 @@ and committed. The figures below come from runs 29 (943 ps) and 30
      - 943 ps
      - 870 ps
    * - ``clk`` insertion at the registers, SS
-     - 252.2 to 300.9 ps
-     - 253.4 to 289.4 ps
+     - 289.6 to 331.1 ps
+     - 298.6 to 353.8 ps
    * - Camera inputs, slack at SS
-     - 161.2 ps, ``cam_r_sof``
-     - 73.2 ps, ``cam_r_rgb[2]``
+     - 183.5 ps, ``cam_r_rgb[2]``
+     - 88.9 ps, ``cam_r_rgb[8]``
    * - History inputs, slack at SS
-     - 57.7 ps, ``hist_req_ready``
-     - 51.2 ps, ``hist_req_ready``
+     - 77.9 ps, ``hist_req_ready``
+     - 27.3 ps, ``hist_req_ready``
    * - Setup at SS and hold at FF, flat, ``func``
-     - +29.9 ps and +9.6 ps
-     - +27.8 ps and +13.1 ps
+     - +45.9 ps and +12.7 ps
+     - +29.8 ps and +11.8 ps
    * - Power at TT on the workload
-     - 94.0 mW
+     - 94.2 mW
      - 99.7 mW
    * - Static drop, ``VDD`` and ``VSS``
      - 1.35% and 1.39%
@@ -625,7 +625,7 @@ What your floorplan sees:
    :header-rows: 1
 
    * - Item
-     - Release 1.0 to 1.2
+     - One-lane block
      - Two-lane derivative
    * - Die
      - 351.162 by 176.31 um (61,913.4 um2)
@@ -654,48 +654,50 @@ The color L band keeps 1.8 um of M7 free at the core's west edge for the
 strap pair that feeds its macros, so it is not centred on its column. The
 bands run the die's full height as before.
 
-Timing, power and drop come from run 43, the release's sign-off run:
+Timing, power and drop come from run 62, a whole sign-off run of the
+derivative from a clean checkout:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Release 1.2 at 943 ps (run 29)
-     - Two-lane derivative (run 43)
+     - One lane at 943 ps (run 57)
+     - Two-lane derivative (run 62)
    * - ``clk`` insertion at the registers, SS
-     - 252.2 to 300.9 ps
-     - 265.2 to 305.9 ps
+     - 289.6 to 331.1 ps
+     - 311.4 to 370.6 ps
    * - ``clk`` insertion at the registers, FF
-     - 147.9 to 181.2 ps (release 1.0)
-     - 159.0 to 186.1 ps
+     - 171.5 to 203.7 ps
+     - 183.6 to 229.9 ps
    * - Macros' clock at SS
-     - 245.0 to 265.5 ps (release 1.0)
-     - 270.8 to 305.1 ps
+     - 167.6 to 285.3 ps
+     - 193.0 to 300.1 ps
    * - Camera inputs, slack at SS (left inside)
-     - 161.2 ps (445 ps)
-     - 121.9 ps, ``cam_r_rgb[29]`` (445 ps)
+     - 183.5 ps, ``cam_r_rgb[2]`` (445 ps)
+     - 160.2 ps, ``cam_r_rgb[9]`` (445 ps)
    * - History inputs, slack at SS (left inside)
-     - 57.7 ps, ``hist_req_ready`` (535 ps)
-     - 98.4 ps, ``hist_req_ready`` (535 ps)
+     - 77.9 ps, ``hist_req_ready`` (535 ps)
+     - 44.8 ps, ``hist_req_ready`` (535 ps)
    * - Eye outputs, slack at SS (left inside)
-     - 183.2 ps (490 ps, release 1.0)
-     - 235.1 ps, ``eye_data[0]`` (490 ps)
+     - 150.5 ps, ``eye_data[58]`` (490 ps)
+     - 105.7 ps, ``eye_data[29]`` (490 ps)
    * - Setup at SS and hold at FF, flat, ``func``
-     - +29.9 ps and +9.6 ps
-     - +98.6 ps and +12.0 ps
+     - +45.9 ps and +12.7 ps
+     - +36.0 ps and +12.1 ps
    * - Power at TT
-     - 94.0 mW on the workload
-     - 111.2 mW in the gather window of a camera row, 92.4 mW averaged
+     - 94.2 mW on the workload
+     - 65.3 mW in the gather window of a camera row, 55.3 mW averaged
        over the row period
    * - Static drop, worst rail
      - 1.39% (9.7 mV), on the workload
-     - 2.43% (17.0 mV), in the gather window
+     - 1.56% (10.9 mV), in the gather window
    * - Latency
      - 9 cycles
      - 8 cycles
 
-The drop leaves 0.57% of the supply for the levels above, against 1.61%
-beside release 1.2, because both lanes gather for about 2 us at a time.
+The drop leaves 1.44% of the supply for the levels above, against 1.61%
+beside the one-lane block, because both lanes gather for about 2 us at a
+time.
 Take the gather window's current, not the row average, for your grid's
 static analysis under the derivative. Balance the registers of your side
 to the derivative's mean clock arrival, which its hand-off constraints name
@@ -714,43 +716,43 @@ timing models and the power change:
 
    * - Item
      - Release 1.3 (run 43)
-     - Release 1.4 (run 54)
+     - With the clock gates (run 62)
    * - ``clk`` insertion at the registers, SS
      - 265.2 to 305.9 ps
-     - 314.3 to 364.5 ps
+     - 311.4 to 370.6 ps
    * - ``clk`` insertion at the registers, FF
      - 159.0 to 186.1 ps
-     - 190.5 to 232.7 ps
+     - 183.6 to 229.9 ps
    * - ``clk`` insertion in the timing models, SS and FF
      - within 120 to 320 ps
-     - 190.2 to 342.2 ps and 116.3 to 220.4 ps
+     - 176.8 to 348.9 ps and 104.9 to 218.1 ps
    * - Macros' clock at SS
      - 270.8 to 305.1 ps
-     - 209.6 to 291.8 ps, each through its own gate
+     - 193.0 to 300.1 ps, each through its own gate
    * - Port skew at SS
      - 16.9 ps
-     - 24.5 ps
+     - 24.7 ps
    * - Camera inputs, slack at SS (left inside)
      - 121.9 ps (445 ps)
-     - 147.6 ps, ``cam_l_sof`` (445 ps)
+     - 160.2 ps, ``cam_r_rgb[9]`` (445 ps)
    * - History inputs, slack at SS (left inside)
      - 98.4 ps, ``hist_req_ready`` (535 ps)
-     - 43.1 ps, ``hist_req_ready`` (535 ps)
+     - 44.8 ps, ``hist_req_ready`` (535 ps)
    * - Eye outputs, slack at SS (left inside)
      - 235.1 ps, ``eye_data[0]`` (490 ps)
-     - 86.7 ps, ``eye_valid`` (490 ps)
+     - 105.7 ps, ``eye_data[29]`` (490 ps)
    * - Setup at SS and hold at FF, flat, ``func``
      - +98.6 ps and +12.0 ps
-     - +41.1 ps and +12.1 ps
+     - +36.0 ps and +12.1 ps
    * - Power at TT, gather window and row average
      - 111.2 mW and 92.4 mW
-     - 65.8 mW and 55.5 mW
+     - 65.3 mW and 55.3 mW
    * - Static drop, worst rail, workload's gather window
      - 2.43% (17.0 mV)
      - 1.56% (10.9 mV)
    * - Static drop, worst rail, gather window at the shortest row period
      - not taken
-     - 1.73% (12.1 mV), at 77.2 mW
+     - 1.73% (12.1 mV), at 76.7 mW
    * - Latency
      - 8 cycles
      - 8 cycles
@@ -758,7 +760,7 @@ timing models and the power change:
 The clock gates add insertion below the tree's branches, so the models'
 range of ``clk`` insertion is wider than release 1.3's, while the registers
 at the ports keep their spread within the port skew above. The history
-inputs keep 43.1 ps of their budget at SS, against 98.4 ps in release 1.3,
+inputs keep 44.8 ps of their budget at SS, against 98.4 ps in release 1.3,
 because an input's use counts from the late end of the models' insertion, which the gates moved out. Read the
 models again before you balance your side's registers, and take the mean
 arrival from the hand-off constraints' headers as before. In ``shift``
@@ -769,16 +771,16 @@ The power falls by about 45 mW (41%) in the gather window and by
 see a clock edge in every cycle. The gather window of the locked bench's
 shortest row period (rows every 2,600 cycles, camera R 512 cycles ahead),
 in which the next row lands and streams through the gather, draws
-77.2 mW with a static drop of 1.73% on the worst rail. Take that window's current
+76.7 mW with a static drop of 1.73% on the worst rail. Take that window's current
 for your grid's static analysis under the derivative.
 
 Throughput and the history fabric
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 An eye row takes 1,024 cycles with two lanes, and both eyes of a camera row
-take 2,071 cycles on the workload, against 4,120 with one lane. The bound
-is 2,300 cycles: 40% of 5,751 cycles, the frame time at 1.06 GHz and
-90 Hz divided by 2,048 rows, and 45% of a 5,120-cycle row period with
+take 2,071 cycles on the workload (run 62), against 4,120 with one lane.
+The bound is 2,300 cycles: 40% of 5,751 cycles, the frame time at 1.06 GHz
+and 90 Hz divided by 2,048 rows, and 45% of a 5,120-cycle row period with
 blanking rows.
 
 The derivative still keeps one history request outstanding, and it now
@@ -810,7 +812,7 @@ L + 1,026 cycles. Your fabric must keep L within 528 cycles:
 
 A shorter row period makes the gather fall behind, and rows are then
 dropped at the cameras with ``row_drop``. The latency is 8 cycles from the
-disparity read to the output, for every pixel.
+disparity read to the output, for every pixel (run 62).
 
 Estimates
 ---------
@@ -819,5 +821,5 @@ The row buffers have typical-only timing views, which serve both corners
 with a 10% derate. Every path through a macro, in the block and in its
 timing models, is therefore an estimate. The macros' power is the
 specification's estimate (4 mW a 256 x 256 macro and 2.5 mW a 256 x 128
-macro), so the power of 93.8 mW at TT on the workload (run 16), the
-grade's 99.4 mW (run 20) and the static IR drop of both are estimates too.
+macro), so the power of 94.2 mW at TT on the workload (run 57), the
+grade's 99.7 mW (run 58) and the static IR drop of both are estimates too.

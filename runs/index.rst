@@ -662,6 +662,106 @@ overflow and the DRC deck's count.
      - 0
      - 76,976
      - 54.6%
+   * - 56
+     - ``7a279d3`` to ``dd98eef``
+     - 1 and 2
+     - release 1.5's trial: the three flows and views in a working build,
+       sign-off's slack and electrical checks on each (``vse`` failed
+       ``port_buffers`` on ``ring_rst_n``, mended twice in the flow)
+     - +39.2, +29.8, +30.1
+     - 0.0
+     - +12.6, +11.8, +12.1
+     - 0
+     - 0
+     - -
+     - -
+   * - 57
+     - ``b1ca8e7``
+     - 1
+     - ``make signoff SIGNOFF_ARGS=--record`` of ``vse`` from a clean
+       checkout: SIGNOFF FAIL on faults alone (three fault builds aimed at
+       the old base), own checks all passing
+     - +45.9
+     - 0.0
+     - +12.7
+     - 0
+     - 0
+     - 67,558
+     - 56.1%
+   * - 58
+     - ``8e7b064``
+     - 1
+     - ``make signoff GRADE=1150 SIGNOFF_ARGS=--record`` from a clean
+       checkout: SIGNOFF PASS, own checks all passing (870 ps)
+     - +29.8
+     - 0.0
+     - +11.8
+     - 0
+     - 0
+     - 67,988
+     - 56.2%
+   * - 59
+     - ``b1ca8e7``
+     - 2
+     - ``make signoff GRADE=2lane SIGNOFF_ARGS=--record`` from a clean
+       checkout: SIGNOFF FAIL, stage balance 146.8 ps against 141 (and the
+       stage-7 fault's clean run with it)
+     - +30.1
+     - 0.0
+     - +12.1
+     - 0
+     - 0
+     - 78,240
+     - 54.7%
+   * - 60
+     - ``e8b4939``
+     - 1
+     - ``signoff run signoff/vse_1150.toml --release`` on run 58's build:
+       SIGNOFF PASS, record 16 of 16
+     - +29.8
+     - 0.0
+     - +11.8
+     - 0
+     - 0
+     - 67,988
+     - 56.2%
+   * - 61
+     - ``2ea34f0``
+     - 1
+     - ``signoff run signoff/vse.toml --release`` on run 57's build:
+       SIGNOFF PASS, record 16 of 16
+     - +45.9
+     - 0.0
+     - +12.7
+     - 0
+     - 0
+     - 67,558
+     - 56.1%
+   * - 62
+     - ``467474c``
+     - 2
+     - ``make signoff GRADE=2lane SIGNOFF_ARGS=--record`` from a clean
+       checkout, stage 7 bounded 40 ps tighter: SIGNOFF PASS, own checks
+       all passing
+     - +36.0
+     - 0.0
+     - +12.1
+     - 0
+     - 0
+     - 78,247
+     - 54.8%
+   * - 63
+     - ``f87e716``
+     - 2
+     - ``signoff run signoff/vse_2lane.toml --release`` on run 62's
+       build: SIGNOFF PASS, record 16 of 16
+     - +36.0
+     - 0.0
+     - +12.1
+     - 0
+     - 0
+     - 78,247
+     - 54.8%
 
 Cells after placement include the taps and the buffers that placement adds,
 and from run 07 on the clock tree, hold cells and repair buffers as well.
@@ -680,9 +780,11 @@ sign-off command), ``04_first_full_pass.rst`` (runs 07 to 10),
 ``08_history_weight_eco.rst`` (release 1.2, runs 25 to 32) and
 ``09_two_lane_derivative.rst`` (release 1.3, the two-lane derivative, runs
 33 to 44) and ``10_power_recovery.rst`` (release 1.4, the derivative's
-clock gating, runs 45 to 55, with its tables in ``10_power_tables.rst``). Runs 20, 22,
-23, 26, 28, 30 and 32 time the grade at 870 ps.
+clock gating, runs 45 to 55, with its tables in ``10_power_tables.rst``) and
+``11_repairs.rst`` (release 1.5, the repairs and the new layouts of all
+three configurations, runs 56 to 63). Runs 20, 22, 23, 26, 28, 30, 32, 58
+and 60 time the grade at 870 ps.
 
-The release history (``releases.rst``) gives each release from 1.0 to 1.4
+The release history (``releases.rst``) gives each release from 1.0 to 1.5
 with the runs that signed it off, the figures of releases 1.2 and 1.3 and
 the items that were open at each release.

@@ -9,6 +9,37 @@ configuration a ``make signoff`` run followed by ``signoff run --release``
 on the same build. Every run is listed in ``index.rst``, with a record for each
 group of runs.
 
+Release 1.5
+-----------
+
+Release 1.5 repairs six defects of the RTL that all configurations share:
+row events charged to a later row of the same number, a ``sol`` accepted
+into a pair that is claimed a cycle later, a commit lost to a compute reset
+after its acknowledge, a gather set taken from the wrong frame, the status
+copies stopped by a compute reset, and port valids that fell with their
+resets through a gate. Every configuration is placed and routed again from
+the repaired RTL with its outline, pins, M7 bands, clocks, limits and
+latency. The inputs of all three layouts are those of commit ``467474c``.
+
+* ``vse``: ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of
+  ``b1ca8e7`` (run 57) passed every check but the faults, whose three
+  placed-design faults still looked for release 1.2's base, and every own
+  check. With the faults aimed at the layout's own folder, ``signoff run
+  --only faults`` on the same build passed 12 of 12, and ``signoff run
+  signoff/vse.toml --release`` on it gave SIGNOFF PASS, 31 passed (run 61).
+* ``vse_1150``: run 58 from a clean checkout of ``8e7b064`` gave SIGNOFF
+  PASS with every own check passing, and run 60 ``--release`` on its build
+  SIGNOFF PASS, 31 passed.
+* ``vse_2lane``: run 59 from a clean checkout of ``b1ca8e7`` failed the
+  stage balance (stage 7 +30.1 ps, stage 6 +176.9 ps, 146.8 ps apart
+  against 141). With stage 7 bounded 40 ps tighter in the repairs, run 62
+  from a clean checkout of ``467474c`` gave SIGNOFF PASS (30 passed) with every own check passing, ``equiv-units`` 8 of 8 included, and run 63 ``--release`` on
+  its build gave SIGNOFF PASS, 31 passed.
+
+The record of this release is ``11_repairs.rst``.
+
+Open at release 1.5: see the README's open items.
+
 Release 1.4
 -----------
 
