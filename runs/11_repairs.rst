@@ -270,9 +270,11 @@ final DEF.
 CI
 --
 
-``.ci/run`` with an empty HOME on a clean clone of ``02c6d11`` (the tests
-of the landing commit; later commits change only timing models, records
-and documents): 13 passed, 0 failed, 11.7 minutes.
+``.ci/run`` with an empty HOME on a clean clone of ``5ac6508`` (the record
+commit; the commit on top of it changes only this paragraph): 13 passed, 0
+failed, 8.6 minutes at 8 threads. An earlier run on a clean clone of
+``02c6d11``, before the derivative's new timing models, also gave 13 passed,
+0 failed, 11.7 minutes.
 
 Not done or open
 ----------------
