@@ -282,6 +282,7 @@ module vse_tb;
   bit        contest_camera [2];
   bit        contest_counting [2];
   int        contest_beats [2];
+  int        contest_after [2];
   int        contests_claimed = 0;
   int        contests_overwritten = 0;
 
@@ -440,10 +441,12 @@ module vse_tb;
       contest_claim  = '{frame: claim_frame[parity], row: claim_row[parity]};
       contest_camera = '{1'b0, 1'b0};
       contest_beats  = '{0, 0};
+      contest_after  = '{-1, -1};
     end
     contest_camera[camera]   = 1'b1;
     contest_counting[camera] = 1'b1;
     contest_beats[camera]    = 0;
+    contest_after[camera]    = cycle - claim_cycle[parity];
     contest_new = '{frame: track_frame[camera], row: track_row[camera]};
     rows_bank_id[row_key(track_frame[camera], track_row[camera], camera)] = camera_row[camera].bank;
     note($sformatf("camera %s row %0d of frame %0d comes %0d cycles after frame %0d row %0d claimed pair %s, so it may be dropped or overwrite the pair",
@@ -2361,6 +2364,7 @@ module vse_tb;
   task automatic run_negative_gains();
     coeff_m_t sets [4];
     coeff_m_t ends [2];
+    coeff_m_t sweep_set;
     int       start;
 
     sets[0] = history_set(60, SET_FULL, 2047, -2048);
@@ -2394,6 +2398,19 @@ module vse_tb;
       clk_wait(300);
       program_set(sets[frame], $sformatf("the set of frame %0d", frame));
     end
+
+    // Sweep sols around the claim with every gain at -128
+    //
+    // Camera R runs 5 to 11 cycles behind for gaps of 7 to 12 cycles, because
+    // camera L must leave 16 idle cycles before its sof. The last three points
+    // repeat the zero-gain sweep's lags of 1 to 3 cycles.
+    drops_allowed = 1'b1;
+    sweep_set = zero_set();
+    for (int camera = 0; camera < 2; camera++)
+      for (int eye = 0; eye < 2; eye++)
+        sweep_set.g[camera][eye] = -128;
+    claim_sweep("gains -128", 1'b1, sweep_set, 32'hc2a0, '{7, 7, 8, 8, 9, 9, 10, 10, 11, 11, 12, 12, 14, 15, 16},
+                '{10, 11, 9, 10, 8, 9, 7, 8, 6, 7, 5, 6, 3, 2, 1});
   endtask
 
   task automatic run_holes();
@@ -2555,7 +2572,7 @@ module vse_tb;
     else note($sformatf("camera L dropped row 3 of frame %0d and camera R landed it, so neither may leave", frame));
 
     restart_row_zero();
-    claim_sweep();
+    claim_sweep("gains 0", 1'b0, zero_set(), 32'hc1a0, '{14, 15, 16, 17, 16, 17}, '{3, 2, 2, 2, 1, 1});
   endtask
 
   // Restart row 0 on camera L with a second sof
@@ -2593,41 +2610,70 @@ module vse_tb;
   // Send the next frame's sof around the cycle at which row 2 claims pair A
   //
   // Rows 0 and 1 are four beats long, so row 2 is the first to land. Camera
-  // R runs 1 to 3 cycles behind camera L, and camera L's sof comes 14 to 17
-  // cycles after camera R's last beat of row 2, at least 16 idle cycles after
-  // its own. Each point starts from a compute reset, so that its row_drop
-  // flags stand alone, and keeps the reset set, so that the gather takes the
-  // same set whichever row it starts the frame with.
-  task automatic claim_sweep();
-    int lags [6];
-    int gaps [6];
-    int start;
-    int next;
-    int settled;
+  // L's sof comes gaps[i] cycles after camera R's last beat of row 2, with
+  // camera R lags[i] cycles behind, so camera L leaves gaps[i] + lags[i] - 1
+  // idle cycles after its own last beat, which must be at least 16. Each
+  // point starts from a compute reset, so that its row_drop flags stand
+  // alone, and both frames take the same set, so that the gather takes the
+  // same set whichever row it starts the frame with. A set given with commit
+  // is committed after each reset, and the reset set is kept otherwise.
+  task automatic claim_sweep(input string label, input bit commit, input coeff_m_t set, input int unsigned key,
+                             input int gaps [$], input int lags [$]);
+    int          start;
+    int          next;
+    int          claimed;
+    int          overwritten;
+    string       outcome;
+    string       claimed_gaps;
+    string       overwritten_gaps;
+    logic [15:0] status;
 
-    lags = '{3, 2, 2, 2, 1, 1};
-    gaps = '{14, 15, 16, 17, 16, 17};
+    claimed_gaps     = "";
+    overwritten_gaps = "";
     foreach (gaps[i]) begin
-      reset_for_phase($sformatf("camera L's sof %0d cycles after camera R's last beat of the row that claims pair A, camera R %0d cycle(s) behind",
-                                gaps[i], lags[i]));
-      settled = contests_claimed + contests_overwritten;
+      reset_for_phase($sformatf("%s, camera L's sof %0d cycles after camera R's last beat of the row that claims pair A, camera R %0d cycle(s) behind",
+                                label, gaps[i], lags[i]));
+      if (gaps[i] + lags[i] < 17) fail($sformatf("bench: camera L would leave only %0d idle cycles", gaps[i] + lags[i] - 1));
+      if (commit) program_set(set, label);
+      claimed     = contests_claimed;
+      overwritten = contests_overwritten;
       start = cycle + 64;
       for (int row = 0; row < 3; row++)
         for (int camera = 0; camera < 2; camera++)
           plan_row(camera, start + 20 * row + ((camera == 1) ? lags[i] : 0), row == 0, (row == 2) ? W : 4,
-                   mix(seed, 32'hc1a0 + 8 * i + row));
+                   mix(seed, key + 8 * i + row));
       next = start + 40 + lags[i] + W - 1 + gaps[i];
       for (int camera = 0; camera < 2; camera++)
-        plan_row(camera, next + ((camera == 1) ? lags[i] : 0), 1'b1, W, mix(seed, 32'hc1a0 + 8 * i + 3));
+        plan_row(camera, next + ((camera == 1) ? lags[i] : 0), 1'b1, W, mix(seed, key + 8 * i + 3));
       wait_rows_out();
       if (contest_open)
         fail($sformatf("no eye row showed whether frame %0d row %0d or frame %0d row %0d took pair A",
                        contest_claim.frame, contest_claim.row, contest_new.frame, contest_new.row));
-      else if (contests_claimed + contests_overwritten == settled)
+      else if (contests_claimed + contests_overwritten == claimed + overwritten)
         fail("bench: no row met the pair while it was being claimed");
+      else if (contest_after[0] != gaps[i] || contest_after[1] != gaps[i] + lags[i])
+        fail($sformatf("bench: the sol beats came %0d and %0d cycles after camera R's last beat, planned %0d and %0d",
+                       contest_after[0], contest_after[1], gaps[i], gaps[i] + lags[i]));
       check_status("after a sof against a pair being claimed");
+
+      // Report the outcome with the row_drop flags that STATUS shows
+      read_register(REG_STATUS, status);
+      if (contests_claimed > claimed) begin
+        outcome = "pair claimed first, new row dropped";
+        claimed_gaps = {claimed_gaps, $sformatf(" %0d/%0d", gaps[i], lags[i])};
+      end else if (contests_overwritten > overwritten) begin
+        outcome = "new row overwrote the pair, old row not gathered";
+        overwritten_gaps = {overwritten_gaps, $sformatf(" %0d/%0d", gaps[i], lags[i])};
+      end else begin
+        outcome = "no outcome seen";
+      end
+      note($sformatf("claim point, %s: gap %0d, camera R %0d behind: %s, row_drop_l %0d, row_drop_r %0d", label,
+                     gaps[i], lags[i], outcome, status[FLAG_ROW_DROP_L], status[FLAG_ROW_DROP_L + 1]));
     end
-    note($sformatf("the pair was claimed first %0d time(s) and overwritten %0d time(s)", contests_claimed,
+    note($sformatf("claim points, %s, as gap/lag: pair claimed first at%s, overwritten at%s", label,
+                   (claimed_gaps == "") ? " none" : claimed_gaps,
+                   (overwritten_gaps == "") ? " none" : overwritten_gaps));
+    note($sformatf("the pair was claimed first %0d time(s) and overwritten %0d time(s) in this run", contests_claimed,
                    contests_overwritten));
   endtask
 
