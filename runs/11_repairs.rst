@@ -100,7 +100,17 @@ cycle after its ``sol``, an abandon with the ``sol``) and the new set rule,
 and adds the restart, landing, race and set cases: 405,243 checks pass,
 and 92 a build fail on ``4a49d73``. Its sweep gives the claim boundary at
 the sequencer: a ``sol`` finds ``claimed`` set from 3 cycles after the
-later camera's landing. The extra two-lane bench holds the valids to the
+later camera's landing. At the ports, the claim phases of ``camera_errors``
+(gains 0) and ``negative_gains`` (gains -128) log each phase's outcome,
+with the same result for one lane and two (``tb/run.sh negative_gains
+camera_errors`` at commit ``893f14a``):
+
+.. code-block:: text
+
+   claim points, gains 0, as gap/lag: pair claimed first at 17/2 17/1, overwritten at 14/3 15/2 16/2 16/1
+   claim points, gains -128, as gap/lag: pair claimed first at 10/7 10/8 11/6 11/7 12/5 12/6 14/3 15/2 16/1, overwritten at 7/10 7/11 8/9 8/10 9/8 9/9
+
+The extra two-lane bench holds the valids to the
 new reset rule (its reset runs fail on ``4a49d73``).
 
 Layouts
@@ -280,12 +290,20 @@ Not done or open
 ----------------
 
 * The top-level testbench accepts either outcome for a ``sol`` within 23
-  cycles of the claimed row's last beat; the 17-cycle boundary is seen in
-  its sweep and at the sequencer's unit bench, and the 10-cycle boundary
-  with negative gains is read from the warp's timing, not simulated.
+  cycles of the claimed row's last beat. The boundaries of 17 cycles
+  (gains 0) and 10 cycles (gains -128) are seen in its logged claim phases,
+  not asserted.
 * The camera front's equivalence proof rests on a ``-share`` rewrite whose
   soundness is argued, not proved.
-* The mutant draws other than the default one were not run on the
-  repaired RTL.
+* Mutant draws 2 and 3 on the repaired RTL (``signoff run ... --only
+  mutants --seed N`` at ``5ac6508``): ``vse`` 23 of 30 (76.7%, below the
+  85% bar that binds the default draw) and 25 of 30 (83.3%), control 20
+  and 19 of 20; ``vse_2lane`` 25 and 26 of 30, control 20 and 19 of 20.
+  Survivors: ``left_code[1]`` stuck at 0 in the merge, ``event_failed``
+  stuck at 0 and two memory write constants in the sequencer, the timer's
+  reset and ``ahead_valid``, the ring reset synchronizer never reset, a
+  window bit in the warp's accept compare, ``row_number[5]`` of the
+  history, the wrap condition (control), and clock gates held open. No
+  test has yet been added for them.
 * Release runs 60, 61 and 63 ran at later commits than their record runs;
   the commits between them change no input of that layout.
