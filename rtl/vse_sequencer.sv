@@ -113,6 +113,7 @@ module vse_sequencer
   // Register the row events, which come from the camera channels
   logic        event_sol        [2];
   logic        event_sof        [2];
+  logic        event_restart    [2];
   logic [10:0] event_sol_row    [2];
   logic        event_landed     [2];
   logic [10:0] event_landed_row [2];
@@ -124,11 +125,13 @@ module vse_sequencer
       if (rst) begin
         event_sol[c] <= 1'b0;
         event_sof[c] <= 1'b0;
+        event_restart[c] <= 1'b0;
         event_landed[c] <= 1'b0;
         event_failed[c] <= 1'b0;
       end else begin
         event_sol[c] <= cam_sol[c];
         event_sof[c] <= cam_sof[c];
+        event_restart[c] <= cam_sof[c] && sof_unmatched[c];
         event_landed[c] <= cam_landed[c];
         event_failed[c] <= cam_failed[c];
       end
@@ -146,6 +149,7 @@ module vse_sequencer
   logic [10:0] failed_seen_row [2];
   logic        sol_seen        [2];
   logic [10:0] sol_seen_row    [2];
+  logic        restart_seen    [2];
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 2; c++) begin
@@ -153,10 +157,12 @@ module vse_sequencer
         landed_seen[c] <= 1'b0;
         failed_seen[c] <= 1'b0;
         sol_seen[c] <= 1'b0;
+        restart_seen[c] <= 1'b0;
       end else begin
         landed_seen[c] <= event_landed[c];
         failed_seen[c] <= event_failed[c];
         sol_seen[c] <= event_sol[c];
+        restart_seen[c] <= event_sof[c] && event_restart[c];
       end
       landed_seen_row[c] <= event_landed_row[c];
       failed_seen_row[c] <= event_failed_row[c];
@@ -188,9 +194,24 @@ module vse_sequencer
   logic        row_start_camera;
   logic        row_start_provisional;
 
+  // Drop the rows of a provisional frame that its camera's next sof ends. The other camera
+  // can no longer reach them, since its own sof will match the new frame. They are the rows
+  // after the wrap, or the whole list when it has not wrapped.
+  logic [1:0]  list_restart;
+  logic [1:0]  list_live;
+  logic [1:0]  list_wrapped;
+  logic [10:0] list_newest [2];
+
+  for (genvar c = 0; c < 2; c++) begin : g_list_restart
+    assign list_restart[c] = event_sof[c] && event_restart[c];
+    assign list_live[c] = sol_unmatched[c] && !(list_restart[c] && !sol_wrapped[c]);
+    assign list_wrapped[c] = sol_wrapped[c] && !list_restart[c];
+    assign list_newest[c] = list_restart[c] ? sol_frame_end_row[c] : sol_newest_row[c];
+  end
+
   // Match nothing against the list of an abandoned frame
-  assign sol_match_l = event_sol[0] && sol_unmatched[1] && !abandon_event[1] && sol_oldest_row[1] == event_sol_row[0];
-  assign sol_match_r = event_sol[1] && sol_unmatched[0] && !abandon_event[0] && sol_oldest_row[0] == event_sol_row[1];
+  assign sol_match_l = event_sol[0] && list_live[1] && !abandon_event[1] && sol_oldest_row[1] == event_sol_row[0];
+  assign sol_match_r = event_sol[1] && list_live[0] && !abandon_event[0] && sol_oldest_row[0] == event_sol_row[1];
   assign sol_pair = event_sol[0] && event_sol[1] && event_sol_row[0] == event_sol_row[1];
   assign start_l = event_sol[0] && !sol_match_l && !sol_joins[0];
   assign start_r = event_sol[1] && !sol_match_r && !sol_joins[1] && !start_l;
@@ -217,18 +238,18 @@ module vse_sequencer
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      unmatched_next[c] = sol_unmatched[c] && !sol_stale[c] && !abandon_event[c];
+      unmatched_next[c] = list_live[c] && !sol_stale[c] && !abandon_event[c];
       oldest_next[c] = sol_oldest_row[c];
-      newest_next[c] = sol_newest_row[c];
-      wrapped_next[c] = sol_wrapped[c];
+      newest_next[c] = list_newest[c];
+      wrapped_next[c] = list_wrapped[c];
       frame_end_next[c] = sol_frame_end_row[c];
 
       // Drop the oldest row
       if (sol_taken[c]) begin
-        if (sol_wrapped[c] && sol_oldest_row[c] == sol_frame_end_row[c]) begin
+        if (list_wrapped[c] && sol_oldest_row[c] == sol_frame_end_row[c]) begin
           oldest_next[c] = '0;
           wrapped_next[c] = 1'b0;
-        end else if (!sol_wrapped[c] && sol_oldest_row[c] == sol_newest_row[c]) begin
+        end else if (!list_wrapped[c] && sol_oldest_row[c] == list_newest[c]) begin
           unmatched_next[c] = 1'b0;
         end else begin
           oldest_next[c] = sol_oldest_row[c] + 11'd1;
@@ -245,7 +266,7 @@ module vse_sequencer
         end else if (event_sol_row[c] == 11'd0) begin
           // Keep the last row of the old frame when a sof joins the list
           wrapped_next[c] = 1'b1;
-          frame_end_next[c] = sol_newest_row[c];
+          frame_end_next[c] = list_newest[c];
         end
       end
     end
@@ -339,7 +360,8 @@ module vse_sequencer
 
   // A sol that its list does not match still joins an open row of its number that its camera
   // has not joined, also one that starts in this cycle, since the other camera's list can miss
-  // a row after an abandoned one. A sof joins only through the lists, which follow the frames.
+  // a row after an abandoned one. A sof joins only through the lists, which drop the rows of
+  // an abandoned or restarted frame.
   for (genvar c = 0; c < 2; c++) begin : g_sol_joins
     logic join_parity;
 
@@ -374,7 +396,9 @@ module vse_sequencer
 
     assign fail_here[p] = pair_open[p] && ((failed_seen[0] && pair_joined[p][0] && pair_row[p] == failed_seen_row[0]) ||
                                            (failed_seen[1] && pair_joined[p][1] && pair_row[p] == failed_seen_row[1]));
-    assign abandon_here[p] = pair_open[p] && pair_provisional[p] && abandon_seen[pair_camera[p]];
+    // A provisional frame ends when it is abandoned or its camera sends the next sof
+    assign abandon_here[p] = pair_open[p] && pair_provisional[p] &&
+                             (abandon_seen[pair_camera[p]] || restart_seen[pair_camera[p]]);
     assign born_dead[p] = start_here[p] && start_abandoned;
     assign claim_now[p] = pair_open[p] && &(pair_landed[p] | land_here[p]) && !fail_here[p] && !start_here[p] &&
                           !overwrite_here[p] && !sol_pending[p] && !(|join_here[p]) && !abandon_here[p] && !claimed[p];
