@@ -425,14 +425,19 @@ ignores beats until its next ``sof``. A ``sof`` may come after any number of
 rows. It ends that frame and starts the next.
 
 A ``sof`` that arrives while the other camera has no unmatched ``sof``
-starts the frame provisionally. The other camera's ``sof`` must follow
-within 512 cycles (the one in the 512th cycle after still counts). If it
-does not, the first camera's frame is abandoned. Its rows are discarded
-without a flag, any row of it that is open or claimed is never gathered,
-and the camera ignores beats until its next ``sof``. This happens after a
-compute reset that ends between the two cameras' ``sof`` beats, and it keeps
-rows of different frames from being gathered together. The frame set keeps
-what it loaded and ``FRAME_COUNT`` keeps the abandoned frame's count.
+starts the frame provisionally. A ``sof`` on each camera in the same cycle
+starts one frame, and ends a frame that either camera started before
+without a match. A second ``sof`` from the camera whose ``sof`` is
+unmatched also ends that frame and starts the next one provisionally. The
+rows of a frame ended without a match are not gathered. The other camera's
+``sof`` must follow within 512 cycles of the last ``sof`` (the one in the
+512th cycle after still counts). If it does not, the first camera's frame
+is abandoned. Its rows are discarded without a flag, any row of it that is
+open or claimed is never gathered, and the camera ignores beats until its
+next ``sof``. This happens after a compute reset that ends between the two
+cameras' ``sof`` beats, and it keeps rows of different frames from being
+gathered together. The frame set keeps what it loaded and ``FRAME_COUNT``
+keeps the abandoned frame's count.
 
 * Row length: beats after the 2,048th and before the next ``sol`` are dropped
   and set ``cam_length``. A ``sol`` before the 2,048th beat abandons the row,
