@@ -90,6 +90,16 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
+# Setup margins of the shortest chain stages
+# Stages 3, 5 and 8 get a bound of the period less 60 ps on their endpoints
+# while the repairs after the clock tree and at global routing run
+# (flow/stage_margin.tcl). Release 1.6's layout without them gave stage 8
+# +54.4 ps, stage 3 +56.2 ps and stage 5 +62.0 ps against the history
+# lanes' stage 7 at +204.6 ps, 150.2 ps apart, over the 141 ps band.
+export VSE_STAGE_MARGINS = 3:60 5:60 8:60
+export PRE_GLOBAL_ROUTE_TCL = $(VSE_ROOT)/flow/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(VSE_ROOT)/flow/grt_post.tcl
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(VSE_ROOT)/flow/final_pre.tcl
 export POST_FINAL_REPORT_TCL = $(VSE_ROOT)/flow/final_post.tcl

@@ -5,3 +5,10 @@
 # make variables of the grade.
 
 include $(VSE_ROOT)/flow/config.mk
+
+# Setup margins
+# The grade's stages lie within its band without the bounds that release
+# 1.0's period needs (run 64's trial: spread 75.0 ps against 130.5 ps).
+export VSE_STAGE_MARGINS =
+export PRE_GLOBAL_ROUTE_TCL =
+export POST_GLOBAL_ROUTE_TCL =
