@@ -225,6 +225,7 @@ module vse_tb;
     int eye;
     int count;
     int rows [2];
+    int sol_cycle;
   } request_t;
 
   logic [85:0] camera_next = '0;
@@ -250,6 +251,8 @@ module vse_tb;
   int        provisional_camera = -1;
   int        provisional_cycle = 0;
   int        frames_abandoned = 0;
+  int        frames_ended = 0;
+  int        first_sol_cycle [int];
   int        first_sol_frame = -1;
   int        first_sol_row = -1;
   bit        landed_valid [2][2];
@@ -367,11 +370,13 @@ module vse_tb;
 
     first_sol_frame = frame;
     first_sol_row   = row;
+    first_sol_cycle[frame * 4096 + row] = cycle;
     for (int eye = 0; eye < 2; eye++) begin
-      request.frame = frame;
-      request.row   = row;
-      request.eye   = eye;
-      request.count = 0;
+      request.frame     = frame;
+      request.row       = row;
+      request.eye       = eye;
+      request.count     = 0;
+      request.sol_cycle = cycle;
       for (int index = 0; index < frame_set_count[frame]; index++) begin
         past_row = history_row(candidate_set(frame, index), eye, row);
         known = 1'b0;
@@ -431,6 +436,25 @@ module vse_tb;
         landed_valid[camera][parity] = 1'b0;
     provisional_camera = -1;
     frames_abandoned++;
+  endfunction
+
+  // End a provisional frame at the next sof of its camera
+  //
+  // Its rows are not gathered. The sof that ends it starts the next frame,
+  // and a row still open is abandoned by that sof as by any other sol.
+  function automatic void end_unmatched_frame();
+    int camera;
+
+    camera = provisional_camera;
+    note($sformatf("camera %s's frame %0d ends without camera %s's sof, so none of its rows is gathered",
+                   side(camera), track_frame[camera], side(1 - camera)));
+    for (int parity = 0; parity < 2; parity++)
+      if (landed_valid[camera][parity] && landed_frame[camera][parity] == track_frame[camera]) begin
+        lose_row(landed_frame[camera][parity], landed_row[camera][parity]);
+        landed_valid[camera][parity] = 1'b0;
+      end
+    provisional_camera = -1;
+    frames_ended++;
   endfunction
 
   // Keep a row that meets a freshly claimed pair both dropped and landing
@@ -525,9 +549,13 @@ module vse_tb;
     if (provisional_camera >= 0 && cycle - provisional_cycle > SOF_WINDOW) abandon_frame();
 
     // Start frames, once when both sofs come together
+    //
+    // Two sofs in one cycle end a frame that either camera started without a
+    // match, and so does a second sof of the camera that waits for a match.
     for (int camera = 0; camera < 2; camera++)
       starts[camera] = valid[camera] && sof[camera];
-    if (starts[0] && starts[1] && provisional_camera < 0) begin
+    if (starts[0] && starts[1]) begin
+      if (provisional_camera >= 0) end_unmatched_frame();
       frame = start_frame();
       for (int camera = 0; camera < 2; camera++)
         track_frame[camera] = frame;
@@ -538,6 +566,7 @@ module vse_tb;
             track_frame[camera] = track_frame[1 - camera];
             provisional_camera  = -1;
           end else begin
+            if (provisional_camera == camera) end_unmatched_frame();
             track_frame[camera] = start_frame();
             provisional_camera  = camera;
             provisional_cycle   = cycle;
@@ -688,6 +717,7 @@ module vse_tb;
     int     eye;
     int     hist_row;
     bit     present;
+    int     raised;
     int     accepted;
     int     done;
     pixel_t data [W];
@@ -737,20 +767,43 @@ module vse_tb;
     hist_job_t    job;
     int           source;
     bit           matched;
+    int           raised;
+    int           early;
+    bit           shared;
 
     // Take the oldest row that asks for it and can still be gathered, else the oldest
-    found = -1;
+    //
+    // A row whose first sol came in or after the cycle in which the request
+    // was raised cannot have made it. A request that an older row, no longer
+    // gathered, also asks for may be that row's, since such a row need not be
+    // requested but may be. It is answered with the later row's history, and
+    // the later row keeps its place for a second request.
+    raised = cycle - request_waited;
+    found  = -1;
+    early  = -1;
+    shared = 1'b0;
     foreach (request_queue[i]) begin
       matched = 1'b0;
       if (request_queue[i].eye != eye) continue;
       for (int j = 0; j < request_queue[i].count; j++)
         if (request_queue[i].rows[j] == past_row) matched = 1'b1;
       if (!matched) continue;
+      if (request_queue[i].sol_cycle >= raised) begin
+        if (early < 0) early = i;
+        continue;
+      end
       if (found < 0) found = i;
       if (!lost(request_queue[i].frame, request_queue[i].row)) begin
-        found = i;
+        shared = found != i;
+        found  = i;
         break;
       end
+    end
+    if (found < 0 && early >= 0) begin
+      fail($sformatf("history request for eye %s row %0d raised in cycle %0d, before the first sol of frame %0d row %0d in cycle %0d",
+                     side(eye), past_row, raised, request_queue[early].frame, request_queue[early].row,
+                     request_queue[early].sol_cycle));
+      found = early;
     end
 
     plan = '{kind: HIST_NORMAL, ready_delay: 0, start_delay: 1 + int'(draw(fabric_delay_max))};
@@ -764,7 +817,9 @@ module vse_tb;
     end else begin
       taken.frame = request_queue[found].frame;
       taken.row   = request_queue[found].row;
-      for (int i = 0; i <= found; i++) void'(request_queue.pop_front());
+      if (shared) note($sformatf("history request eye %s row %0d may be for a row that is no longer gathered, so frame %0d row %0d keeps its place",
+                                 side(eye), past_row, taken.frame, taken.row));
+      for (int i = 0; i < found + (shared ? 0 : 1); i++) void'(request_queue.pop_front());
       key = eye_row_key(taken.frame, taken.row, eye);
     end
 
@@ -777,6 +832,7 @@ module vse_tb;
     taken.eye      = eye;
     taken.hist_row = past_row;
     taken.present  = !(plan.kind inside {HIST_SHORT, HIST_LONG, HIST_LATE, HIST_OVERDUE});
+    taken.raised   = raised;
     taken.accepted = cycle;
     taken.done     = late_kind(plan.kind) ? cycle + HIST_DEADLINE : -1;
     if (key >= 0) hist_records[key] = taken;
@@ -2572,6 +2628,9 @@ module vse_tb;
     else note($sformatf("camera L dropped row 3 of frame %0d and camera R landed it, so neither may leave", frame));
 
     restart_row_zero();
+    restart_unmatched_frame();
+    restart_open_row();
+    restart_before_last_row();
     claim_sweep("gains 0", 1'b0, zero_set(), 32'hc1a0, '{14, 15, 16, 17, 16, 17}, '{3, 2, 2, 2, 1, 1});
   endtask
 
@@ -2604,6 +2663,224 @@ module vse_tb;
       wait_rows_out();
       check_status("after camera L restarted row 0");
       check_counters("after camera L restarted row 0");
+    end
+  endtask
+
+  // Check that both eyes of a row were requested after the row's first sol
+  function automatic void check_requests_follow_sol(input int frame, input int row);
+    int key;
+    int sol;
+
+    sol = first_sol_cycle.exists(frame * 4096 + row) ? first_sol_cycle[frame * 4096 + row] : NEVER;
+    for (int eye = 0; eye < 2; eye++) begin
+      key = eye_row_key(frame, row, eye);
+      if (!hist_records.exists(key))
+        fail($sformatf("no history request for frame %0d row %0d eye %s", frame, row, side(eye)));
+      else if (hist_records[key].raised <= sol)
+        fail($sformatf("history request for frame %0d row %0d eye %s raised in cycle %0d, not after the row's first sol in cycle %0d",
+                       frame, row, side(eye), hist_records[key].raised, sol));
+      else
+        note($sformatf("history request for frame %0d row %0d eye %s raised %0d cycles after the row's first sol",
+                       frame, row, side(eye), hist_records[key].raised - sol));
+    end
+  endfunction
+
+  // Restart an unmatched frame with a second sof of its camera
+  //
+  // The waiting camera sends a sof and 252 beats of row 0, then 127 idle
+  // cycles later a sof and a whole row 0. The other camera's sof follows 390
+  // cycles after the second one or comes in the same cycle, so the first
+  // frame ends without a match and row 0 of the second must leave. In the
+  // next frame the other camera leads by 93 cycles. Its sof must start row 0
+  // and the row's history requests, since no earlier row 0 waits for it.
+  task automatic restart_unmatched_frame();
+    int restarting [4];
+    int lag [4];
+    int camera;
+    int other;
+    int first;
+    int second;
+    int next;
+    int ended;
+    int frame;
+
+    restarting = '{1, 1, 0, 0};
+    lag        = '{390, 0, 390, 0};
+    foreach (lag[i]) begin
+      camera = restarting[i];
+      other  = 1 - camera;
+      reset_for_phase($sformatf("camera %s restarts its unmatched frame after 252 beats, camera %s's sof %s",
+                                side(camera), side(other),
+                                (lag[i] == 0) ? "in the same cycle" : $sformatf("%0d cycles later", lag[i])));
+      program_set(history_set(105 + i, SET_MILD, 0, 0), "the set of the three frames");
+      ended  = frames_ended;
+      first  = cycle + 64;
+      second = first + 251 + 128;
+      note($sformatf("camera %s sends a sof in cycle %0d and again in cycle %0d, camera %s in cycle %0d", side(camera),
+                     first, second, side(other), second + lag[i]));
+      plan_row(camera, first, 1'b1, 252, mix(seed, 32'h4f00 + 8 * i));
+      plan_row(camera, second, 1'b1, W, mix(seed, 32'h4f01 + 8 * i));
+      plan_row(other, second + lag[i], 1'b1, W, mix(seed, 32'h4f02 + 8 * i));
+      wait_rows_out();
+      if (frames_ended != ended + 1)
+        fail($sformatf("bench: %0d frame(s) ended without a match, expected 1", frames_ended - ended));
+
+      // Send the next frame with the other camera ahead
+      frame = next_frame_id;
+      next  = cycle + 64;
+      note($sformatf("camera %s starts the next frame, camera %s 93 cycles later", side(other), side(camera)));
+      for (int row = 0; row < 2; row++) begin
+        plan_row(other, next + row * shortest_period(), row == 0, W, mix(seed, 32'h4f03 + 8 * i + row));
+        plan_row(camera, next + 93 + row * shortest_period(), row == 0, W, mix(seed, 32'h4f05 + 8 * i + row));
+      end
+      wait_rows_out();
+      check_requests_follow_sol(frame, 0);
+      check_status("after a restarted unmatched frame and the next frame");
+      check_counters("after a restarted unmatched frame and the next frame");
+    end
+  endtask
+
+  // Restart an unmatched frame while its row 1 is open
+  //
+  // The waiting camera sends a sof, four beats of row 0 and 360 beats of row
+  // 1, then a second sof 396 cycles after the first. The second sof must come
+  // within 512 cycles, or the frame is abandoned instead, so neither row can
+  // be whole. The other camera's sof follows 390 cycles later or comes in
+  // the same cycle, and its row 1 one period later, with the waiting
+  // camera's row 1 100 cycles behind it. Rows 0 and 1 of the new frame must
+  // leave with their own pixels, and a frame of two rows follows.
+  task automatic restart_open_row();
+    int restarting [2];
+    int lag [2];
+    int camera;
+    int other;
+    int first;
+    int second;
+    int ended;
+    int frame;
+
+    restarting = '{1, 0};
+    lag        = '{390, 0};
+    foreach (lag[i]) begin
+      camera = restarting[i];
+      other  = 1 - camera;
+      reset_for_phase($sformatf("camera %s restarts its unmatched frame during row 1, camera %s's sof %s, camera %s's row 1 100 cycles after camera %s's",
+                                side(camera), side(other),
+                                (lag[i] == 0) ? "in the same cycle" : $sformatf("%0d cycles later", lag[i]), side(camera),
+                                side(other)));
+      program_set(history_set(109 + i, SET_MILD, 0, 0), "the set of the three frames");
+      ended  = frames_ended;
+      first  = cycle + 64;
+      second = first + 396;
+      note($sformatf("camera %s sends a sof in cycle %0d, row 1 from cycle %0d and a sof in cycle %0d", side(camera),
+                     first, first + 20, second));
+      plan_row(camera, first, 1'b1, 4, mix(seed, 32'h4f40 + 8 * i));
+      plan_row(camera, first + 20, 1'b0, 360, mix(seed, 32'h4f41 + 8 * i));
+      plan_row(camera, second, 1'b1, W, mix(seed, 32'h4f42 + 8 * i));
+      plan_row(camera, second + lag[i] + shortest_period() + 100, 1'b0, W, mix(seed, 32'h4f43 + 8 * i));
+      plan_row(other, second + lag[i], 1'b1, W, mix(seed, 32'h4f44 + 8 * i));
+      plan_row(other, second + lag[i] + shortest_period(), 1'b0, W, mix(seed, 32'h4f45 + 8 * i));
+      frame = next_frame_id + 1;
+      wait_rows_out();
+      if (frames_ended != ended + 1)
+        fail($sformatf("bench: %0d frame(s) ended without a match, expected 1", frames_ended - ended));
+      if (!frame_last_beat.exists(frame)) fail($sformatf("bench: frame %0d never left", frame));
+      check_requests_follow_sol(frame, 1);
+
+      note($sformatf("sending a frame of two rows, camera %s 128 cycles ahead", side(other)));
+      frame = next_frame_id;
+      void'(plan_frame(cycle + 64, 2, shortest_period(), other, 128, ROW_SCENE));
+      wait_rows_out();
+      check_requests_follow_sol(frame, 0);
+      check_status("after a frame restarted during row 1 and the next frame");
+      check_counters("after a frame restarted during row 1 and the next frame");
+    end
+  endtask
+
+  // Restart camera R's unmatched frame before camera L ends the frame before
+  //
+  // Camera R leads by 400 cycles in a frame of four rows and cuts its row 3
+  // short. Its second sof, with a whole row 0, ends the frame that its first
+  // sof started, and camera L's sof follows 400 cycles after the second. In
+  // the first phase camera R's row 3 has 1,584 beats and both sofs come while
+  // camera L sends a whole row 3. In the second camera R's row 3 has four
+  // beats and both sofs come before camera L's row 3 starts, so camera L has
+  // not reached row 3 at the restart. Camera L's row 3 is then cut to four
+  // beats as well, because its sof must follow within 512 cycles.
+  //
+  // The rows of the first frame are 3,200 cycles longer than the shortest
+  // period, so that its row 2 leaves before camera R's first sof, which
+  // would otherwise find pair A claimed.
+  task automatic restart_before_last_row();
+    localparam int LEAD = 400;
+    int cut_right [2];
+    int cut_left [2];
+    int restart_gap [2];
+    int period;
+    int start;
+    int last;
+    int first;
+    int second;
+    int ended;
+    int old_frame;
+    int frame;
+
+    cut_right   = '{1584, 4};
+    cut_left    = '{W, 4};
+    restart_gap = '{464, 300};
+    foreach (cut_right[i]) begin
+      reset_for_phase((i == 0) ? "camera R restarts its unmatched frame while camera L still sends row 3 of the frame before"
+                               : "camera R restarts its unmatched frame before camera L's row 3 of the frame before");
+      program_set(history_set(111 + i, SET_MILD, 0, 0), "the set of the three frames");
+      period    = shortest_period() + 3200;
+      ended     = frames_ended;
+      old_frame = next_frame_id;
+      frame     = next_frame_id + 2;
+      start     = cycle + 64;
+      last      = start + 3 * period;
+      first     = last + cut_right[i] + 16;
+      second    = first + restart_gap[i];
+      note($sformatf("camera R sends row 3 of %0d beats in cycle %0d and sofs in cycles %0d and %0d, camera L row 3 of %0d beats in cycle %0d and its sof in cycle %0d",
+                     cut_right[i], last, first, second, cut_left[i], last + LEAD, second + LEAD));
+      if (second + LEAD - (last + LEAD + cut_left[i]) < 16)
+        fail("bench: camera L would leave fewer than 16 idle cycles before its sof");
+
+      // Plan the first frame with both rows 3 as set
+      for (int row = 0; row < 4; row++) begin
+        plan_row(1, start + row * period, row == 0, (row == 3) ? cut_right[i] : W, mix(seed, 32'h4f80 + 16 * i + row));
+        plan_row(0, start + LEAD + row * period, row == 0, (row == 3) ? cut_left[i] : W,
+                 mix(seed, 32'h4f84 + 16 * i + row));
+      end
+
+      // Plan the ended frame and the restarted one
+      plan_row(1, first, 1'b1, 256, mix(seed, 32'h4f88 + 16 * i));
+      for (int row = 0; row < 2; row++) begin
+        plan_row(1, second + row * period, row == 0, W, mix(seed, 32'h4f89 + 16 * i + row));
+        plan_row(0, second + LEAD + row * period, row == 0, W, mix(seed, 32'h4f8b + 16 * i + row));
+      end
+      wait_rows_out();
+
+      // Check which rows left
+      if (frames_ended != ended + 1)
+        fail($sformatf("bench: %0d frame(s) ended without a match, expected 1", frames_ended - ended));
+      for (int eye = 0; eye < 2; eye++) begin
+        for (int row = 0; row < 3; row++)
+          if (!output_store.exists(eye_row_key(old_frame, row, eye)))
+            fail($sformatf("frame %0d row %0d eye %s never left", old_frame, row, side(eye)));
+        if (output_store.exists(eye_row_key(old_frame, 3, eye)))
+          fail($sformatf("frame %0d row 3 eye %s left, although camera R abandoned the row", old_frame, side(eye)));
+        if (output_store.exists(eye_row_key(old_frame + 1, 0, eye)))
+          fail($sformatf("frame %0d row 0 eye %s left, although the frame ended without a match", old_frame + 1,
+                         side(eye)));
+      end
+      for (int row = 0; row < 2; row++) begin
+        for (int eye = 0; eye < 2; eye++)
+          if (!output_store.exists(eye_row_key(frame, row, eye)))
+            fail($sformatf("frame %0d row %0d eye %s never left", frame, row, side(eye)));
+        check_requests_follow_sol(frame, row);
+      end
+      check_status("after a restart before camera L's last row of the frame before");
+      check_counters("after a restart before camera L's last row of the frame before");
     end
   endtask
 
@@ -2809,6 +3086,7 @@ module vse_tb;
   // Wait until the cameras have sent every planned row and every landed row has left
   task automatic wait_rows_out();
     int waited;
+    int parity;
 
     waited = 0;
     while (!cameras_idle() && waited < 60000) begin
@@ -2824,7 +3102,23 @@ module vse_tb;
       waited++;
     end
     if (gather_queue.size() > 0 || out_active || right_pending) begin
-      fail($sformatf("%0d landed camera row(s) never left the block", gather_queue.size() + right_pending));
+      if (gather_queue.size() > 0)
+        fail($sformatf("%0d landed camera row(s) never left the block, the first frame %0d row %0d",
+                       gather_queue.size() + right_pending, gather_queue[0].frame, gather_queue[0].row));
+      else
+        fail("a landed camera row never finished leaving the block");
+
+      // Release the pairs of those rows, so that later rows are not taken as dropped
+      foreach (gather_queue[i]) begin
+        parity = gather_queue[i].row & 1;
+        lose_row(gather_queue[i].frame, gather_queue[i].row);
+        if (claim_valid[parity] && claim_frame[parity] == gather_queue[i].frame &&
+            claim_row[parity] == gather_queue[i].row) begin
+          claim_valid[parity]     = 1'b0;
+          landed_valid[0][parity] = 1'b0;
+          landed_valid[1][parity] = 1'b0;
+        end
+      end
       gather_queue.delete();
       right_pending = 1'b0;
     end
@@ -2847,8 +3141,8 @@ module vse_tb;
     note($sformatf("%0d lane(s), longest row pair %0d cycles, longest gap before a right eye %0d cycles", lanes,
                    row_cycles_max, right_gap_max));
     note($sformatf("eye_data and eye_row held in %0d cycles without a beat", eye_data_idle_cycles));
-    note($sformatf("%0d eye rows checked, %0d camera rows dropped, %0d abandoned, %0d frame(s) abandoned, %0d error(s)",
-                   eye_rows_checked, rows_dropped, rows_abandoned, frames_abandoned, errors));
+    note($sformatf("%0d eye rows checked, %0d camera rows dropped, %0d abandoned, %0d frame(s) abandoned, %0d ended without a match, %0d error(s)",
+                   eye_rows_checked, rows_dropped, rows_abandoned, frames_abandoned, frames_ended, errors));
     if (eye_rows_checked == 0) fail("no eye row was checked");
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
@@ -2868,7 +3162,7 @@ module vse_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     rng = mix(seed, 32'h7e57);
-    watchdog_ns = 300000.0;
+    watchdog_ns = 500000.0;
     $display("[%8d] run %s, seed %0d", 0, test_name, seed);
 
     // Reset both domains
