@@ -292,14 +292,15 @@ module vse_sequencer
     end
   end
 
-  // Clock the row lists only at a sol
-  // Every list field and the start fields change only with event_sol.
+  // Clock the row lists only at a sol or a sof
+  // Every list field and the start fields change only with event_sol, or with event_sof at a
+  // restart.
   logic list_clk;
 
   if (CLOCK_GATING != 0) begin : g_list_gate
     vse_clock_gate u_list_gate (
       .clk         (clk),
-      .enable      (event_sol[0] | event_sol[1]),
+      .enable      (event_sol[0] | event_sol[1] | event_sof[0] | event_sof[1]),
       .test_enable (scan_en),
       .gated_clk   (list_clk)
     );
