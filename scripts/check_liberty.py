@@ -42,9 +42,10 @@ EXEMPTIONS = [
 # 239.6 ps at FF, since its macros hang near the root of the tree and its
 # gated groups a gate and a local tree below their branch. Release 1.5's
 # one-lane models at FF (run 56) start at 98.8 ps (vse) and 88.9 ps
-# (vse_1150), with their macros tapped near the root as well, so the range
-# reaches from 80 to 400 ps.
-INSERTION_RANGE = (80.0, 400.0)
+# (vse_1150), with their macros tapped near the root as well. Release 1.6's
+# derivative (run 72) starts at 78.6 ps at FF, so the range reaches from 70
+# to 400 ps.
+INSERTION_RANGE = (70.0, 400.0)
 
 HELP = """\
 Read the block's timing models as the top-level integrator would, and fail
