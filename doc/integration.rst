@@ -9,10 +9,10 @@ south edge. The compute clock ``clk`` runs at 943 ps and the register ring
 on its own clock ``ring_clk``. The ports and registers are described in the
 interface document and the processing in the specification.
 
-The figures in this guide come from run 57, the sign-off run of release
-1.5's layout from a clean checkout, whose build run 61 signed off with
-``--release``, unless another run is named (``runs/index.rst`` lists the
-runs).
+The figures in this guide come from run 67, the sign-off run of release
+1.6's layout from a clean checkout, whose build is signed off with
+``--release`` in run 70, unless another run is named
+(``runs/index.rst`` lists the runs).
 
 Views
 -----
@@ -151,7 +151,7 @@ M7 is reserved for the top's camera and display buses over a third of the
 core's width. The reserve is split among the five macro columns in
 proportion to their widths, and each band is centred on its column and runs
 the full height of the die (y 0 to 176.31 um). No wire of the block lies in
-a band (layout check of run 57), and the LEF leaves the bands free of M7
+a band (layout check of run 67), and the LEF leaves the bands free of M7
 obstructions, so your router can cross the block on M7 there and nowhere
 else. The bands are:
 
@@ -215,23 +215,23 @@ Clocks, modes and resets
    * - ``clk``
      - 943 ps
      - 10 ns
-     - 289.6 to 331.1 ps
-     - 171.5 to 203.7 ps
+     - 283.0 to 363.8 ps
+     - 170.2 to 229.0 ps
    * - ``ring_clk``
      - 10 ns, asynchronous to ``clk``
      - 10 ns
-     - 157.7 to 164.6 ps
-     - 97.4 to 100.9 ps
+     - 119.0 to 125.8 ps
+     - 71.1 to 76.2 ps
 
 The insertion is the spread of the register arrivals in the clock report
-of run 57, with sign-off's extraction, the 5% late derate and the BUFx4
+of run 67, with sign-off's extraction, the 5% late derate and the BUFx4
 that the constraints put in front of each clock pin. The ten macros are
-clocked 167.6 to 285.3 ps after ``clk`` at SS. The timing models give the
+clocked 183.1 to 300.3 ps after ``clk`` at SS. The timing models give the
 tree from the pin without derate (``min_clock_tree_path`` and
 ``max_clock_tree_path``), which a clock tree tool at the top reads as the
-block's insertion. Read at a 20 ps clock transition, they give 153.3 to
-311.8 ps at SS and 98.8 to 193.4 ps at FF for ``clk``, and 129.5 to
-140.0 ps and 83.6 to 90.0 ps for ``ring_clk``.
+block's insertion. Read at a 20 ps clock transition, they give 167.9 to
+343.1 ps at SS and 107.9 to 217.5 ps at FF for ``clk``, and 93.0 to
+103.3 ps and 59.5 to 66.7 ps for ``ring_clk``.
 
 The block has two modes:
 
@@ -320,47 +320,47 @@ LVT library drives every input and that every output drives 10 fF.
    * - ``cam_*``
      - input 470 ps
      - 445 ps
-     - 183.5 ps (``cam_r_rgb[2]``)
-     - 301.1 ps
+     - 150.8 ps (``cam_r_valid``)
+     - 290.3 ps
    * - ``hist_valid``, ``hist_sol``, ``hist_eye``, ``hist_row``,
        ``hist_data``, ``hist_req_ready``
      - input 380 ps
      - 535 ps
-     - 77.9 ps (``hist_req_ready``)
-     - 292.8 ps
+     - 79.9 ps (``hist_req_ready``)
+     - 290.2 ps
    * - ``hist_req_valid``, ``hist_req_eye``, ``hist_req_row``
      - output 380 ps
      - 535 ps
-     - 141.3 ps (``hist_req_valid``)
-     - 338.6 ps
+     - 112.0 ps (``hist_req_row[7]``)
+     - 316.3 ps
    * - ``eye_*``
      - output 425 ps
      - 490 ps
-     - 150.5 ps (``eye_data[58]``)
-     - 319.0 ps
+     - 96.5 ps (``eye_data[58]``)
+     - 283.1 ps
    * - ``ring_in_*``
      - input 4.0 ns of 10 ns
      - 5,972 ps
-     - 5,745.1 ps
-     - 5,851.8 ps
+     - 5,840.4 ps
+     - 5,902.2 ps
    * - ``ring_out_*``
      - output 4.0 ns of 10 ns
      - 5,972 ps
-     - 5,683.6 ps
-     - 5,840.1 ps
+     - 5,735.1 ps
+     - 5,865.3 ps
    * - ``scan_*`` in ``shift``
      - 4.0 ns of 10 ns
      - 5,972 ps
      -
      -
 
-The slack is that of ``make liberty-check`` on the timing models of run 57.
+The slack is that of ``make liberty-check`` on the timing models of run 67.
 The check adds the late end of the model's insertion to an input's setup
 arc, and subtracts the early end from an output's clock-to-output arc, at a
 20 ps transition and a 10 fF load. The worst port of each group is named.
 
-Run 57 timed the block flat with sign-off's extraction at SS, TT and FF in
-both modes. Setup had +45.9 ps at SS and hold +12.7 ps at FF in ``func``,
+Run 67 timed the block flat with sign-off's extraction at SS, TT and FF in
+both modes. Setup had +36.4 ps at SS and hold +8.1 ps at FF in ``func``,
 with no negative slack in any mode or corner.
 
 ``rst_n`` and ``ring_rst_n`` have setup arcs and no hold arcs in the
@@ -373,7 +373,7 @@ Static IR drop
 --------------
 
 The static drop inside the block, from its M9 pins to the cells, was
-measured by sign-off's IR check in run 57. The limit of 3% holds for each rail from the supply to the
+measured by sign-off's IR check in run 67. The limit of 3% holds for each rail from the supply to the
 cells, and the drop in your grid and package adds to the block's, so the
 remainder is yours:
 
@@ -385,29 +385,30 @@ remainder is yours:
      - Worst place
      - Left for the levels above
    * - ``VDD``
-     - 1.35% (9.43 mV)
-     - ``u_hist_a.u_ram``
-     - 1.65% (about 11.6 mV)
+     - 1.41% (9.84 mV)
+     - ``clkbuf_1_0__f_clk``
+     - 1.59% (about 11.2 mV)
    * - ``VSS``
-     - 1.39% (9.71 mV)
+     - 1.39% (9.70 mV)
      - ``u_hist_a.u_ram``
      - 1.61% (about 11.3 mV)
 
-The worst drop is at the history macros on the east edge.
+The worst ``VSS`` drop is at the history macros on the east edge, and the
+worst ``VDD`` drop at ``clkbuf_1_0__f_clk`` (x 171.1, y 57.5 um).
 
 Latency and stage balance
 -------------------------
 
 An output beat leaves the output register 9 cycles after its pixel's
 disparities were read from the warped disparity row, the same for every
-pixel (run 57, ``tests/latency/run.sh``). The delay from a camera row to
+pixel (run 67, ``tests/latency/run.sh``). The delay from a camera row to
 its eye rows is not fixed, because a row is gathered only once both cameras
 have landed it. Both eyes of one camera row take 4,120 cycles on the bench
-workload (run 57).
+workload (run 67).
 
 The eight stages of that chain are balanced to within 141 ps (15% of the
 period) of the worst stage. At setup on SS with sign-off's extraction
-(run 57, ``make final-stage-balance``):
+(run 67, ``make final-stage-balance``):
 
 .. list-table::
    :header-rows: 1
@@ -418,47 +419,47 @@ period) of the worst stage. At setup on SS with sign-off's extraction
      - Above the worst stage (ps)
    * - 1
      - 61
-     - 72.3
-     - 26.4
+     - 54.5
+     - 0.0
    * - 2
-     - 538
-     - 181.0
-     - 135.1
+     - 558
+     - 128.2
+     - 73.7
    * - 3
      - 252
-     - 45.9
-     - 0.0
+     - 92.3
+     - 37.8
    * - 4
-     - 79
-     - 86.9
-     - 41.0
+     - 80
+     - 87.1
+     - 32.6
    * - 5
      - 133
-     - 66.8
-     - 20.9
+     - 91.1
+     - 36.6
    * - 6
      - 101
-     - 136.1
-     - 90.2
+     - 115.3
+     - 60.8
    * - 7
      - 64
-     - 129.8
-     - 83.9
+     - 109.7
+     - 55.2
    * - 8
      - 76
-     - 116.4
-     - 70.5
+     - 89.2
+     - 34.7
 
 Scan
 ----
 
-The block has 16 scan chains with 15,224 scan flip-flops, the 3 register
+The block has 16 scan chains with 15,249 scan flip-flops, the 24 register
 copies of the layout included. Chain ``k``
 runs from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 are clocked by
 ``clk`` and chain 15 by ``ring_clk``, and ``scan_en`` enables all of them.
 The synchronizers are kept out of the chains. On an inverted chain,
 ``scan_out[k]`` gives the complement of the bit shifted in. The lengths and
-polarities of the netlist of run 57 are:
+polarities of the netlist of run 67 are:
 
 .. list-table::
    :header-rows: 1
@@ -467,11 +468,11 @@ polarities of the netlist of run 57 are:
      - Clock
      - Length
      - Polarity
-   * - 0 to 3, 5 to 8 and 10 to 13
+   * - 1 to 6 and 8 to 14
      - ``clk``
-     - 1,001
+     - 1,003
      - inverted
-   * - 4, 9 and 14
+   * - 0 and 7
      - ``clk``
      - 1,002
      - true
@@ -480,7 +481,7 @@ polarities of the netlist of run 57 are:
      - 206
      - true
 
-All 16 chains shift through in the gate-level simulation of run 57. That
+All 16 chains shift through in the gate-level simulation of run 67. That
 simulation has no delays, so the shift timing rests on sign-off's
 ``shift`` mode alone.
 
@@ -504,66 +505,66 @@ outline are those of the 943 ps block. The pins, the five M7 bands, the M9
 supply pins and the strap pitch above therefore hold as they are, and so
 do the modes, resets, ring, scan ports and port budgets outside the block.
 
-What differs is timing, power and drop. The figures are from run 58, a
-whole sign-off run of the grade from a clean checkout, beside run 57's at
+What differs is timing, power and drop. The figures are from run 68, a
+whole sign-off run of the grade from a clean checkout, beside run 67's at
 943 ps:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - 943 ps (run 57)
-     - 1.15 GHz grade (run 58)
+     - 943 ps (run 67)
+     - 1.15 GHz grade (run 68)
    * - ``clk`` in ``func``
      - 943 ps
      - 870 ps
    * - ``clk`` insertion at the registers, SS
-     - 289.6 to 331.1 ps
-     - 298.6 to 353.8 ps
+     - 283.0 to 363.8 ps
+     - 278.7 to 328.1 ps
    * - ``clk`` insertion at the registers, FF
-     - 171.5 to 203.7 ps
-     - 180.4 to 220.2 ps
+     - 170.2 to 229.0 ps
+     - 158.2 to 205.4 ps
    * - ``clk`` insertion in the timing models, SS and FF
-     - 153.3 to 311.8 ps and 98.8 to 193.4 ps
-     - 133.6 to 322.6 ps and 88.9 to 204.3 ps
+     - 167.9 to 343.1 ps and 107.9 to 217.5 ps
+     - 155.4 to 309.2 ps and 100.7 to 195.1 ps
    * - Macros' clock at SS
-     - 167.6 to 285.3 ps
-     - 157.4 to 273.6 ps
+     - 183.1 to 300.3 ps
+     - 169.3 to 262.1 ps
    * - Camera inputs, slack at SS (left inside)
-     - 183.5 ps, ``cam_r_rgb[2]`` (445 ps)
-     - 88.9 ps, ``cam_r_rgb[8]`` (372 ps)
+     - 150.8 ps, ``cam_r_valid`` (445 ps)
+     - 64.8 ps, ``cam_r_rgb[29]`` (372 ps)
    * - History inputs, slack at SS (left inside)
-     - 77.9 ps, ``hist_req_ready`` (535 ps)
-     - 27.3 ps, ``hist_req_ready`` (462 ps)
+     - 79.9 ps, ``hist_req_ready`` (535 ps)
+     - 51.3 ps, ``hist_req_ready`` (462 ps)
    * - History requests, slack at SS (left inside)
-     - 141.3 ps, ``hist_req_valid`` (535 ps)
-     - 52.2 ps, ``hist_req_row[3]`` (462 ps)
+     - 112.0 ps, ``hist_req_row[7]`` (535 ps)
+     - 88.4 ps, ``hist_req_row[9]`` (462 ps)
    * - Eye outputs, slack at SS (left inside)
-     - 150.5 ps, ``eye_data[58]`` (490 ps)
-     - 20.1 ps, ``eye_row[9]`` (417 ps)
+     - 96.5 ps, ``eye_data[58]`` (490 ps)
+     - 57.0 ps, ``eye_data[27]`` (417 ps)
    * - Setup at SS and hold at FF, flat, ``func``
-     - +45.9 ps and +12.7 ps
-     - +29.8 ps and +11.8 ps
+     - +36.4 ps and +8.1 ps
+     - +39.4 ps and +12.5 ps
    * - Power at TT on the workload
-     - 94.2 mW
+     - 94.1 mW
      - 99.7 mW
    * - Static drop, ``VDD`` and ``VSS``
-     - 1.35% (9.4 mV) and 1.39% (9.7 mV), at ``u_hist_a.u_ram``
+     - 1.41% (9.8 mV) at ``clkbuf_1_0__f_clk`` and 1.39% (9.7 mV) at ``u_hist_a.u_ram``
      - 1.40% (9.8 mV) and 1.44% (10.1 mV), at ``u_hist_a.u_ram``
    * - Stage balance at SS (limit)
-     - spread 135.1 ps (141 ps), worst stage 3 at +45.9 ps
-     - spread 101.3 ps (130.5 ps), worst stage 3 at +33.1 ps
+     - spread 73.7 ps (141 ps), worst stage 1 at +54.5 ps
+     - spread 75.0 ps (130.5 ps), worst stage 3 at +52.1 ps
    * - Cells placed and routed, SLVT share
-     - 67,558, 3.3%
-     - 67,988, 3.9%
+     - 67,762, 4.1%
+     - 67,662, 4.8%
    * - Scan chains
-     - 15,224 flip-flops, longest 1,002
-     - 15,259 flip-flops, longest 1,004
+     - 15,249 flip-flops, longest 1,003
+     - 15,260 flip-flops, longest 1,004
 
-The port slack is that of ``make GRADE=1150 liberty-check`` in run 58. The
-drop leaves 1.60% of ``VDD`` and 1.56% of ``VSS`` for the levels above, a
-little less than the 943 ps block leaves, because the grade draws more
-power. The latency is 9 cycles as at 943 ps, and the grade's stage table is in
+The port slack is that of ``make GRADE=1150 liberty-check`` in run 68. The
+drop leaves 1.60% of ``VDD`` and 1.56% of ``VSS`` for the levels above. Its
+worse rail leaves a little less than the 943 ps block's, because the grade
+draws more power. The latency is 9 cycles as at 943 ps, and the grade's stage table is in
 ``runs/11_repairs.rst``. Balance the registers of
 your side to the grade's mean clock arrival, which the hand-off constraints
 of the grade name in their headers.
@@ -579,7 +580,7 @@ on. Release 1.2's functional ECO on the routed layouts of releases 1.0 and
 order, the outline, the M7 bands and the supply pins are unchanged, and
 ``views/vse.lef`` is the LEF of both grades as before. The timing models of
 both grades are written from the new layouts and committed. The figures
-below come from runs 57 (943 ps) and 58 (870 ps):
+below come from runs 67 (943 ps) and 68 (870 ps):
 
 .. list-table::
    :header-rows: 1
@@ -588,22 +589,22 @@ below come from runs 57 (943 ps) and 58 (870 ps):
      - 943 ps
      - 870 ps
    * - ``clk`` insertion at the registers, SS
-     - 289.6 to 331.1 ps
-     - 298.6 to 353.8 ps
+     - 283.0 to 363.8 ps
+     - 278.7 to 328.1 ps
    * - Camera inputs, slack at SS
-     - 183.5 ps, ``cam_r_rgb[2]``
-     - 88.9 ps, ``cam_r_rgb[8]``
+     - 150.8 ps, ``cam_r_valid``
+     - 64.8 ps, ``cam_r_rgb[29]``
    * - History inputs, slack at SS
-     - 77.9 ps, ``hist_req_ready``
-     - 27.3 ps, ``hist_req_ready``
+     - 79.9 ps, ``hist_req_ready``
+     - 51.3 ps, ``hist_req_ready``
    * - Setup at SS and hold at FF, flat, ``func``
-     - +45.9 ps and +12.7 ps
-     - +29.8 ps and +11.8 ps
+     - +36.4 ps and +8.1 ps
+     - +39.4 ps and +12.5 ps
    * - Power at TT on the workload
-     - 94.2 mW
+     - 94.1 mW
      - 99.7 mW
    * - Static drop, ``VDD`` and ``VSS``
-     - 1.35% and 1.39%
+     - 1.41% and 1.39%
      - 1.40% and 1.44%
 
 The two-lane derivative
@@ -661,41 +662,41 @@ derivative from a clean checkout:
    :header-rows: 1
 
    * - Item
-     - One lane at 943 ps (run 57)
+     - One lane at 943 ps (run 67)
      - Two-lane derivative (run 62)
    * - ``clk`` insertion at the registers, SS
-     - 289.6 to 331.1 ps
+     - 283.0 to 363.8 ps
      - 311.4 to 370.6 ps
    * - ``clk`` insertion at the registers, FF
-     - 171.5 to 203.7 ps
+     - 170.2 to 229.0 ps
      - 183.6 to 229.9 ps
    * - Macros' clock at SS
-     - 167.6 to 285.3 ps
+     - 183.1 to 300.3 ps
      - 193.0 to 300.1 ps
    * - Camera inputs, slack at SS (left inside)
-     - 183.5 ps, ``cam_r_rgb[2]`` (445 ps)
+     - 150.8 ps, ``cam_r_valid`` (445 ps)
      - 160.2 ps, ``cam_r_rgb[9]`` (445 ps)
    * - History inputs, slack at SS (left inside)
-     - 77.9 ps, ``hist_req_ready`` (535 ps)
+     - 79.9 ps, ``hist_req_ready`` (535 ps)
      - 44.8 ps, ``hist_req_ready`` (535 ps)
    * - Eye outputs, slack at SS (left inside)
-     - 150.5 ps, ``eye_data[58]`` (490 ps)
+     - 96.5 ps, ``eye_data[58]`` (490 ps)
      - 105.7 ps, ``eye_data[29]`` (490 ps)
    * - Setup at SS and hold at FF, flat, ``func``
-     - +45.9 ps and +12.7 ps
+     - +36.4 ps and +8.1 ps
      - +36.0 ps and +12.1 ps
    * - Power at TT
-     - 94.2 mW on the workload
+     - 94.1 mW on the workload
      - 65.3 mW in the gather window of a camera row, 55.3 mW averaged
        over the row period
    * - Static drop, worst rail
-     - 1.39% (9.7 mV), on the workload
+     - 1.41% (9.8 mV), on the workload
      - 1.56% (10.9 mV), in the gather window
    * - Latency
      - 9 cycles
      - 8 cycles
 
-The drop leaves 1.44% of the supply for the levels above, against 1.61%
+The drop leaves 1.44% of the supply for the levels above, against 1.59%
 beside the one-lane block, because both lanes gather for about 2 us at a
 time.
 Take the gather window's current, not the row average, for your grid's
@@ -821,5 +822,5 @@ The row buffers have typical-only timing views, which serve both corners
 with a 10% derate. Every path through a macro, in the block and in its
 timing models, is therefore an estimate. The macros' power is the
 specification's estimate (4 mW a 256 x 256 macro and 2.5 mW a 256 x 128
-macro), so the power of 94.2 mW at TT on the workload (run 57), the
-grade's 99.7 mW (run 58) and the static IR drop of both are estimates too.
+macro), so the power of 94.1 mW at TT on the workload (run 67), the
+grade's 99.7 mW (run 68) and the static IR drop of both are estimates too.

@@ -1056,9 +1056,10 @@ Release 1.3 closed its stage balance by repairing the whole design to an
 80 ps setup margin. Release 1.4 repairs to release 1.0's 0 ps, and only the
 chain stages that end short of the band get a margin of their own, as a
 bound of the period less the margin on their endpoints while the repairs
-after the clock tree and at global routing run: stages 1 and 5 get 40 ps
-and stage 3 60 ps. The bounds come off before any constraint file or view
-is written.
+after the clock tree and at global routing run: stages 1, 5 and 7 get
+40 ps and stage 3 60 ps. The one-lane block at 943 ps bounds its stages 3,
+5 and 8 by 60 ps in the same way. The bounds come off before any constraint
+file or view is written.
 
 Floorplan
 ---------
