@@ -655,7 +655,7 @@ The color L band keeps 1.8 um of M7 free at the core's west edge for the
 strap pair that feeds its macros, so it is not centred on its column. The
 bands run the die's full height as before.
 
-Timing, power and drop come from run 62, a whole sign-off run of the
+Timing, power and drop come from run 73, a whole sign-off run of the
 derivative from a clean checkout:
 
 .. list-table::
@@ -663,40 +663,40 @@ derivative from a clean checkout:
 
    * - Item
      - One lane at 943 ps (run 67)
-     - Two-lane derivative (run 62)
+     - Two-lane derivative (run 73)
    * - ``clk`` insertion at the registers, SS
      - 283.0 to 363.8 ps
-     - 311.4 to 370.6 ps
+     - 380.0 to 434.0 ps
    * - ``clk`` insertion at the registers, FF
      - 170.2 to 229.0 ps
-     - 183.6 to 229.9 ps
+     - 226.2 to 268.3 ps
    * - Macros' clock at SS
      - 183.1 to 300.3 ps
-     - 193.0 to 300.1 ps
+     - 174.6 to 395.8 ps
    * - Camera inputs, slack at SS (left inside)
      - 150.8 ps, ``cam_r_valid`` (445 ps)
-     - 160.2 ps, ``cam_r_rgb[9]`` (445 ps)
+     - 161.5 ps, ``cam_r_rgb[26]`` (445 ps)
    * - History inputs, slack at SS (left inside)
      - 79.9 ps, ``hist_req_ready`` (535 ps)
-     - 44.8 ps, ``hist_req_ready`` (535 ps)
+     - 117.5 ps, ``hist_req_ready`` (535 ps)
    * - Eye outputs, slack at SS (left inside)
      - 96.5 ps, ``eye_data[58]`` (490 ps)
-     - 105.7 ps, ``eye_data[29]`` (490 ps)
+     - 59.5 ps, ``eye_data[51]`` (490 ps)
    * - Setup at SS and hold at FF, flat, ``func``
      - +36.4 ps and +8.1 ps
-     - +36.0 ps and +12.1 ps
+     - +41.3 ps and +9.7 ps
    * - Power at TT
      - 94.1 mW on the workload
-     - 65.3 mW in the gather window of a camera row, 55.3 mW averaged
+     - 65.9 mW in the gather window of a camera row, 55.9 mW averaged
        over the row period
    * - Static drop, worst rail
      - 1.41% (9.8 mV), on the workload
-     - 1.56% (10.9 mV), in the gather window
+     - 1.55% (10.9 mV), in the gather window
    * - Latency
      - 9 cycles
      - 8 cycles
 
-The drop leaves 1.44% of the supply for the levels above, against 1.59%
+The drop leaves 1.45% of the supply for the levels above, against 1.59%
 beside the one-lane block, because both lanes gather for about 2 us at a
 time.
 Take the gather window's current, not the row average, for your grid's
@@ -717,43 +717,43 @@ timing models and the power change:
 
    * - Item
      - Release 1.3 (run 43)
-     - With the clock gates (run 62)
+     - With the clock gates, release 1.6 (run 73)
    * - ``clk`` insertion at the registers, SS
      - 265.2 to 305.9 ps
-     - 311.4 to 370.6 ps
+     - 380.0 to 434.0 ps
    * - ``clk`` insertion at the registers, FF
      - 159.0 to 186.1 ps
-     - 183.6 to 229.9 ps
+     - 226.2 to 268.3 ps
    * - ``clk`` insertion in the timing models, SS and FF
      - within 120 to 320 ps
-     - 176.8 to 348.9 ps and 104.9 to 218.1 ps
+     - 125.0 to 372.5 ps and 78.6 to 242.3 ps
    * - Macros' clock at SS
      - 270.8 to 305.1 ps
-     - 193.0 to 300.1 ps, each through its own gate
+     - 174.6 to 395.8 ps, each through its own gate
    * - Port skew at SS
      - 16.9 ps
-     - 24.7 ps
+     - 19.3 ps
    * - Camera inputs, slack at SS (left inside)
      - 121.9 ps (445 ps)
-     - 160.2 ps, ``cam_r_rgb[9]`` (445 ps)
+     - 161.5 ps, ``cam_r_rgb[26]`` (445 ps)
    * - History inputs, slack at SS (left inside)
      - 98.4 ps, ``hist_req_ready`` (535 ps)
-     - 44.8 ps, ``hist_req_ready`` (535 ps)
+     - 117.5 ps, ``hist_req_ready`` (535 ps)
    * - Eye outputs, slack at SS (left inside)
      - 235.1 ps, ``eye_data[0]`` (490 ps)
-     - 105.7 ps, ``eye_data[29]`` (490 ps)
+     - 59.5 ps, ``eye_data[51]`` (490 ps)
    * - Setup at SS and hold at FF, flat, ``func``
      - +98.6 ps and +12.0 ps
-     - +36.0 ps and +12.1 ps
+     - +41.3 ps and +9.7 ps
    * - Power at TT, gather window and row average
      - 111.2 mW and 92.4 mW
-     - 65.3 mW and 55.3 mW
+     - 65.9 mW and 55.9 mW
    * - Static drop, worst rail, workload's gather window
      - 2.43% (17.0 mV)
-     - 1.56% (10.9 mV)
+     - 1.55% (10.9 mV)
    * - Static drop, worst rail, gather window at the shortest row period
      - not taken
-     - 1.73% (12.1 mV), at 76.7 mW
+     - 1.72% (12.1 mV), at 77.9 mW
    * - Latency
      - 8 cycles
      - 8 cycles
@@ -761,8 +761,10 @@ timing models and the power change:
 The clock gates add insertion below the tree's branches, so the models'
 range of ``clk`` insertion is wider than release 1.3's, while the registers
 at the ports keep their spread within the port skew above. The history
-inputs keep 44.8 ps of their budget at SS, against 98.4 ps in release 1.3,
-because an input's use counts from the late end of the models' insertion, which the gates moved out. Read the
+inputs keep 117.5 ps of their budget at SS, against 98.4 ps in release 1.3.
+The tightest port at SS is the history request output ``hist_req_row[9]``,
+which keeps 41.7 ps (493.3 of 535 ps). An output's use counts from the
+early end of the models' insertion, which is 125.0 ps at SS. Read the
 models again before you balance your side's registers, and take the mean
 arrival from the hand-off constraints' headers as before. In ``shift``
 mode ``scan_en`` opens every gate, so scan shifts as in release 1.3.
@@ -772,14 +774,14 @@ The power falls by about 45 mW (41%) in the gather window and by
 see a clock edge in every cycle. The gather window of the locked bench's
 shortest row period (rows every 2,600 cycles, camera R 512 cycles ahead),
 in which the next row lands and streams through the gather, draws
-76.7 mW with a static drop of 1.73% on the worst rail. Take that window's current
-for your grid's static analysis under the derivative.
+77.9 mW with a static drop of 1.72% on the worst rail (run 73). Take that
+window's current for your grid's static analysis under the derivative.
 
 Throughput and the history fabric
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 An eye row takes 1,024 cycles with two lanes, and both eyes of a camera row
-take 2,071 cycles on the workload (run 62), against 4,120 with one lane.
+take 2,071 cycles on the workload (run 73), against 4,120 with one lane.
 The bound is 2,300 cycles: 40% of 5,751 cycles, the frame time at 1.06 GHz
 and 90 Hz divided by 2,048 rows, and 45% of a 5,120-cycle row period with
 blanking rows.
@@ -813,7 +815,7 @@ L + 1,026 cycles. Your fabric must keep L within 528 cycles:
 
 A shorter row period makes the gather fall behind, and rows are then
 dropped at the cameras with ``row_drop``. The latency is 8 cycles from the
-disparity read to the output, for every pixel (run 62).
+disparity read to the output, for every pixel (run 73).
 
 Estimates
 ---------

@@ -762,6 +762,143 @@ overflow and the DRC deck's count.
      - 0
      - 78,247
      - 54.8%
+   * - 64
+     - ``093caf9`` to ``67acafb``
+     - 1 and 2
+     - release 1.6's trial: the three flows in a working build, the stage
+       balance of each (``vse`` failed, spread 150.2 ps, then passed with
+       stages 3, 5 and 8 bounded), sign-off's slack, electrical and clock
+       checks on ``vse``
+     - +36.4
+     - 0.0
+     - +8.1
+     - 0
+     - 0
+     - -
+     - -
+   * - 65
+     - ``36b5f5f``
+     - 1
+     - ``make signoff SIGNOFF_ARGS=--record`` of ``vse`` from a clean
+       checkout outside the project's folder: SIGNOFF FAIL on rebuilt
+       alone (timing models not yet committed), lock not compared, own
+       checks all passing
+     - +36.4
+     - 0.0
+     - +8.1
+     - 0
+     - 0
+     - 67,762
+     - 56.2%
+   * - 66
+     - ``36b5f5f``
+     - 1
+     - the same for ``vse_1150``: SIGNOFF FAIL on rebuilt alone, own checks
+       all passing (870 ps)
+     - +39.4
+     - 0.0
+     - +12.5
+     - 0
+     - 0
+     - 67,662
+     - 56.2%
+   * - 67
+     - ``a1aa2fd``
+     - 1
+     - ``make signoff SIGNOFF_ARGS=--record`` of ``vse`` from a clean
+       checkout: SIGNOFF PASS, own checks all passing
+     - +36.4
+     - 0.0
+     - +8.1
+     - 0
+     - 0
+     - 67,762
+     - 56.2%
+   * - 68
+     - ``a1aa2fd``
+     - 1
+     - ``make signoff GRADE=1150 SIGNOFF_ARGS=--record`` from a clean
+       checkout: SIGNOFF PASS, own checks all passing (870 ps)
+     - +39.4
+     - 0.0
+     - +12.5
+     - 0
+     - 0
+     - 67,662
+     - 56.2%
+   * - 69
+     - ``a1aa2fd``
+     - 2
+     - ``make signoff GRADE=2lane SIGNOFF_ARGS=--record`` from a clean
+       checkout: the sign-off command killed for lack of memory beside run
+       71; own check ``equiv-units`` FAIL (``vse_sequencer``)
+     - -
+     - 0.0
+     - -
+     - 0
+     - 0
+     - -
+     - -
+   * - 70
+     - ``f557d6b``
+     - 1
+     - ``signoff run signoff/vse.toml --release`` on run 67's build:
+       SIGNOFF PASS, record 16 of 16
+     - +36.4
+     - 0.0
+     - +8.1
+     - 0
+     - 0
+     - 67,762
+     - 56.2%
+   * - 71
+     - ``42b6aa6``
+     - 1
+     - ``signoff run signoff/vse_1150.toml --release`` on run 68's build:
+       SIGNOFF PASS, record 16 of 16
+     - +39.4
+     - 0.0
+     - +12.5
+     - 0
+     - 0
+     - 67,662
+     - 56.2%
+   * - 72
+     - ``6043df4``
+     - 2
+     - the derivative's flow and views in a working build with the list
+       gate opened at a ``sof``; timing models committed
+     - +30.1 (flow)
+     - 0.0
+     - -
+     - 0
+     - 0
+     - -
+     - -
+   * - 73
+     - ``cfcdd06``
+     - 2
+     - ``make signoff GRADE=2lane SIGNOFF_ARGS=--record`` from a clean
+       checkout: SIGNOFF PASS, own checks all passing
+     - +41.3
+     - 0.0
+     - +9.7
+     - 0
+     - 0
+     - 79,595
+     - 55.0%
+   * - 74
+     - ``62519e4``
+     - 2
+     - ``signoff run signoff/vse_2lane.toml --release`` on run 73's
+       build: SIGNOFF PASS, record 16 of 16
+     - +41.3
+     - 0.0
+     - +9.7
+     - 0
+     - 0
+     - 79,595
+     - 55.0%
 
 Cells after placement include the taps and the buffers that placement adds,
 and from run 07 on the clock tree, hold cells and repair buffers as well.
@@ -782,9 +919,10 @@ sign-off command), ``04_first_full_pass.rst`` (runs 07 to 10),
 33 to 44) and ``10_power_recovery.rst`` (release 1.4, the derivative's
 clock gating, runs 45 to 55, with its tables in ``10_power_tables.rst``) and
 ``11_repairs.rst`` (release 1.5, the repairs and the new layouts of all
-three configurations, runs 56 to 63). Runs 20, 22, 23, 26, 28, 30, 32, 58
-and 60 time the grade at 870 ps.
+three configurations, runs 56 to 63) and ``12_restart.rst`` (release 1.6,
+the restart repair and the new layouts, runs 64 to 72). Runs 20, 22, 23,
+26, 28, 30, 32, 58, 60, 66, 68 and 71 time the grade at 870 ps.
 
-The release history (``releases.rst``) gives each release from 1.0 to 1.5
+The release history (``releases.rst``) gives each release from 1.0 to 1.6
 with the runs that signed it off, the figures of releases 1.2 and 1.3 and
 the items that were open at each release.

@@ -9,6 +9,34 @@ configuration a ``make signoff`` run followed by ``signoff run --release``
 on the same build. Every run is listed in ``index.rst``, with a record for each
 group of runs.
 
+Release 1.6
+-----------
+
+Release 1.6 repairs the sequencer's lists of unmatched rows after a camera
+restarts its provisional frame with a second ``sof``, which left the next
+frame's row 0 ungathered. Every configuration is placed and routed again
+from the repaired RTL with its outline, pins, M7 bands, clocks, limits and
+latency. ``vse`` now bounds its stages 3, 5 and 8 during the repairs to
+keep its stages within the balance band. The inputs of the one-lane
+layouts are those of commit ``a1aa2fd``, and those of ``vse_2lane`` of
+``cfcdd06``, where its sequencer's list gate also opens at a ``sof``.
+
+* ``vse``: ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout
+  of ``a1aa2fd`` (run 67) gave SIGNOFF PASS, 30 passed, with every own
+  check passing, and ``signoff run signoff/vse.toml --release`` on its
+  build SIGNOFF PASS, 31 passed (run 70).
+* ``vse_1150``: run 68 from a clean checkout of ``a1aa2fd`` gave SIGNOFF
+  PASS with every own check passing, and run 71 ``--release`` on its build
+  SIGNOFF PASS, 31 passed.
+* ``vse_2lane``: run 69 from ``a1aa2fd`` was killed for lack of memory, and
+  its unit equivalence proof of the gated sequencer failed. With the list
+  gate opened at a ``sof``, run 73 from a clean checkout of ``cfcdd06``
+  gave SIGNOFF PASS, 30 passed, with every own check passing, and
+  ``signoff run signoff/vse_2lane.toml --release`` on its build SIGNOFF
+  PASS, 31 passed (run 74).
+
+The record of this release is ``12_restart.rst``.
+
 Release 1.5
 -----------
 
@@ -38,7 +66,35 @@ latency. The inputs of all three layouts are those of commit ``467474c``.
 
 The record of this release is ``11_repairs.rst``.
 
-Open at release 1.5: see the README's open items.
+Open at release 1.5:
+
+* The sequencer's claim guard (``!abandon_here``) never decides a claim:
+  ``tests/formal/run.sh`` proves by induction, at the camera fronts and the
+  sequencer with free inputs, that the guard never changes ``claim_now``,
+  so a mutant that removes it changes no output and no testbench can catch
+  it. The proof covers the RTL with one lane, not the netlist.
+* The equivalence checker proves the placed netlist only with each register
+  copy merged into its original (``scripts/merge_clones.py`` checks each
+  copy against its original first). It found no relation for the copies
+  themselves. Sign-off's own equivalence check passes on the routed netlist
+  with the copies.
+* Paths through the macros, the power and the IR drop rest on the macros'
+  typical-only views and estimated power.
+* The scan shift simulation has no delays, so shift timing rests on
+  sign-off's ``shift`` mode.
+* The top-level testbench accepts either outcome, a dropped new row or a
+  lost claimed row, for a ``sol`` up to 23 cycles after the later camera's
+  last beat of the claimed row, and demands only that the outcome is
+  consistent. The 17-cycle boundary of the specification is checked in the
+  sweep of run ``camera_errors`` (14 to 16 cycles overwrite, 17 drops) and
+  at the sequencer in its unit bench, and the earlier boundary with
+  negative gains is read from the warp's timing, not simulated.
+* The extra two-lane bench checks the clear of ``hist_req_valid`` at the
+  first edge of a reset only while it is low, and each reset falls at one
+  phase of its clock.
+* The unit equivalence proof of the camera front rests on a ``-share``
+  rewrite of each eye's ``pos_shift``, whose soundness is argued in
+  ``tests/equiv/README.rst`` and not proved separately.
 
 Release 1.4
 -----------
