@@ -422,7 +422,10 @@ Row sequencing
 
 A camera row is accepted from its ``sol``. After a compute reset each camera
 ignores beats until its next ``sof``. A ``sof`` may come after any number of
-rows. It ends that frame and starts the next.
+rows. It ends that frame for both cameras and starts the next, so the rows
+that the other camera starts before its own ``sof`` are never gathered. A
+row that both cameras started before the first of the two ``sof`` beats is
+still gathered when both land it.
 
 A ``sof`` that arrives while the other camera has no unmatched ``sof``
 starts the frame provisionally. A ``sof`` on each camera in the same cycle

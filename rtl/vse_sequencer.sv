@@ -113,7 +113,6 @@ module vse_sequencer
   // Register the row events, which come from the camera channels
   logic        event_sol        [2];
   logic        event_sof        [2];
-  logic        event_restart    [2];
   logic [10:0] event_sol_row    [2];
   logic        event_landed     [2];
   logic [10:0] event_landed_row [2];
@@ -125,13 +124,11 @@ module vse_sequencer
       if (rst) begin
         event_sol[c] <= 1'b0;
         event_sof[c] <= 1'b0;
-        event_restart[c] <= 1'b0;
         event_landed[c] <= 1'b0;
         event_failed[c] <= 1'b0;
       end else begin
         event_sol[c] <= cam_sol[c];
         event_sof[c] <= cam_sof[c];
-        event_restart[c] <= cam_sof[c] && sof_unmatched[c];
         event_landed[c] <= cam_landed[c];
         event_failed[c] <= cam_failed[c];
       end
@@ -139,6 +136,16 @@ module vse_sequencer
       event_landed_row[c] <= cam_landed_row[c];
       event_failed_row[c] <= cam_failed_row[c];
     end
+  end
+
+  // Take no sol of a frame that the other camera's sof has ended. Such a row can never be
+  // claimed, so it neither starts a row nor meets the lists or the open rows.
+  logic [1:0] sol_dead;
+  logic [1:0] sol_live;
+
+  for (genvar c = 0; c < 2; c++) begin : g_sol_dead
+    assign sol_dead[c] = event_sol[c] && !event_sof[c] && sof_unmatched[1-c];
+    assign sol_live[c] = event_sol[c] && !sol_dead[c];
   end
 
   // Delay landings, failures and sols by one more cycle to line them up with row_start, which
@@ -149,7 +156,8 @@ module vse_sequencer
   logic [10:0] failed_seen_row [2];
   logic        sol_seen        [2];
   logic [10:0] sol_seen_row    [2];
-  logic        restart_seen    [2];
+  logic        sof_seen        [2];
+  logic        dead_seen       [2];
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 2; c++) begin
@@ -157,12 +165,14 @@ module vse_sequencer
         landed_seen[c] <= 1'b0;
         failed_seen[c] <= 1'b0;
         sol_seen[c] <= 1'b0;
-        restart_seen[c] <= 1'b0;
+        sof_seen[c] <= 1'b0;
+        dead_seen[c] <= 1'b0;
       end else begin
         landed_seen[c] <= event_landed[c];
         failed_seen[c] <= event_failed[c];
         sol_seen[c] <= event_sol[c];
-        restart_seen[c] <= event_sof[c] && event_restart[c];
+        sof_seen[c] <= event_sof[c];
+        dead_seen[c] <= sol_dead[c];
       end
       landed_seen_row[c] <= event_landed_row[c];
       failed_seen_row[c] <= event_failed_row[c];
@@ -176,10 +186,8 @@ module vse_sequencer
   // Each camera therefore lists the rows it has started that the other has not
   // reached, and a sol of the other camera is matched with the oldest of them.
   logic [1:0]  sol_unmatched;
-  logic [10:0] sol_oldest_row    [2];
-  logic [10:0] sol_newest_row    [2];
-  logic [1:0]  sol_wrapped;
-  logic [10:0] sol_frame_end_row [2];
+  logic [10:0] sol_oldest_row [2];
+  logic [10:0] sol_newest_row [2];
   logic        sol_match_l;
   logic        sol_match_r;
   logic        sol_pair;
@@ -194,27 +202,22 @@ module vse_sequencer
   logic        row_start_camera;
   logic        row_start_provisional;
 
-  // Drop the rows of a provisional frame that its camera's next sof ends. The other camera
-  // can no longer reach them, since its own sof will match the new frame. They are the rows
-  // after the wrap, or the whole list when it has not wrapped.
-  logic [1:0]  list_restart;
+  // Empty the lists at every sof, which ends the frame for both cameras. A sof that confirms the
+  // other camera's provisional frame keeps that camera's list, which holds the new frame's rows.
+  logic [1:0]  list_drop;
   logic [1:0]  list_live;
-  logic [1:0]  list_wrapped;
-  logic [10:0] list_newest [2];
 
-  for (genvar c = 0; c < 2; c++) begin : g_list_restart
-    assign list_restart[c] = event_sof[c] && event_restart[c];
-    assign list_live[c] = sol_unmatched[c] && !(list_restart[c] && !sol_wrapped[c]);
-    assign list_wrapped[c] = sol_wrapped[c] && !list_restart[c];
-    assign list_newest[c] = list_restart[c] ? sol_frame_end_row[c] : sol_newest_row[c];
+  for (genvar c = 0; c < 2; c++) begin : g_list_drop
+    assign list_drop[c] = event_sof[c] || (event_sof[1-c] && !confirm_event[c]);
+    assign list_live[c] = sol_unmatched[c] && !list_drop[c];
   end
 
   // Match nothing against the list of an abandoned frame
-  assign sol_match_l = event_sol[0] && list_live[1] && !abandon_event[1] && sol_oldest_row[1] == event_sol_row[0];
-  assign sol_match_r = event_sol[1] && list_live[0] && !abandon_event[0] && sol_oldest_row[0] == event_sol_row[1];
-  assign sol_pair = event_sol[0] && event_sol[1] && event_sol_row[0] == event_sol_row[1];
-  assign start_l = event_sol[0] && !sol_match_l && !sol_joins[0];
-  assign start_r = event_sol[1] && !sol_match_r && !sol_joins[1] && !start_l;
+  assign sol_match_l = sol_live[0] && list_live[1] && !abandon_event[1] && sol_oldest_row[1] == event_sol_row[0];
+  assign sol_match_r = sol_live[1] && list_live[0] && !abandon_event[0] && sol_oldest_row[0] == event_sol_row[1];
+  assign sol_pair = sol_live[0] && sol_live[1] && event_sol_row[0] == event_sol_row[1];
+  assign start_l = sol_live[0] && !sol_match_l && !sol_joins[0];
+  assign start_r = sol_live[1] && !sol_match_r && !sol_joins[1] && !start_l;
   assign start = start_l || start_r;
   assign start_row = start_l ? event_sol_row[0] : event_sol_row[1];
   assign start_camera = !start_l;
@@ -225,31 +228,24 @@ module vse_sequencer
   logic [1:0]  sol_stale;
   logic [1:0]  sol_added;
   logic [1:0]  unmatched_next;
-  logic [10:0] oldest_next    [2];
-  logic [10:0] newest_next    [2];
-  logic [1:0]  wrapped_next;
-  logic [10:0] frame_end_next [2];
+  logic [10:0] oldest_next [2];
+  logic [10:0] newest_next [2];
 
   assign sol_taken = {sol_match_l, sol_match_r};
   assign sol_added = {start_r && !abandon_event[1], start_l && !sol_pair && !abandon_event[0]};
 
   // A sol that misses the other camera's oldest row means that list is stale
-  assign sol_stale = {event_sol[0] && !sol_match_l, event_sol[1] && !sol_match_r};
+  assign sol_stale = {sol_live[0] && !sol_match_l, sol_live[1] && !sol_match_r};
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       unmatched_next[c] = list_live[c] && !sol_stale[c] && !abandon_event[c];
       oldest_next[c] = sol_oldest_row[c];
-      newest_next[c] = list_newest[c];
-      wrapped_next[c] = list_wrapped[c];
-      frame_end_next[c] = sol_frame_end_row[c];
+      newest_next[c] = sol_newest_row[c];
 
       // Drop the oldest row
       if (sol_taken[c]) begin
-        if (list_wrapped[c] && sol_oldest_row[c] == sol_frame_end_row[c]) begin
-          oldest_next[c] = '0;
-          wrapped_next[c] = 1'b0;
-        end else if (!list_wrapped[c] && sol_oldest_row[c] == list_newest[c]) begin
+        if (sol_oldest_row[c] == sol_newest_row[c]) begin
           unmatched_next[c] = 1'b0;
         end else begin
           oldest_next[c] = sol_oldest_row[c] + 11'd1;
@@ -262,11 +258,6 @@ module vse_sequencer
         if (!unmatched_next[c]) begin
           unmatched_next[c] = 1'b1;
           oldest_next[c] = event_sol_row[c];
-          wrapped_next[c] = 1'b0;
-        end else if (event_sol_row[c] == 11'd0) begin
-          // Keep the last row of the old frame when a sof joins the list
-          wrapped_next[c] = 1'b1;
-          frame_end_next[c] = list_newest[c];
         end
       end
     end
@@ -275,14 +266,12 @@ module vse_sequencer
   always_ff @(posedge clk) begin
     if (rst) begin
       sol_unmatched <= '0;
-      sol_wrapped <= '0;
       start_seq <= '0;
       row_start <= 1'b0;
       row_start_seq <= '0;
       row_start_y <= '0;
     end else begin
       sol_unmatched <= unmatched_next;
-      sol_wrapped <= wrapped_next;
       row_start <= start;
       if (start) begin
         row_start_seq <= start_seq;
@@ -292,15 +281,14 @@ module vse_sequencer
     end
   end
 
-  // Clock the row lists only at a sol or a sof
-  // Every list field and the start fields change only with event_sol, or with event_sof at a
-  // restart.
+  // Clock the row lists only at a sol
+  // Every list field and the start fields change only with event_sol.
   logic list_clk;
 
   if (CLOCK_GATING != 0) begin : g_list_gate
     vse_clock_gate u_list_gate (
       .clk         (clk),
-      .enable      (event_sol[0] | event_sol[1] | event_sof[0] | event_sof[1]),
+      .enable      (event_sol[0] | event_sol[1]),
       .test_enable (scan_en),
       .gated_clk   (list_clk)
     );
@@ -311,7 +299,6 @@ module vse_sequencer
   always_ff @(posedge list_clk) begin
     sol_oldest_row <= oldest_next;
     sol_newest_row <= newest_next;
-    sol_frame_end_row <= frame_end_next;
     if (start) begin
       row_start_camera <= start_camera;
       row_start_provisional <= start_provisional;
@@ -341,6 +328,7 @@ module vse_sequencer
   logic [1:0]  fail_here;
   logic [1:0]  land_here   [2];
   logic [1:0]  born_dead;
+  logic [1:0]  frame_end_here;
   logic [1:0]  claim_now;
   logic [1:0]  overtaken;
   logic [1:0]  retire;
@@ -356,18 +344,18 @@ module vse_sequencer
 
   // A start joins its own camera, and the other one when both sols of the row meet
   for (genvar c = 0; c < 2; c++) begin : g_start_joined
-    assign start_joined[c] = sol_seen[c] && sol_seen_row[c] == row_start_y;
+    assign start_joined[c] = sol_seen[c] && !dead_seen[c] && sol_seen_row[c] == row_start_y;
   end
 
   // A sol that its list does not match still joins an open row of its number that its camera
   // has not joined, also one that starts in this cycle, since the other camera's list can miss
-  // a row after an abandoned one. A sof joins only through the lists, which drop the rows of
-  // an abandoned or restarted frame.
+  // a row after an abandoned one. A sof joins only through the lists, which hold only the rows
+  // of the frame that it starts or confirms.
   for (genvar c = 0; c < 2; c++) begin : g_sol_joins
     logic join_parity;
 
     assign join_parity = event_sol_row[c][0];
-    assign sol_joins[c] = event_sol[c] && !event_sof[c] &&
+    assign sol_joins[c] = sol_live[c] && !event_sof[c] &&
       ((row_start && row_start_y == event_sol_row[c] && !start_joined[c]) ||
        (!start_here[join_parity] && pair_open[join_parity] && pair_row[join_parity] == event_sol_row[c] &&
         !pair_joined[join_parity][c]));
@@ -382,7 +370,7 @@ module vse_sequencer
       assign land_here[p][c] = landed_seen[c] && pair_open[p] && pair_joined[p][c] && pair_row[p] == landed_seen_row[c];
 
       // A later sol of the same row lands it again, so it clears the camera's landing
-      assign join_here[p][c] = sol_here[p][c] && pair_open[p] && pair_row[p] == sol_seen_row[c] && !start_here[p];
+      assign join_here[p][c] = sol_here[p][c] && !dead_seen[c] && pair_open[p] && pair_row[p] == sol_seen_row[c] && !start_here[p];
     end
 
     // A camera that has joined the open row and starts another row in the pair overwrites its half
@@ -397,9 +385,16 @@ module vse_sequencer
 
     assign fail_here[p] = pair_open[p] && ((failed_seen[0] && pair_joined[p][0] && pair_row[p] == failed_seen_row[0]) ||
                                            (failed_seen[1] && pair_joined[p][1] && pair_row[p] == failed_seen_row[1]));
-    // A provisional frame ends when it is abandoned or its camera sends the next sof
-    assign abandon_here[p] = pair_open[p] && pair_provisional[p] &&
-                             (abandon_seen[pair_camera[p]] || restart_seen[pair_camera[p]]);
+    assign abandon_here[p] = pair_open[p] && pair_provisional[p] && abandon_seen[pair_camera[p]];
+
+    // End the open row at a sof unless both cameras have joined it and the sof's camera has landed
+    // it. Neither camera can join it later, and the sof cuts that camera's row. A row of the other
+    // camera's provisional frame belongs to the frame that the sof confirms.
+    assign frame_end_here[p] = pair_open[p] &&
+      ((sof_seen[0] && !(pair_provisional[p] && pair_camera[p]) &&
+        !(&pair_joined[p] && (pair_landed[p][0] || land_here[p][0]))) ||
+       (sof_seen[1] && !(pair_provisional[p] && !pair_camera[p]) &&
+        !(&pair_joined[p] && (pair_landed[p][1] || land_here[p][1]))));
     assign born_dead[p] = start_here[p] && start_abandoned;
     assign claim_now[p] = pair_open[p] && &(pair_landed[p] | land_here[p]) && !fail_here[p] && !start_here[p] &&
                           !overwrite_here[p] && !sol_pending[p] && !(|join_here[p]) && !abandon_here[p] && !claimed[p];
@@ -407,7 +402,8 @@ module vse_sequencer
     // A row claimed in the other pair ends every older open row, which can no longer land on both cameras
     assign overtaken[p] = claim_now[1-p] && pair_open[p] && !claim_now[p] && pair_seq[p] - pair_seq[1-p] > 4'd7;
 
-    assign retire[p] = pair_open[p] && !claim_now[p] && (start_here[p] || overwrite_here[p] || fail_here[p] || overtaken[p] || abandon_here[p]);
+    assign retire[p] = pair_open[p] && !claim_now[p] &&
+                       (start_here[p] || overwrite_here[p] || fail_here[p] || overtaken[p] || abandon_here[p] || frame_end_here[p]);
   end
 
   always_ff @(posedge clk) begin
