@@ -91,12 +91,14 @@ export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # Setup margins of the shortest chain stages
-# Stages 3, 5 and 8 get a bound of the period less 60 ps on their endpoints
-# while the repairs after the clock tree and at global routing run
-# (flow/stage_margin.tcl). Release 1.6's layout without them gave stage 8
-# +54.4 ps, stage 3 +56.2 ps and stage 5 +62.0 ps against the history
-# lanes' stage 7 at +204.6 ps, 150.2 ps apart, over the 141 ps band.
-export VSE_STAGE_MARGINS = 3:60 5:60 8:60
+# Stages 1, 3, 4, 5 and 8 get a bound of the period less 75 ps on their
+# endpoints while the repairs after the clock tree and at global routing
+# run (flow/stage_margin.tcl). The merge's stage 6 and the history lanes'
+# stage 7 come out between +171 and +210 ps, so the short stages need
+# about +70 ps to stay within the 141 ps band. With 60 ps bounds on stages
+# 3, 5 and 8 alone, stage 1 came out at +42.3 ps, and with stage 1 bounded
+# as well, stage 4 at +67.6 ps against stage 6 at +210.1 ps.
+export VSE_STAGE_MARGINS = 1:75 3:75 4:75 5:75 8:75
 export PRE_GLOBAL_ROUTE_TCL = $(VSE_ROOT)/flow/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(VSE_ROOT)/flow/grt_post.tcl
 
