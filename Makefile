@@ -296,12 +296,12 @@ clone-check: $(call built,$(PLACED_NETLIST))
 	@mkdir -p $(CHECKS_BUILD)/clones
 	python3 $(ROOT)/scripts/merge_clones.py --netlist $(PLACED_NETLIST) --out $(CHECKS_BUILD)/clones/merged.v
 
-# One-lane netlists of both grades against release 1.6's
+# One-lane netlists of both grades against release 1.7's
 # A change made for two lanes must leave them as they were, since they are
 # the netlists of the grades' signed-off layouts. The netlists are
 # synthesized in the build folders of the two grades, unless CHECK_ONLY is
 # set.
-NETLIST_DIGESTS := $(ROOT)/tests/netlists/release_1.6.sha256
+NETLIST_DIGESTS := $(ROOT)/tests/netlists/release_1.7.sha256
 .PHONY: netlist-digests one-lane-netlists
 one-lane-netlists:
 	$(MAKE) --no-print-directory GRADE= LANES=1 BUILD=$(ROOT)/build/flow THREADS=8 synth

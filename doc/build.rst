@@ -38,7 +38,7 @@ It also places the 1.15 GHz grade and runs its floorplan check, its early
 sign-off and its lock and design checks (``make ci-grade``), places the
 two-lane derivative with its floorplan check and early sign-off and runs its
 extra testbench and its lock and design checks (``make ci-2lane``), and
-holds both grades' one-lane netlists to release 1.6's digests (``make
+holds both grades' one-lane netlists to release 1.7's digests (``make
 netlist-digests``).
 
 Release 1.2's ECO
