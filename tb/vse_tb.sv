@@ -92,6 +92,11 @@ module vse_tb;
     return (lanes == 2) ? 2300 : 4400;
   endfunction
 
+  // Cycles from the last of a row's three start events to the first beat of its left eye
+  function automatic int left_start_bound();
+    return (lanes == 2) ? 43 : 46;
+  endfunction
+
   // Progress and errors
   //
   // Each phase of a run shows its own first 40 errors, so that the errors of
@@ -1856,6 +1861,7 @@ module vse_tb;
     one_row_overwritten();
     gather_set_row_lost();
     gather_set_after_sof();
+    uneven_frames();
   endtask
 
   // Start a phase from a compute reset, so that it does not depend on the rows before it
@@ -2952,6 +2958,222 @@ module vse_tb;
                    (overwritten_gaps == "") ? " none" : overwritten_gaps));
     note($sformatf("the pair was claimed first %0d time(s) and overwritten %0d time(s) in this run", contests_claimed,
                    contests_overwritten));
+  endtask
+
+  // Log eye row starts and accepted history requests
+  typedef struct {
+    int cycle;
+    int row;
+    bit right;
+  } eye_start_t;
+
+  typedef struct {
+    int cycle;
+    int eye;
+    int row;
+  } request_seen_t;
+
+  typedef struct {
+    int frame;
+    int row;
+    int last_beat;
+  } landed_row_t;
+
+  eye_start_t    eye_starts [$];
+  request_seen_t requests_seen [$];
+
+  always @(posedge clk) begin : start_log
+    if (rst_n && released_edges >= 2) begin
+      if (eye_valid && eye_sol) eye_starts.push_back('{cycle: cycle, row: int'(eye_row), right: eye_right});
+      if (hist_req_valid && hist_req_ready)
+        requests_seen.push_back('{cycle: cycle, eye: int'(hist_req_eye), row: int'(hist_req_row)});
+    end
+  end
+
+  // Send a frame in which one camera sends one row more than the other
+  //
+  // In orders 0 and 1 camera L leads a frame of three rows by 246 cycles and
+  // sends a row 3 of its own, and both cameras start a frame of two rows once
+  // row 2 has left. In order 0 camera L's sof comes 178 cycles before camera
+  // R's, and in order 1 camera R's comes 450 cycles before camera L's, with a
+  // cut row 3 starting 305 cycles after it. A whole row 3 ends 16 idle cycles
+  // before camera L's sof. In order 1 it cannot start after camera R's sof,
+  // since camera L's sof must follow within 512 cycles, so camera R's sof
+  // arrives during it. In order 2 camera R leads row 0 by 142 cycles and
+  // sends a row 1 of its own, which ends 122 cycles before camera L's sof,
+  // and camera R's sof comes lead cycles after camera L's. A cut row has 15
+  // beats.
+  //
+  // The start bound is checked on every left eye of the phase. A camera beat
+  // chosen in cycle N is at the port in cycle N + 1, and a history row is
+  // complete in the cycle after its last beat reaches the port.
+  task automatic extra_row_phase(input string name, input int order, input bit whole, input bit history,
+                                 input int lead, input int unsigned key);
+    localparam int SKEW = 246;
+    coeff_m_t    set;
+    landed_row_t landed [$];
+    int          period;
+    int          start;
+    int          drained;
+    int          extra;
+    int          extra_camera;
+    int          extra_row;
+    int          sof [2];
+    int          old_frame;
+    int          new_frame;
+    int          new_rows;
+    int          ended;
+    int          abandoned;
+    int          next;
+    int          found;
+    int          right_end;
+    int          latest;
+    int          done;
+    int          delay;
+    int          past_row;
+    int          count;
+    string       last_event;
+
+    reset_for_phase(name);
+    set = history_set(key, SET_MILD, 0, 1);
+    set.history_enable = history;
+    program_set(set, "the set of both frames");
+    eye_starts.delete();
+    requests_seen.delete();
+    ended     = frames_ended;
+    abandoned = frames_abandoned;
+    old_frame = next_frame_id;
+    new_frame = old_frame + 1;
+    period    = shortest_period() + 100;
+    start     = cycle + 64;
+
+    // Plan the frame with the extra row
+    if (order < 2) begin
+      extra_camera = 0;
+      extra_row    = 3;
+      new_rows     = 2;
+      for (int row = 0; row < 3; row++) begin
+        plan_row(0, start + row * period, row == 0, W, mix(seed, key + row));
+        plan_row(1, start + SKEW + row * period, row == 0, W, mix(seed, key + 4 + row));
+        landed.push_back('{frame: old_frame, row: row, last_beat: start + SKEW + row * period + W - 1});
+      end
+      drained = start + 2 * period + SKEW + W + eye_pair_cycles();
+      sof[0]  = drained + ((order == 0) ? 460 : 910);
+      sof[1]  = (order == 0) ? sof[0] + 178 : drained + 460;
+      extra   = (order == 0) ? drained + 315 : drained + 765;
+      if (whole) extra = sof[0] - 16 - W;
+      plan_row(0, extra, 1'b0, whole ? W : 15, mix(seed, key + 3));
+    end else begin
+      extra_camera = 1;
+      extra_row    = 1;
+      new_rows     = 1;
+      plan_row(1, start, 1'b1, W, mix(seed, key));
+      plan_row(0, start + 142, 1'b1, W, mix(seed, key + 4));
+      landed.push_back('{frame: old_frame, row: 0, last_beat: start + 142 + W - 1});
+      drained = start + 142 + W + eye_pair_cycles();
+      sof[0]  = drained + 460;
+      sof[1]  = sof[0] + lead;
+      extra   = whole ? sof[0] - 122 - (W - 1) : sof[0] - 145;
+      plan_row(1, extra, 1'b0, whole ? W : 15, mix(seed, key + 1));
+    end
+    note($sformatf("camera %s sends row %0d alone in cycle %0d with %0d beats, camera L's sof in cycle %0d, camera R's in cycle %0d",
+                   side(extra_camera), extra_row, extra, whole ? W : 15, sof[0], sof[1]));
+
+    // Plan the next frame
+    for (int row = 0; row < new_rows; row++) begin
+      for (int camera = 0; camera < 2; camera++)
+        plan_row(camera, sof[camera] + row * period, row == 0, W, mix(seed, key + 8 + 2 * row + camera));
+      landed.push_back('{frame: new_frame, row: row,
+                         last_beat: ((sof[0] > sof[1]) ? sof[0] : sof[1]) + row * period + W - 1});
+    end
+    wait_rows_out();
+
+    if (frames_ended != ended || frames_abandoned != abandoned || next_frame_id != new_frame + 1)
+      fail($sformatf("bench: %0d frame(s) started, %0d ended without a match and %0d abandoned, expected 2, 0 and 0",
+                     next_frame_id - old_frame, frames_ended - ended, frames_abandoned - abandoned));
+
+    // Match the left eyes with the landed rows in order
+    next      = 0;
+    right_end = -NEVER;
+    foreach (eye_starts[i]) begin
+      if (eye_starts[i].right) begin
+        right_end = eye_starts[i].cycle + (HIST_BEATS - 1) * beat_spacing();
+        continue;
+      end
+      found = -1;
+      for (int k = next; k < landed.size() && found < 0; k++)
+        if (landed[k].row == eye_starts[i].row) found = k;
+      if (found < 0) begin
+        if (eye_starts[i].row == extra_row)
+          fail($sformatf("eye L with eye_row %0d leaves in cycle %0d, although only camera %s sent row %0d",
+                         eye_starts[i].row, eye_starts[i].cycle, side(extra_camera), extra_row));
+        else
+          fail($sformatf("eye L with eye_row %0d leaves in cycle %0d out of order", eye_starts[i].row,
+                         eye_starts[i].cycle));
+        continue;
+      end
+      for (int k = next; k < found; k++)
+        fail($sformatf("frame %0d row %0d never left, although both cameras landed it", landed[k].frame,
+                       landed[k].row));
+      next = found + 1;
+
+      // Check the start against the last of the three events
+      latest     = landed[found].last_beat + 1;
+      last_event = "the later camera's last beat";
+      if (hist_records.exists(eye_row_key(landed[found].frame, landed[found].row, 0))) begin
+        done = hist_records[eye_row_key(landed[found].frame, landed[found].row, 0)].done;
+        if (done >= 0 && done + 2 > latest) begin
+          latest     = done + 2;
+          last_event = "the completion of its history row";
+        end
+      end
+      if (right_end > latest) begin
+        latest     = right_end;
+        last_event = "the last beat of the previous right eye";
+      end
+      delay = eye_starts[i].cycle - latest;
+      if (delay > left_start_bound())
+        fail($sformatf("eye L of frame %0d row %0d leaves in cycle %0d, %0d cycles after %s, over the bound of %0d for %0d lane(s)",
+                       landed[found].frame, landed[found].row, eye_starts[i].cycle, delay, last_event,
+                       left_start_bound(), lanes));
+      else
+        note($sformatf("eye L of frame %0d row %0d leaves in cycle %0d, %0d cycles after %s", landed[found].frame,
+                       landed[found].row, eye_starts[i].cycle, delay, last_event));
+    end
+    for (int k = next; k < landed.size(); k++)
+      fail($sformatf("frame %0d row %0d never left, although both cameras landed it", landed[k].frame,
+                     landed[k].row));
+
+    // Count the history requests of the next frame
+    for (int row = 0; row < new_rows && frame_start_cycle.exists(new_frame); row++) begin
+      for (int eye = 0; eye < 2; eye++) begin
+        past_row = history_row(set, eye, row);
+        count    = 0;
+        foreach (requests_seen[i])
+          if (requests_seen[i].cycle >= frame_start_cycle[new_frame] && requests_seen[i].eye == eye &&
+              requests_seen[i].row == past_row)
+            count++;
+        if (count != ((past_row >= 0) ? 1 : 0))
+          fail($sformatf("history row %0d of eye %s requested %0d times for frame %0d row %0d, expected %0d",
+                         past_row, side(eye), count, new_frame, row, (past_row >= 0) ? 1 : 0));
+      end
+      if (history) check_requests_follow_sol(new_frame, row);
+    end
+    check_status("after a frame with an extra row");
+    check_counters("after a frame with an extra row");
+  endtask
+
+  task automatic uneven_frames();
+    extra_row_phase("camera L sends 15 beats of a row 3 of its own, then its sof first", 0, 1'b0, 1'b0, 0, 32'h5a00);
+    extra_row_phase("camera L sends a whole row 3 of its own, then its sof first", 0, 1'b1, 1'b0, 0, 32'h5a20);
+    extra_row_phase("camera R sends its sof first, camera L then 15 beats of a row 3 of its own, history on", 1, 1'b0,
+                    1'b1, 0, 32'h5a40);
+    extra_row_phase("camera R sends its sof first, during a whole row 3 of camera L's own", 1, 1'b1, 1'b0, 0, 32'h5a60);
+    extra_row_phase("camera R sends a whole row 1 of its own, both sofs in one cycle", 2, 1'b1, 1'b0, 0, 32'h5a80);
+    extra_row_phase("camera R sends 15 beats of a row 1 of its own, camera L's sof 200 cycles first", 2, 1'b0, 1'b0,
+                    200, 32'h5aa0);
+    extra_row_phase("camera R sends a whole row 1 of its own, camera L's sof 200 cycles first", 2, 1'b1, 1'b0, 200,
+                    32'h5ac0);
   endtask
 
   task automatic run_history_weight();
