@@ -28,16 +28,16 @@ vse_1150,synth_cells,61025
 vse_1150,timed_endpoints,80803
 vse_1150,wire_length_um,656580
 vse_2lane,bench_row_cycles,2071
-vse_2lane,cell_area_um2,12533.8
+vse_2lane,cell_area_um2,12355.4
 vse_2lane,core_area_um2,51359.7
 vse_2lane,die_area_um2,66207.2
-vse_2lane,excepted_endpoints,33670
+vse_2lane,excepted_endpoints,33644
 vse_2lane,exceptions,11
-vse_2lane,hold_slack_ns,0.009717
+vse_2lane,hold_slack_ns,0.012055
 vse_2lane,max_delays_ns,6.943
 vse_2lane,period_ns,0.943
-vse_2lane,power_mw,65.9469
-vse_2lane,setup_slack_ns,0.041279
-vse_2lane,synth_cells,70329
-vse_2lane,timed_endpoints,86983
-vse_2lane,wire_length_um,789450
+vse_2lane,power_mw,65.7416
+vse_2lane,setup_slack_ns,0.039517
+vse_2lane,synth_cells,68401
+vse_2lane,timed_endpoints,86918
+vse_2lane,wire_length_um,772657
