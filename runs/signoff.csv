@@ -1,18 +1,18 @@
 name,figure,value
 vse,bench_row_cycles,4120
-vse,cell_area_um2,10946.6
+vse,cell_area_um2,10960.9
 vse,core_area_um2,47171
 vse,die_area_um2,61913.4
-vse,excepted_endpoints,31156
+vse,excepted_endpoints,31134
 vse,exceptions,11
-vse,hold_slack_ns,0.008089
+vse,hold_slack_ns,0.012708
 vse,max_delays_ns,6.943
 vse,period_ns,0.943
-vse,power_mw,94.11
-vse,setup_slack_ns,0.036428
-vse,synth_cells,60944
-vse,timed_endpoints,80748
-vse,wire_length_um,655176
+vse,power_mw,94.773
+vse,setup_slack_ns,0.04607
+vse,synth_cells,60605
+vse,timed_endpoints,80693
+vse,wire_length_um,650917
 vse_1150,bench_row_cycles,4120
 vse_1150,cell_area_um2,10967.5
 vse_1150,core_area_um2,47171
