@@ -17,16 +17,16 @@ vse_1150,bench_row_cycles,4120
 vse_1150,cell_area_um2,10967.5
 vse_1150,core_area_um2,47171
 vse_1150,die_area_um2,61913.4
-vse_1150,excepted_endpoints,31178
+vse_1150,excepted_endpoints,31148
 vse_1150,exceptions,11
-vse_1150,hold_slack_ns,0.012454
+vse_1150,hold_slack_ns,0.009806
 vse_1150,max_delays_ns,6.87
 vse_1150,period_ns,0.87
-vse_1150,power_mw,99.6851
-vse_1150,setup_slack_ns,0.03943
-vse_1150,synth_cells,61025
-vse_1150,timed_endpoints,80803
-vse_1150,wire_length_um,656580
+vse_1150,power_mw,100.051
+vse_1150,setup_slack_ns,0.03975
+vse_1150,synth_cells,60828
+vse_1150,timed_endpoints,80728
+vse_1150,wire_length_um,660045
 vse_2lane,bench_row_cycles,2071
 vse_2lane,cell_area_um2,12355.4
 vse_2lane,core_area_um2,51359.7
