@@ -9,9 +9,9 @@ south edge. The compute clock ``clk`` runs at 943 ps and the register ring
 on its own clock ``ring_clk``. The ports and registers are described in the
 interface document and the processing in the specification.
 
-The figures in this guide come from run 67, the sign-off run of release
-1.6's layout from a clean checkout, whose build is signed off with
-``--release`` in run 70, unless another run is named
+The figures in this guide come from run 76, the sign-off run of release
+1.7's layout from a clean checkout, whose build is signed off with
+``--release`` in run 79, unless another run is named
 (``runs/index.rst`` lists the runs).
 
 Views
@@ -151,7 +151,7 @@ M7 is reserved for the top's camera and display buses over a third of the
 core's width. The reserve is split among the five macro columns in
 proportion to their widths, and each band is centred on its column and runs
 the full height of the die (y 0 to 176.31 um). No wire of the block lies in
-a band (layout check of run 67), and the LEF leaves the bands free of M7
+a band (layout check of run 76), and the LEF leaves the bands free of M7
 obstructions, so your router can cross the block on M7 there and nowhere
 else. The bands are:
 
@@ -215,23 +215,23 @@ Clocks, modes and resets
    * - ``clk``
      - 943 ps
      - 10 ns
-     - 283.0 to 363.8 ps
-     - 170.2 to 229.0 ps
+     - 282.5 to 329.0 ps
+     - 167.4 to 203.1 ps
    * - ``ring_clk``
      - 10 ns, asynchronous to ``clk``
      - 10 ns
-     - 119.0 to 125.8 ps
-     - 71.1 to 76.2 ps
+     - 116.9 to 124.4 ps
+     - 71.4 to 79.6 ps
 
 The insertion is the spread of the register arrivals in the clock report
-of run 67, with sign-off's extraction, the 5% late derate and the BUFx4
+of run 76, with sign-off's extraction, the 5% late derate and the BUFx4
 that the constraints put in front of each clock pin. The ten macros are
-clocked 183.1 to 300.3 ps after ``clk`` at SS. The timing models give the
+clocked 167.9 to 243.8 ps after ``clk`` at SS. The timing models give the
 tree from the pin without derate (``min_clock_tree_path`` and
 ``max_clock_tree_path``), which a clock tree tool at the top reads as the
-block's insertion. Read at a 20 ps clock transition, they give 167.9 to
-343.1 ps at SS and 107.9 to 217.5 ps at FF for ``clk``, and 93.0 to
-103.3 ps and 59.5 to 66.7 ps for ``ring_clk``.
+block's insertion. Read at a 20 ps clock transition, they give 153.9 to
+310.2 ps at SS and 98.2 to 193.0 ps at FF for ``clk``, and 100.1 to
+112.7 ps and 63.5 to 74.2 ps for ``ring_clk``.
 
 The block has two modes:
 
@@ -320,47 +320,47 @@ LVT library drives every input and that every output drives 10 fF.
    * - ``cam_*``
      - input 470 ps
      - 445 ps
-     - 150.8 ps (``cam_r_valid``)
-     - 290.3 ps
+     - 166.2 ps (``cam_r_rgb[3]``)
+     - 282.0 ps
    * - ``hist_valid``, ``hist_sol``, ``hist_eye``, ``hist_row``,
        ``hist_data``, ``hist_req_ready``
      - input 380 ps
      - 535 ps
-     - 79.9 ps (``hist_req_ready``)
-     - 290.2 ps
+     - 93.9 ps (``hist_req_ready``)
+     - 296.5 ps
    * - ``hist_req_valid``, ``hist_req_eye``, ``hist_req_row``
      - output 380 ps
      - 535 ps
-     - 112.0 ps (``hist_req_row[7]``)
-     - 316.3 ps
+     - 81.0 ps (``hist_req_row[2]``)
+     - 308.4 ps
    * - ``eye_*``
      - output 425 ps
      - 490 ps
-     - 96.5 ps (``eye_data[58]``)
-     - 283.1 ps
+     - 68.2 ps (``eye_data[29]``)
+     - 274.7 ps
    * - ``ring_in_*``
      - input 4.0 ns of 10 ns
      - 5,972 ps
-     - 5,840.4 ps
-     - 5,902.2 ps
+     - 5,833.2 ps
+     - 5,896.3 ps
    * - ``ring_out_*``
      - output 4.0 ns of 10 ns
      - 5,972 ps
-     - 5,735.1 ps
-     - 5,865.3 ps
+     - 5,728.1 ps
+     - 5,860.5 ps
    * - ``scan_*`` in ``shift``
      - 4.0 ns of 10 ns
      - 5,972 ps
      -
      -
 
-The slack is that of ``make liberty-check`` on the timing models of run 67.
+The slack is that of ``make liberty-check`` on the timing models of run 76.
 The check adds the late end of the model's insertion to an input's setup
 arc, and subtracts the early end from an output's clock-to-output arc, at a
 20 ps transition and a 10 fF load. The worst port of each group is named.
 
-Run 67 timed the block flat with sign-off's extraction at SS, TT and FF in
-both modes. Setup had +36.4 ps at SS and hold +8.1 ps at FF in ``func``,
+Run 76 timed the block flat with sign-off's extraction at SS, TT and FF in
+both modes. Setup had +46.1 ps at SS and hold +12.7 ps at FF in ``func``,
 with no negative slack in any mode or corner.
 
 ``rst_n`` and ``ring_rst_n`` have setup arcs and no hold arcs in the
@@ -373,7 +373,7 @@ Static IR drop
 --------------
 
 The static drop inside the block, from its M9 pins to the cells, was
-measured by sign-off's IR check in run 67. The limit of 3% holds for each rail from the supply to the
+measured by sign-off's IR check in run 76. The limit of 3% holds for each rail from the supply to the
 cells, and the drop in your grid and package adds to the block's, so the
 remainder is yours:
 
@@ -385,30 +385,29 @@ remainder is yours:
      - Worst place
      - Left for the levels above
    * - ``VDD``
-     - 1.41% (9.84 mV)
-     - ``clkbuf_1_0__f_clk``
-     - 1.59% (about 11.2 mV)
+     - 1.35% (9.44 mV)
+     - ``u_hist_a.u_ram``
+     - 1.65% (about 11.6 mV)
    * - ``VSS``
      - 1.39% (9.70 mV)
      - ``u_hist_a.u_ram``
      - 1.61% (about 11.3 mV)
 
-The worst ``VSS`` drop is at the history macros on the east edge, and the
-worst ``VDD`` drop at ``clkbuf_1_0__f_clk`` (x 171.1, y 57.5 um).
+The worst drop of both rails is at the history macros on the east edge.
 
 Latency and stage balance
 -------------------------
 
 An output beat leaves the output register 9 cycles after its pixel's
 disparities were read from the warped disparity row, the same for every
-pixel (run 67, ``tests/latency/run.sh``). The delay from a camera row to
+pixel (run 76, ``tests/latency/run.sh``). The delay from a camera row to
 its eye rows is not fixed, because a row is gathered only once both cameras
 have landed it. Both eyes of one camera row take 4,120 cycles on the bench
-workload (run 67).
+workload (run 76).
 
 The eight stages of that chain are balanced to within 141 ps (15% of the
 period) of the worst stage. At setup on SS with sign-off's extraction
-(run 67, ``make final-stage-balance``):
+(run 76, ``make final-stage-balance``):
 
 .. list-table::
    :header-rows: 1
@@ -419,47 +418,47 @@ period) of the worst stage. At setup on SS with sign-off's extraction
      - Above the worst stage (ps)
    * - 1
      - 61
-     - 54.5
-     - 0.0
+     - 137.3
+     - 21.9
    * - 2
-     - 558
-     - 128.2
-     - 73.7
+     - 563
+     - 140.5
+     - 25.1
    * - 3
      - 252
-     - 92.3
-     - 37.8
+     - 115.4
+     - 0.0
    * - 4
      - 80
-     - 87.1
-     - 32.6
+     - 127.7
+     - 12.3
    * - 5
      - 133
-     - 91.1
-     - 36.6
+     - 121.7
+     - 6.3
    * - 6
      - 101
-     - 115.3
-     - 60.8
+     - 144.6
+     - 29.2
    * - 7
      - 64
-     - 109.7
-     - 55.2
+     - 125.3
+     - 9.9
    * - 8
      - 76
-     - 89.2
-     - 34.7
+     - 135.6
+     - 20.2
 
 Scan
 ----
 
-The block has 16 scan chains with 15,249 scan flip-flops, the 24 register
+The block has 16 scan chains with 15,238 scan flip-flops, the 37 register
 copies of the layout included. Chain ``k``
 runs from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 are clocked by
 ``clk`` and chain 15 by ``ring_clk``, and ``scan_en`` enables all of them.
 The synchronizers are kept out of the chains. On an inverted chain,
 ``scan_out[k]`` gives the complement of the bit shifted in. The lengths and
-polarities of the netlist of run 67 are:
+polarities of the netlist of run 76 are:
 
 .. list-table::
    :header-rows: 1
@@ -468,20 +467,20 @@ polarities of the netlist of run 67 are:
      - Clock
      - Length
      - Polarity
-   * - 1 to 6 and 8 to 14
-     - ``clk``
-     - 1,003
-     - inverted
-   * - 0 and 7
+   * - 0 to 6 and 8 to 13
      - ``clk``
      - 1,002
      - true
+   * - 7 and 14
+     - ``clk``
+     - 1,003
+     - inverted
    * - 15
      - ``ring_clk``
      - 206
      - true
 
-All 16 chains shift through in the gate-level simulation of run 67. That
+All 16 chains shift through in the gate-level simulation of run 76. That
 simulation has no delays, so the shift timing rests on sign-off's
 ``shift`` mode alone.
 
@@ -505,63 +504,63 @@ outline are those of the 943 ps block. The pins, the five M7 bands, the M9
 supply pins and the strap pitch above therefore hold as they are, and so
 do the modes, resets, ring, scan ports and port budgets outside the block.
 
-What differs is timing, power and drop. The figures are from run 68, a
-whole sign-off run of the grade from a clean checkout, beside run 67's at
+What differs is timing, power and drop. The figures are from run 77, a
+whole sign-off run of the grade from a clean checkout, beside run 76's at
 943 ps:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - 943 ps (run 67)
-     - 1.15 GHz grade (run 68)
+     - 943 ps (run 76)
+     - 1.15 GHz grade (run 77)
    * - ``clk`` in ``func``
      - 943 ps
      - 870 ps
    * - ``clk`` insertion at the registers, SS
-     - 283.0 to 363.8 ps
-     - 278.7 to 328.1 ps
+     - 282.5 to 329.0 ps
+     - 289.8 to 340.6 ps
    * - ``clk`` insertion at the registers, FF
-     - 170.2 to 229.0 ps
-     - 158.2 to 205.4 ps
+     - 167.4 to 203.1 ps
+     - 167.9 to 214.8 ps
    * - ``clk`` insertion in the timing models, SS and FF
-     - 167.9 to 343.1 ps and 107.9 to 217.5 ps
-     - 155.4 to 309.2 ps and 100.7 to 195.1 ps
+     - 153.9 to 310.2 ps and 98.2 to 193.0 ps
+     - 178.7 to 320.6 ps and 112.9 to 203.8 ps
    * - Macros' clock at SS
-     - 183.1 to 300.3 ps
-     - 169.3 to 262.1 ps
+     - 167.9 to 243.8 ps
+     - 195.1 to 308.9 ps
    * - Camera inputs, slack at SS (left inside)
-     - 150.8 ps, ``cam_r_valid`` (445 ps)
-     - 64.8 ps, ``cam_r_rgb[29]`` (372 ps)
+     - 166.2 ps, ``cam_r_rgb[3]`` (445 ps)
+     - 74.8 ps, ``cam_l_disp[0]`` (372 ps)
    * - History inputs, slack at SS (left inside)
-     - 79.9 ps, ``hist_req_ready`` (535 ps)
-     - 51.3 ps, ``hist_req_ready`` (462 ps)
+     - 93.9 ps, ``hist_req_ready`` (535 ps)
+     - 39.3 ps, ``hist_req_ready`` (462 ps)
    * - History requests, slack at SS (left inside)
-     - 112.0 ps, ``hist_req_row[7]`` (535 ps)
-     - 88.4 ps, ``hist_req_row[9]`` (462 ps)
+     - 81.0 ps, ``hist_req_row[2]`` (535 ps)
+     - 104.0 ps, ``hist_req_row[5]`` (462 ps)
    * - Eye outputs, slack at SS (left inside)
-     - 96.5 ps, ``eye_data[58]`` (490 ps)
-     - 57.0 ps, ``eye_data[27]`` (417 ps)
+     - 68.2 ps, ``eye_data[29]`` (490 ps)
+     - 99.0 ps, ``eye_data[50]`` (417 ps)
    * - Setup at SS and hold at FF, flat, ``func``
-     - +36.4 ps and +8.1 ps
-     - +39.4 ps and +12.5 ps
+     - +46.1 ps and +12.7 ps
+     - +39.8 ps and +9.8 ps
    * - Power at TT on the workload
-     - 94.1 mW
-     - 99.7 mW
+     - 94.8 mW
+     - 100.1 mW
    * - Static drop, ``VDD`` and ``VSS``
-     - 1.41% (9.8 mV) at ``clkbuf_1_0__f_clk`` and 1.39% (9.7 mV) at ``u_hist_a.u_ram``
+     - 1.35% (9.4 mV) and 1.39% (9.7 mV), at ``u_hist_a.u_ram``
      - 1.40% (9.8 mV) and 1.44% (10.1 mV), at ``u_hist_a.u_ram``
    * - Stage balance at SS (limit)
-     - spread 73.7 ps (141 ps), worst stage 1 at +54.5 ps
-     - spread 75.0 ps (130.5 ps), worst stage 3 at +52.1 ps
+     - spread 29.2 ps (141 ps), worst stage 3 at +115.4 ps
+     - spread 66.7 ps (130.5 ps), worst stage 5 at +48.7 ps
    * - Cells placed and routed, SLVT share
-     - 67,762, 4.1%
-     - 67,662, 4.8%
+     - 67,789, 4.4%
+     - 67,569, 4.6%
    * - Scan chains
-     - 15,249 flip-flops, longest 1,003
-     - 15,260 flip-flops, longest 1,004
+     - 15,238 flip-flops, longest 1,003
+     - 15,245 flip-flops, longest 1,003
 
-The port slack is that of ``make GRADE=1150 liberty-check`` in run 68. The
+The port slack is that of ``make GRADE=1150 liberty-check`` in run 77. The
 drop leaves 1.60% of ``VDD`` and 1.56% of ``VSS`` for the levels above. Its
 worse rail leaves a little less than the 943 ps block's, because the grade
 draws more power. The latency is 9 cycles as at 943 ps, and the grade's stage table is in
@@ -580,7 +579,7 @@ on. Release 1.2's functional ECO on the routed layouts of releases 1.0 and
 order, the outline, the M7 bands and the supply pins are unchanged, and
 ``views/vse.lef`` is the LEF of both grades as before. The timing models of
 both grades are written from the new layouts and committed. The figures
-below come from runs 67 (943 ps) and 68 (870 ps):
+below come from runs 76 (943 ps) and 77 (870 ps):
 
 .. list-table::
    :header-rows: 1
@@ -589,22 +588,22 @@ below come from runs 67 (943 ps) and 68 (870 ps):
      - 943 ps
      - 870 ps
    * - ``clk`` insertion at the registers, SS
-     - 283.0 to 363.8 ps
-     - 278.7 to 328.1 ps
+     - 282.5 to 329.0 ps
+     - 289.8 to 340.6 ps
    * - Camera inputs, slack at SS
-     - 150.8 ps, ``cam_r_valid``
-     - 64.8 ps, ``cam_r_rgb[29]``
+     - 166.2 ps, ``cam_r_rgb[3]``
+     - 74.8 ps, ``cam_l_disp[0]``
    * - History inputs, slack at SS
-     - 79.9 ps, ``hist_req_ready``
-     - 51.3 ps, ``hist_req_ready``
+     - 93.9 ps, ``hist_req_ready``
+     - 39.3 ps, ``hist_req_ready``
    * - Setup at SS and hold at FF, flat, ``func``
-     - +36.4 ps and +8.1 ps
-     - +39.4 ps and +12.5 ps
+     - +46.1 ps and +12.7 ps
+     - +39.8 ps and +9.8 ps
    * - Power at TT on the workload
-     - 94.1 mW
-     - 99.7 mW
+     - 94.8 mW
+     - 100.1 mW
    * - Static drop, ``VDD`` and ``VSS``
-     - 1.41% and 1.39%
+     - 1.35% and 1.39%
      - 1.40% and 1.44%
 
 The two-lane derivative
@@ -655,48 +654,48 @@ The color L band keeps 1.8 um of M7 free at the core's west edge for the
 strap pair that feeds its macros, so it is not centred on its column. The
 bands run the die's full height as before.
 
-Timing, power and drop come from run 73, a whole sign-off run of the
+Timing, power and drop come from run 78, a whole sign-off run of the
 derivative from a clean checkout:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - One lane at 943 ps (run 67)
-     - Two-lane derivative (run 73)
+     - One lane at 943 ps (run 76)
+     - Two-lane derivative (run 78)
    * - ``clk`` insertion at the registers, SS
-     - 283.0 to 363.8 ps
-     - 380.0 to 434.0 ps
+     - 282.5 to 329.0 ps
+     - 299.1 to 368.2 ps
    * - ``clk`` insertion at the registers, FF
-     - 170.2 to 229.0 ps
-     - 226.2 to 268.3 ps
+     - 167.4 to 203.1 ps
+     - 185.0 to 231.4 ps
    * - Macros' clock at SS
-     - 183.1 to 300.3 ps
-     - 174.6 to 395.8 ps
+     - 167.9 to 243.8 ps
+     - 196.1 to 304.0 ps
    * - Camera inputs, slack at SS (left inside)
-     - 150.8 ps, ``cam_r_valid`` (445 ps)
-     - 161.5 ps, ``cam_r_rgb[26]`` (445 ps)
+     - 166.2 ps, ``cam_r_rgb[3]`` (445 ps)
+     - 151.9 ps, ``cam_r_rgb[23]`` (445 ps)
    * - History inputs, slack at SS (left inside)
-     - 79.9 ps, ``hist_req_ready`` (535 ps)
-     - 117.5 ps, ``hist_req_ready`` (535 ps)
+     - 93.9 ps, ``hist_req_ready`` (535 ps)
+     - 39.8 ps, ``hist_req_ready`` (535 ps)
    * - Eye outputs, slack at SS (left inside)
-     - 96.5 ps, ``eye_data[58]`` (490 ps)
-     - 59.5 ps, ``eye_data[51]`` (490 ps)
+     - 68.2 ps, ``eye_data[29]`` (490 ps)
+     - 86.4 ps, ``eye_data[1]`` (490 ps)
    * - Setup at SS and hold at FF, flat, ``func``
-     - +36.4 ps and +8.1 ps
-     - +41.3 ps and +9.7 ps
+     - +46.1 ps and +12.7 ps
+     - +39.5 ps and +12.1 ps
    * - Power at TT
-     - 94.1 mW on the workload
-     - 65.9 mW in the gather window of a camera row, 55.9 mW averaged
+     - 94.8 mW on the workload
+     - 65.7 mW in the gather window of a camera row, 55.6 mW averaged
        over the row period
    * - Static drop, worst rail
-     - 1.41% (9.8 mV), on the workload
+     - 1.39% (9.7 mV), on the workload
      - 1.55% (10.9 mV), in the gather window
    * - Latency
      - 9 cycles
      - 8 cycles
 
-The drop leaves 1.45% of the supply for the levels above, against 1.59%
+The drop leaves 1.45% of the supply for the levels above, against 1.61%
 beside the one-lane block, because both lanes gather for about 2 us at a
 time.
 Take the gather window's current, not the row average, for your grid's
@@ -717,43 +716,43 @@ timing models and the power change:
 
    * - Item
      - Release 1.3 (run 43)
-     - With the clock gates, release 1.6 (run 73)
+     - With the clock gates, release 1.7 (run 78)
    * - ``clk`` insertion at the registers, SS
      - 265.2 to 305.9 ps
-     - 380.0 to 434.0 ps
+     - 299.1 to 368.2 ps
    * - ``clk`` insertion at the registers, FF
      - 159.0 to 186.1 ps
-     - 226.2 to 268.3 ps
+     - 185.0 to 231.4 ps
    * - ``clk`` insertion in the timing models, SS and FF
      - within 120 to 320 ps
-     - 125.0 to 372.5 ps and 78.6 to 242.3 ps
+     - 177.2 to 346.0 ps and 105.4 to 219.2 ps
    * - Macros' clock at SS
      - 270.8 to 305.1 ps
-     - 174.6 to 395.8 ps, each through its own gate
+     - 196.1 to 304.0 ps, each through its own gate
    * - Port skew at SS
      - 16.9 ps
-     - 19.3 ps
+     - 32.5 ps
    * - Camera inputs, slack at SS (left inside)
      - 121.9 ps (445 ps)
-     - 161.5 ps, ``cam_r_rgb[26]`` (445 ps)
+     - 151.9 ps, ``cam_r_rgb[23]`` (445 ps)
    * - History inputs, slack at SS (left inside)
      - 98.4 ps, ``hist_req_ready`` (535 ps)
-     - 117.5 ps, ``hist_req_ready`` (535 ps)
+     - 39.8 ps, ``hist_req_ready`` (535 ps)
    * - Eye outputs, slack at SS (left inside)
      - 235.1 ps, ``eye_data[0]`` (490 ps)
-     - 59.5 ps, ``eye_data[51]`` (490 ps)
+     - 86.4 ps, ``eye_data[1]`` (490 ps)
    * - Setup at SS and hold at FF, flat, ``func``
      - +98.6 ps and +12.0 ps
-     - +41.3 ps and +9.7 ps
+     - +39.5 ps and +12.1 ps
    * - Power at TT, gather window and row average
      - 111.2 mW and 92.4 mW
-     - 65.9 mW and 55.9 mW
+     - 65.7 mW and 55.6 mW
    * - Static drop, worst rail, workload's gather window
      - 2.43% (17.0 mV)
      - 1.55% (10.9 mV)
    * - Static drop, worst rail, gather window at the shortest row period
      - not taken
-     - 1.72% (12.1 mV), at 77.9 mW
+     - 1.72% (12.1 mV), at 77.3 mW
    * - Latency
      - 8 cycles
      - 8 cycles
@@ -761,10 +760,10 @@ timing models and the power change:
 The clock gates add insertion below the tree's branches, so the models'
 range of ``clk`` insertion is wider than release 1.3's, while the registers
 at the ports keep their spread within the port skew above. The history
-inputs keep 117.5 ps of their budget at SS, against 98.4 ps in release 1.3.
-The tightest port at SS is the history request output ``hist_req_row[9]``,
-which keeps 41.7 ps (493.3 of 535 ps). An output's use counts from the
-early end of the models' insertion, which is 125.0 ps at SS. Read the
+inputs keep 39.8 ps of their budget at SS (495.2 of 535 ps), against
+98.4 ps in release 1.3, and ``hist_req_ready`` is the tightest port at SS.
+An input's use counts from the late end of the models' insertion, which is
+346.0 ps at SS. Read the
 models again before you balance your side's registers, and take the mean
 arrival from the hand-off constraints' headers as before. In ``shift``
 mode ``scan_en`` opens every gate, so scan shifts as in release 1.3.
@@ -774,14 +773,14 @@ The power falls by about 45 mW (41%) in the gather window and by
 see a clock edge in every cycle. The gather window of the locked bench's
 shortest row period (rows every 2,600 cycles, camera R 512 cycles ahead),
 in which the next row lands and streams through the gather, draws
-77.9 mW with a static drop of 1.72% on the worst rail (run 73). Take that
+77.3 mW with a static drop of 1.72% on the worst rail (run 78). Take that
 window's current for your grid's static analysis under the derivative.
 
 Throughput and the history fabric
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 An eye row takes 1,024 cycles with two lanes, and both eyes of a camera row
-take 2,071 cycles on the workload (run 73), against 4,120 with one lane.
+take 2,071 cycles on the workload (run 78), against 4,120 with one lane.
 The bound is 2,300 cycles: 40% of 5,751 cycles, the frame time at 1.06 GHz
 and 90 Hz divided by 2,048 rows, and 45% of a 5,120-cycle row period with
 blanking rows.
@@ -815,7 +814,7 @@ L + 1,026 cycles. Your fabric must keep L within 528 cycles:
 
 A shorter row period makes the gather fall behind, and rows are then
 dropped at the cameras with ``row_drop``. The latency is 8 cycles from the
-disparity read to the output, for every pixel (run 73).
+disparity read to the output, for every pixel (run 78).
 
 Estimates
 ---------
@@ -824,5 +823,5 @@ The row buffers have typical-only timing views, which serve both corners
 with a 10% derate. Every path through a macro, in the block and in its
 timing models, is therefore an estimate. The macros' power is the
 specification's estimate (4 mW a 256 x 256 macro and 2.5 mW a 256 x 128
-macro), so the power of 94.1 mW at TT on the workload (run 67), the
-grade's 99.7 mW (run 68) and the static IR drop of both are estimates too.
+macro), so the power of 94.8 mW at TT on the workload (run 76), the
+grade's 100.1 mW (run 77) and the static IR drop of both are estimates too.
