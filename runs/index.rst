@@ -899,6 +899,94 @@ overflow and the DRC deck's count.
      - 0
      - 79,595
      - 55.0%
+   * - 75
+     - ``01aea69`` to ``9fd8e45``
+     - 1 and 2
+     - release 1.7's trial: the three flows in a working build and the
+       stage balance of each (``vse`` failed twice, spread 144.2 and 142.5
+       ps, then passed with stages 1, 3, 4, 5 and 8 bounded by 75 ps);
+       timing models committed
+     - +46.1 (SS, stage balance)
+     - 0.0
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 76
+     - ``418a09e``
+     - 1
+     - ``make signoff SIGNOFF_ARGS=--record`` of ``vse`` from a clean
+       checkout: SIGNOFF PASS, own checks all passing (the sign-off command
+       ran in a second ``make signoff`` after the first was killed for lack
+       of memory)
+     - +46.1
+     - 0.0
+     - +12.7
+     - 0
+     - 0
+     - 67,789
+     - 56.2%
+   * - 77
+     - ``418a09e``
+     - 1
+     - the same for ``vse_1150`` (``GRADE=1150``, 870 ps): SIGNOFF PASS,
+       own checks all passing, also in a second ``make signoff``
+     - +39.8
+     - 0.0
+     - +9.8
+     - 0
+     - 0
+     - 67,569
+     - 56.2%
+   * - 78
+     - ``418a09e``
+     - 2
+     - ``make signoff GRADE=2lane SIGNOFF_ARGS=--record`` from a clean
+       checkout: SIGNOFF PASS, own checks all passing
+     - +39.5
+     - 0.0
+     - +12.1
+     - 0
+     - 0
+     - 76,862
+     - 54.7%
+   * - 79
+     - ``41c6baf``
+     - 1
+     - ``signoff run signoff/vse.toml --release`` on run 76's build:
+       SIGNOFF PASS, record 16 of 16
+     - +46.1
+     - 0.0
+     - +12.7
+     - 0
+     - 0
+     - 67,789
+     - 56.2%
+   * - 80
+     - ``f8c405c``
+     - 1
+     - ``signoff run signoff/vse_1150.toml --release`` on run 77's build:
+       SIGNOFF PASS, record 16 of 16
+     - +39.8
+     - 0.0
+     - +9.8
+     - 0
+     - 0
+     - 67,569
+     - 56.2%
+   * - 81
+     - ``f8c405c``
+     - 2
+     - ``signoff run signoff/vse_2lane.toml --release`` on run 78's build:
+       SIGNOFF PASS, record 16 of 16
+     - +39.5
+     - 0.0
+     - +12.1
+     - 0
+     - 0
+     - 76,862
+     - 54.7%
 
 Cells after placement include the taps and the buffers that placement adds,
 and from run 07 on the clock tree, hold cells and repair buffers as well.
@@ -920,9 +1008,11 @@ sign-off command), ``04_first_full_pass.rst`` (runs 07 to 10),
 clock gating, runs 45 to 55, with its tables in ``10_power_tables.rst``) and
 ``11_repairs.rst`` (release 1.5, the repairs and the new layouts of all
 three configurations, runs 56 to 63) and ``12_restart.rst`` (release 1.6,
-the restart repair and the new layouts, runs 64 to 72). Runs 20, 22, 23,
-26, 28, 30, 32, 58, 60, 66, 68 and 71 time the grade at 870 ps.
+the restart repair and the new layouts, runs 64 to 74) and
+``13_frame_end.rst`` (release 1.7, the frame-end repair and the new
+layouts, runs 75 to 81). Runs 20, 22, 23,
+26, 28, 30, 32, 58, 60, 66, 68, 71, 77 and 80 time the grade at 870 ps.
 
-The release history (``releases.rst``) gives each release from 1.0 to 1.6
+The release history (``releases.rst``) gives each release from 1.0 to 1.7
 with the runs that signed it off, the figures of releases 1.2 and 1.3 and
 the items that were open at each release.

@@ -9,6 +9,38 @@ configuration a ``make signoff`` run followed by ``signoff run --release``
 on the same build. Every run is listed in ``index.rst``, with a record for each
 group of runs.
 
+Release 1.7
+-----------
+
+Release 1.7 repairs the sequencer for frames in which one camera sends a
+row more than the other before its next ``sof``. The other camera's
+``sof`` left that row in its camera's list and open, which cost the next
+frame its row 0 or delayed its first left eye beyond the bound. Every
+``sof`` now ends the frame for both cameras. Every configuration is
+placed and routed again from the repaired RTL with its outline, pins, M7
+bands, clocks, limits and latency, and ``vse`` now bounds its stages 1, 3,
+4, 5 and 8 during the repairs. The inputs of all three layouts are those
+of commit ``418a09e``.
+
+* ``vse``: ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of
+  ``418a09e`` (run 76) gave SIGNOFF PASS, 30 passed, with every own check
+  passing, and ``signoff run signoff/vse.toml --release`` on its build
+  SIGNOFF PASS, 31 passed (run 79).
+* ``vse_1150``: run 77 from a clean checkout of ``418a09e`` gave SIGNOFF
+  PASS with every own check passing, and run 80 ``--release`` on its build
+  SIGNOFF PASS, 31 passed.
+* ``vse_2lane``: run 78 from a clean checkout of ``418a09e`` gave SIGNOFF
+  PASS, 30 passed, with every own check passing, ``equiv-units`` 8 of 8
+  included, and run 81 ``--release`` on its build SIGNOFF PASS, 31 passed.
+
+In runs 76 and 77 the first ``make signoff`` lost its sign-off command to
+the kernel's out-of-memory killer while three sign-off runs shared the
+machine. Every own check of those invocations passed, and ``make signoff``
+was run again in the same checkouts and builds, which remade no layout
+step.
+
+The record of this release is ``13_frame_end.rst``.
+
 Release 1.6
 -----------
 
@@ -36,6 +68,47 @@ layouts are those of commit ``a1aa2fd``, and those of ``vse_2lane`` of
   PASS, 31 passed (run 74).
 
 The record of this release is ``12_restart.rst``.
+
+Open at release 1.6:
+
+* The sequencer's claim guard (``!abandon_here``) never decides a claim:
+  ``tests/formal/run.sh`` proves by induction, at the camera fronts and the
+  sequencer with free inputs, that the guard never changes ``claim_now``,
+  so a mutant that removes it changes no output and no testbench can catch
+  it. The proof covers the RTL with one lane, not the netlist.
+* The equivalence checker proves the placed netlist only with each register
+  copy merged into its original (``scripts/merge_clones.py`` checks each
+  copy against its original first). It found no relation for the copies
+  themselves. Sign-off's own equivalence check passes on the routed netlist
+  with the copies.
+* Paths through the macros, the power and the IR drop rest on the macros'
+  typical-only views and estimated power.
+* The scan shift simulation has no delays, so shift timing rests on
+  sign-off's ``shift`` mode.
+* The top-level testbench accepts either outcome, a dropped new row or a
+  lost claimed row, for a ``sol`` up to 23 cycles after the later camera's
+  last beat of the claimed row, and demands only that the outcome is
+  consistent. The 17-cycle boundary of the specification is checked in the
+  sweep of run ``camera_errors`` (14 to 16 cycles overwrite, 17 drops) and
+  at the sequencer in its unit bench, and the earlier boundary with
+  negative gains is read from the warp's timing, not simulated.
+* The extra two-lane bench checks the clear of ``hist_req_valid`` at the
+  first edge of a reset only while it is low, and each reset falls at one
+  phase of its clock.
+* The unit equivalence proof of the camera front rests on a ``-share``
+  rewrite of each eye's ``pos_shift``, whose soundness is argued in
+  ``tests/equiv/README.rst`` and not proved separately.
+* The sequencer retires the open rows of a frame that a restarting ``sof``
+  ends (``restart_seen`` in ``abandon_here``). At the ports this term is
+  redundant: such a row is still landing, and the camera front reports it
+  failed with the restarting ``sof``, which retires it already. No test
+  can tell the term apart.
+* After a restart the block can request the history of row 0 of the ended
+  frame and then again for the new frame, which the specification allows.
+  It costs about 1,030 cycles of history bandwidth.
+* Mutant draws 2 and 3 (``--seed 2`` and ``--seed 3``) were last run on
+  release 1.5's RTL, and their survivors (``runs/11_repairs.rst``) have no
+  new test.
 
 Release 1.5
 -----------
